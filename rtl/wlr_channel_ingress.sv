@@ -73,12 +73,21 @@ module wlr_channel_ingress
   logic [2:0]                       cpl_credits;
   logic [4:0]                       credits_owed;
   logic                             credit_now;
+  logic                             queue_full;
 
-  // Store each request behind its gate
+  // Store each request behind its gate. The gate of the entry at the tail is
+  // open in every cycle in which the queue is not full, whether a request
+  // arrives or not, so that its enable comes from registers only and not from
+  // req_valid. The entry at the tail holds no request until the tail moves
+  // past it, so a cycle without a request writes only a free entry. When the
+  // queue is full the entry at the tail is the head's, and no request can
+  // arrive, since credits are returned only after entries are freed.
+  assign queue_full = (tail[QUEUE_BITS-1:0] == head[QUEUE_BITS-1:0]) && (tail[QUEUE_BITS] != head[QUEUE_BITS]);
+
   for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_entry
     wlr_clock_gate u_entry_gate (
       .clk(clk),
-      .enable(req_valid && (tail[QUEUE_BITS-1:0] == QUEUE_BITS'(entry))),
+      .enable(!queue_full && (tail[QUEUE_BITS-1:0] == QUEUE_BITS'(entry))),
       .test_enable(scan_en),
       .gated_clk(entry_clock[entry])
     );

@@ -441,6 +441,6 @@ module wlr_channel_retire
   assign alloc_spare = spare;
   assign block_valid = (state != STATE_IDLE) && (state != STATE_RECORD || has_entry) && (state != STATE_RELEASE || has_entry);
   assign block_slot = slot;
-  assign retire_busy = (state != STATE_IDLE);
+  assign retire_busy = (state != STATE_IDLE) || parity_pending;
 
 endmodule

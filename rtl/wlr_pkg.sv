@@ -3,7 +3,7 @@
 package wlr_pkg;
 
   // Sizing
-  localparam int REGIONS = 16;
+  localparam int REGIONS = 8;
   localparam int REGION_BITS = $clog2(REGIONS);
   localparam int CHANNELS = 4;
 

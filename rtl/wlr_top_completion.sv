@@ -34,6 +34,12 @@ module wlr_top_completion
   logic [1:0]                             lane_found;
   logic [1:0]                             lane_pick [2];
   logic                                   load;
+  logic                                   offer;
+  logic                                   advance;
+  logic                                   skid_valid;
+  logic [1:0]                             skid_lanes;
+  logic [2*HOST_TAG_BITS-1:0]             skid_tag;
+  logic [2*HOST_TAG_BITS-1:0]             offer_tag;
   logic [CHANNELS-1:0]                    pop;
 
   // Serve channels 0 and 1 on lane 0 and channels 2 and 3 on lane 1. A write
@@ -53,7 +59,13 @@ module wlr_top_completion
     end
   end
 
-  assign load = (host_cpl_valid == 2'b00) || host_cpl_ready;
+  // The host lanes leave through a skid register, so that host_cpl_ready
+  // steers only the output and skid registers and no queue logic. The queues
+  // pop while the skid register is empty. A pair popped while the host holds
+  // the lanes waits in the skid register and goes out first.
+  assign load = !skid_valid;
+  assign offer = (lane_found != 2'b00);
+  assign advance = (host_cpl_valid == 2'b00) || host_cpl_ready;
 
   always_comb begin
     pop = '0;
@@ -64,6 +76,8 @@ module wlr_top_completion
     end
   end
 
+  assign offer_tag = {queue[lane_pick[1]][read_index[lane_pick[1]]], queue[lane_pick[0]][read_index[lane_pick[0]]]};
+
   // Queue each partition's completions and return a credit for each one sent on
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -72,6 +86,7 @@ module wlr_top_completion
       cpl_credit <= '0;
       turn <= '0;
       host_cpl_valid <= '0;
+      skid_valid <= 1'b0;
       for (int channel = 0; channel < CHANNELS; channel++) begin
         write_index[channel] <= '0;
         read_index[channel] <= '0;
@@ -100,12 +115,21 @@ module wlr_top_completion
         end
       end
       if (load) begin
-        host_cpl_valid <= lane_found;
         for (int lane = 0; lane < 2; lane++) begin
           if (lane_found[lane]) begin
             turn[lane] <= !lane_pick[lane][0];
           end
         end
+      end
+      if (advance) begin
+        if (skid_valid) begin
+          host_cpl_valid <= skid_lanes;
+        end else begin
+          host_cpl_valid <= lane_found;
+        end
+        skid_valid <= 1'b0;
+      end else if (load && offer) begin
+        skid_valid <= 1'b1;
       end
     end
   end
@@ -118,8 +142,16 @@ module wlr_top_completion
         queue[channel][write_index[channel]] <= arrival_tag[channel];
       end
     end
-    if (load) begin
-      host_cpl_tag <= {queue[lane_pick[1]][read_index[lane_pick[1]]], queue[lane_pick[0]][read_index[lane_pick[0]]]};
+    if (advance) begin
+      if (skid_valid) begin
+        host_cpl_tag <= skid_tag;
+      end else begin
+        host_cpl_tag <= offer_tag;
+      end
+    end
+    if (!advance && load) begin
+      skid_lanes <= lane_found;
+      skid_tag <= offer_tag;
     end
   end
 
