@@ -258,7 +258,11 @@ counted.
 
 Write data does not travel with the address. It stays in the ingress queue,
 16 entries of a full 512-bit line in flip-flops, each entry behind its own
-clock gate, and is read when the write issues. An entry is kept until the
+clock gate, and is read when the write issues. The gate of the entry at the
+queue's tail is open in every cycle in which the queue is not full, so that
+its enable comes from registers and not from ``req_valid``, which reaches the
+partition late in the cycle. A cycle without a request then rewrites only a
+free entry. An entry is kept until the
 last media command of its request has issued, so a replayed request is
 mapped again from the queue.
 
@@ -271,6 +275,12 @@ area does not include. Each in-flight entry uses 2 of the 128 words of the
 two line buffers, so at least 96 words are always free. A write's queue
 entry is kept until its completion has gone to the top, so a completion
 that waits for a completion credit waits in the queue.
+
+At the top, the completions of partitions 0 and 1 share lane 0 and those of
+partitions 2 and 3 share lane 1, each partition queueing four. The lanes
+leave through a skid register, so that ``host_cpl_ready`` steers only the
+output and skid registers and none of the queue logic. While the host holds
+the lanes, one more pair is taken from the queues into the skid register.
 
 Ordering rules
 --------------

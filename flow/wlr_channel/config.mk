@@ -90,3 +90,6 @@ export PRE_CTS_TCL = $(WLR_CHANNEL_FLOW)/cts_pre.tcl
 export POST_CTS_TCL = $(WLR_CHANNEL_FLOW)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export WLR_SDC_FILE = $(SDC_FILE)
+
+# Global routing: layer adjustments in the hook, see grt_pre.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(WLR_CHANNEL_FLOW)/grt_pre.tcl

@@ -29,7 +29,7 @@ wlr_channel_stale = for hook in $(2); do \
     rm -f $(WLR_CHANNEL_RESULTS)/$(1); fi; done
 
 .PHONY: wlr_channel_synth wlr_channel_floorplan wlr_channel_place wlr_channel_report \
-  wlr_channel_check wlr_channel_clean wlr_channel_cts wlr_channel_route
+  wlr_channel_check wlr_channel_clean wlr_channel_cts wlr_channel_grt wlr_channel_route wlr_channel_final
 
 wlr_channel_synth:
 	$(WLR_CHANNEL_ORFS) synth
@@ -47,8 +47,16 @@ wlr_channel_cts: wlr_channel_place
 	$(call wlr_channel_stale,4_1_cts.odb,cts_pre.tcl cts_post.tcl scan_reorder.tcl clock_report.tcl)
 	$(WLR_CHANNEL_ORFS_LAYOUT) cts
 
-wlr_channel_route: wlr_channel_cts
+wlr_channel_grt: wlr_channel_cts
+	$(call wlr_channel_stale,5_1_grt.odb,grt_pre.tcl)
+	$(WLR_CHANNEL_ORFS_LAYOUT) grt
+
+wlr_channel_route: wlr_channel_grt
 	$(WLR_CHANNEL_ORFS_LAYOUT) route
+
+# Fill, final report and GDS
+wlr_channel_final: wlr_channel_route
+	$(WLR_CHANNEL_ORFS_LAYOUT) finish
 
 # Report cells, utilization and slack of the placed partition in each mode
 wlr_channel_report:

@@ -1,0 +1,11 @@
+# Channel global-route layer adjustments
+#
+# The first detailed route of this partition (stock 0.25 on every layer) left
+# most of its violations on M2 and M3 (spacing, shorts and end-of-line), with
+# global routing using 51% of M2 and M3 against 21% of M6. Lower layers here
+# get less capacity, so global routing moves demand up to M4 to M6 and leaves
+# M2 and M3 room for pin access. The adjustments are set only before global
+# routing, so that placement still sees the stock figures.
+foreach {layer adjustment} {M2 0.50 M3 0.45 M4 0.30 M5 0.20 M6 0.15} {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
