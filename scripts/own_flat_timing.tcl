@@ -1,0 +1,208 @@
+# Flat timing session, one mode at one corner
+
+proc setting {name} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    error "own_flat_timing.tcl: $name is not set"
+  }
+  return $::env($name)
+}
+
+set mode [setting OWN_MODE]
+set corner [setting OWN_CORNER]
+set out [setting OWN_OUT]
+set top [setting OWN_TOP]
+set instances [setting OWN_INSTANCES]
+puts "flat timing: mode $mode, corner $corner"
+
+# Read this corner's cells and macros
+foreach library [setting OWN_LIBERTY] {
+  read_liberty $library
+}
+
+# Link the top with each partition's netlist in place of its view
+foreach netlist [setting OWN_NETLISTS] {
+  read_verilog $netlist
+}
+link_design $top
+puts "flat timing: linked [llength [get_cells -hierarchical *]] instances"
+
+# Stop on a partition that stayed a black box
+foreach instance $instances {
+  set cell [get_cells -quiet $instance]
+  if {[llength $cell] != 1} {
+    error "own_flat_timing.tcl: no instance $instance in $top"
+  }
+  if {[llength [get_cells -quiet $instance/*]] == 0} {
+    error "own_flat_timing.tcl: $instance has no cells inside, so its netlist was not linked"
+  }
+}
+
+# Annotate each level's parasitics
+proc read_parasitics {} {
+  if {[info exists ::env(OWN_TOP_SPEF)] && $::env(OWN_TOP_SPEF) ne ""} {
+    read_spef $::env(OWN_TOP_SPEF)
+    foreach instance $::env(OWN_INSTANCES) {
+      read_spef -path $instance $::env(OWN_PARTITION_SPEF)
+    }
+    return 1
+  }
+  return 0
+}
+set annotated [read_parasitics]
+
+# Read the constraints of this mode with the tree built
+set ::SIGNOFF_MODE $mode
+set ::clock_tree_built 1
+foreach sdc [setting OWN_SDC] {
+  source $sdc
+}
+set_propagated_clock [all_clocks]
+
+# Read the parasitics again, since loads set by the constraints are timed
+# wrongly until then
+if {$annotated} {
+  read_parasitics
+  report_parasitic_annotation
+}
+
+set figures [open $out/figures_${mode}_${corner}.tsv w]
+proc figure {name value} {
+  puts $::figures "$name\t$value"
+  flush $::figures
+}
+proc ns {seconds} {
+  return [format %.4f [expr {$seconds * 1e9}]]
+}
+
+# Report slack and endpoints
+set wns_setup [sta::worst_slack_cmd max]
+set wns_hold [sta::worst_slack_cmd min]
+figure setup_wns_ns [ns $wns_setup]
+figure setup_tns_ns [ns [sta::total_negative_slack_cmd max]]
+figure hold_wns_ns [ns $wns_hold]
+figure hold_tns_ns [ns [sta::total_negative_slack_cmd min]]
+figure parasitics $annotated
+puts "flat timing: setup WNS [ns $wns_setup] ns, hold WNS [ns $wns_hold] ns"
+
+set endpoints [sta::endpoint_violation_count max]
+figure setup_violations $endpoints
+figure hold_violations [sta::endpoint_violation_count min]
+
+# Report the worst paths that cross a partition boundary
+set boundary {}
+foreach instance $instances {
+  foreach pin [get_pins $instance/*] {
+    if {[get_property $pin direction] ne "internal" && ![sta::is_clock $pin]} {
+      lappend boundary $pin
+    }
+  }
+}
+set report $out/paths_${mode}_${corner}.rpt
+close [open $report w]
+foreach side {max min} label {setup hold} {
+  set ends [find_timing_paths -path_delay $side -through $boundary -group_path_count 5 -endpoint_path_count 1 -sort_by_slack]
+  if {[llength $ends] == 0} {
+    figure crossing_${label}_ns none
+  } else {
+    figure crossing_${label}_ns [ns [[lindex $ends 0] slack]]
+    figure crossing_${label}_endpoint [get_full_name [[lindex $ends 0] pin]]
+  }
+  set stream [open $report a]
+  puts $stream "Worst $label paths through a partition boundary, mode $mode, corner $corner"
+  close $stream
+  sta::redirect_file_append_begin $report
+  foreach end $ends {
+    sta::report_path_end $end
+  }
+  sta::redirect_file_end
+}
+
+# Measure clock arrival at the partitions' clock pins and at the registers
+proc arrival {pin} {
+  set times {}
+  foreach property {arrival_max_rise arrival_min_rise} {
+    set value [get_property $pin $property]
+    if {$value ne "" && [string is double -strict $value]} {
+      lappend times $value
+    }
+  }
+  if {![llength $times]} {
+    return ""
+  }
+  return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0}]
+}
+
+proc statistics {values} {
+  if {![llength $values]} {
+    return "none"
+  }
+  set sum 0.0
+  foreach value $values {
+    set sum [expr {$sum + $value}]
+  }
+  return [format "%d %.2f %.2f %.2f" [llength $values] [tcl::mathfunc::min {*}$values] \
+    [expr {$sum / [llength $values]}] [tcl::mathfunc::max {*}$values]]
+}
+
+set clock_name [setting OWN_CLOCK]
+set clock [get_clocks $clock_name]
+figure period_ns [format %.4f [expr {[get_property $clock period] / 1000.0}]]
+set register_pins [all_registers -clock_pins -clock $clock]
+set top_times {}
+foreach instance $instances {
+  set partition_times($instance) {}
+}
+foreach pin $register_pins {
+  set time [arrival $pin]
+  if {$time eq ""} continue
+  set name [get_full_name $pin]
+  set owner ""
+  foreach instance $instances {
+    if {[string match $instance/* $name]} {
+      set owner $instance
+    }
+  }
+  if {$owner eq ""} {
+    lappend top_times $time
+  } else {
+    lappend partition_times($owner) $time
+  }
+}
+figure clock_top_registers_ps [statistics $top_times]
+foreach instance $instances {
+  figure clock_registers_${instance}_ps [statistics $partition_times($instance)]
+  set entry {}
+  foreach pin [get_pins -quiet -of_objects [get_nets -quiet $instance/$clock_name]] {
+    if {[get_property $pin direction] eq "input" && [string match $instance/* [get_full_name $pin]]} {
+      set time [arrival $pin]
+      if {$time ne ""} {
+        lappend entry $time
+      }
+    }
+  }
+  figure clock_pin_${instance}_ps [statistics $entry]
+}
+
+# Measure slew on the clock network when the constraints limit it
+if {[info exists ::env(OWN_CLOCK_SLEW_PS)] && $::env(OWN_CLOCK_SLEW_PS) ne ""} {
+  set worst 0.0
+  set worst_pin none
+  set count 0
+  foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin is_hierarchical] || ![sta::is_clock $pin]} continue
+    incr count
+    foreach property {slew_max_rise slew_max_fall} {
+      set value [get_property $pin $property]
+      if {[string is double -strict $value] && $value > $worst} {
+        set worst $value
+        set worst_pin [get_full_name $pin]
+      }
+    }
+  }
+  figure clock_slew_pins $count
+  figure clock_slew_worst_ps "[format %.2f $worst] $worst_pin"
+}
+
+figure complete 1
+close $figures
+puts "flat timing: mode $mode, corner $corner done"
