@@ -6,7 +6,7 @@ import re
 # Output pins of the kit's cells and macros; every other cell pin is an input
 CELL_OUTPUTS = {"Y", "Q", "QN", "GCLK", "H", "L", "CON", "SN", "rd_out"}
 
-TOKEN = re.compile(r"\\(\S+)\s|(\d+'[bBhHdDoO][0-9a-fA-FxXzZ_]+)|([A-Za-z_][A-Za-z0-9_$]*)|(\[[^\]]*\])|(\S)")
+TOKEN = re.compile(r"\\(\S+)\s|(\d+'[bBhHdDoO][0-9a-fA-FxXzZ_]+)|([A-Za-z_][A-Za-z0-9_$]*)|(\[[^\]]*\])|(\d+)|(\S)")
 
 
 class NetlistError(Exception):
@@ -43,7 +43,7 @@ def bus_bits(name, width):
 
 def tokens(text):
     for match in TOKEN.finditer(text):
-        escaped, constant, word, select, other = match.groups()
+        escaped, constant, word, select, count, other = match.groups()
         if escaped is not None:
             yield ("name", escaped)
         elif constant is not None:
@@ -52,6 +52,8 @@ def tokens(text):
             yield ("name", word)
         elif select is not None:
             yield ("select", select)
+        elif count is not None:
+            yield ("number", count)
         else:
             yield ("punct", other)
 
@@ -104,6 +106,18 @@ def expression_bits(parser, module):
     kind, value = parser.peek()
     if value == "{":
         parser.take()
+        if parser.peek()[0] == "number":
+            count = int(parser.take())
+            parser.take("punct", "{")
+            inner = []
+            while True:
+                inner.extend(expression_bits(parser, module))
+                if parser.peek()[1] != ",":
+                    break
+                parser.take()
+            parser.take("punct", "}")
+            parser.take("punct", "}")
+            return inner * count
         bits = []
         while True:
             bits.extend(expression_bits(parser, module))
