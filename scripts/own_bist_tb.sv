@@ -96,6 +96,7 @@ module own_bist_tb;
     logic [31:0] value;
     logic [31:0] status;
     longint started;
+    longint took;
     int polls;
     bit unused;
 
@@ -172,11 +173,12 @@ module own_bist_tb;
       tap_read(IR_BIST_STATUS, 32, 32'h0, status);
       polls++;
     end while (status[1] !== 1'b1 && cycle - started < 2 * LIMIT_CYCLES);
-    $display("own_bist_tb: BIST_STATUS %08h read at cycle %0d, %0d cycles after the request", status, cycle, cycle - started);
+    took = cycle - started;
+    $display("own_bist_tb: BIST_STATUS %08h read at cycle %0d, %0d cycles after the request", status, cycle, took);
 
     // Judge the run and every macro
     if (status[1] !== 1'b1) fail("done never read 1");
-    if (cycle - started > LIMIT_CYCLES) fail($sformatf("done read after %0d cycles, over %0d", cycle - started, LIMIT_CYCLES));
+    if (took > LIMIT_CYCLES) fail($sformatf("done read after %0d cycles, over %0d", took, LIMIT_CYCLES));
     if (status[0] !== 1'b0) fail("running still reads 1");
     if (status[2] !== 1'b0) fail("the request was refused");
     if (status[3] !== 1'b1) fail("all passed reads 0");
@@ -192,7 +194,7 @@ module own_bist_tb;
       end
     end
 
-    if (errors == 0) $display("BIST PASS: %0d macros in %0d cycles", MACROS, cycle - started);
+    if (errors == 0) $display("BIST PASS: %0d macros, done read %0d cycles after the request", MACROS, took);
     else $display("BIST FAIL: %0d errors", errors);
     $finish;
   end

@@ -1,0 +1,278 @@
+Own sign-off checks
+===================
+
+The ``signoff`` command judges each level on its own, with the partition
+``wlr_channel`` seen from the top only through its abstract and timing views.
+The scripts described here cover what it leaves out: timing and clocks across
+the two levels, the scan chains, the netlist BIST, the reset state of the
+outputs and the targets of the specification that the command does not
+measure. Each one reads the final netlists, parasitics and reports that a
+whole ``signoff run`` of each level writes, and the chain descriptions that
+the flows write. Each prints its progress, one line for each item that it
+judges, and a last line that says PASS or FAIL. A check that cannot run, for
+example because a file, a tool or a figure is missing, prints ``cannot run``
+and fails.
+
+Running the checks
+------------------
+
+The make fragment ``scripts/own.mk`` holds one target for each check and
+``own_checks``, which runs them all, goes on after a failure and fails at the
+end if any check failed. Run it from the project's root once both levels
+have passed through ``signoff run``:
+
+.. code-block:: sh
+
+   make own_checks
+
+``make signoff_all`` does everything from a clean checkout: it builds the
+partition to GDS (``wlr_channel_final``), writes the partition's views for
+the top (``wlr_top_views``), builds the top to GDS (``wlr_top_final``), runs
+``signoff run`` on ``signoff/wlr_channel.toml`` and then on
+``signoff/wlr_top.toml``, and then runs ``own_checks``. It takes hours, so it
+runs outside CI. The sign-off runs and the checks all run even when one of
+them fails, and the target fails at the end if any did.
+
+The checks find their inputs through these make variables. You can point
+them at other files, for example at the flow's results of a level that has
+not passed sign-off yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Default
+   * - ``OWN_TOP_RUN``, ``OWN_CHANNEL_RUN``
+     - ``build/signoff/wlr_top`` and ``build/signoff/wlr_channel``
+   * - ``OWN_TOP_NETLIST``, ``OWN_CHANNEL_NETLIST``
+     - ``layout/final.v`` of each run
+   * - ``OWN_CHANNEL_DEF``
+     - ``layout/final.def`` of the partition's run
+   * - ``OWN_TOP_CHAINS``
+     - ``scan_chains.txt`` in the top's flow results
+   * - ``OWN_CHANNEL_CHAINS``
+     - ``scan_chains_cts.txt`` in the partition's flow results, the order
+       after the clock tree step reorders the chains
+   * - ``OWN_BUILD``
+     - ``build/own``, where every check writes its logs
+   * - ``OWN_THREADS``
+     - 3, for Verilator
+
+The simulations take their cell models from the kit's typical Liberty of all
+three threshold flavours, which Yosys converts to Verilog. Liberty leaves out
+the clock gates, so every ``ICG*`` master gets a copy of the project's model
+in ``sim/models``, and the SRAMs use the project's overwrite models there.
+
+The checks
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Judges
+     - Limit
+     - Output in ``build/own``
+   * - ``own_flat_timing``
+     - Setup and hold in every mode at the slow and fast corners, with the
+       partitions' netlists linked into the top
+     - No negative slack
+     - ``flat_timing/``
+   * - ``own_scan_shift``
+     - A pattern shifted through every chain of the partition alone and of
+       the linked top
+     - Every bit out after exactly its chain's length
+     - ``scan_channel/``, ``scan_top/``
+   * - ``own_xcheck``
+     - The control outputs after reset, four-state
+     - None unknown
+     - ``xcheck/``
+   * - ``own_netlist_bist``
+     - Memory BIST started and read back through the TAP
+     - All 27 macros pass within 50,000 ``clk`` cycles
+     - ``bist/``
+   * - ``own_levels``
+     - SLVT share, partition utilization, chain count and balance, clock
+       arrival across levels, clock-path slew
+     - See below
+     - printed only
+   * - ``own_ir``
+     - Static drop of both levels added
+     - 2.4% of the supply
+     - printed only
+
+Flat timing
+~~~~~~~~~~~
+
+``own_flat_timing.py`` runs ``own_flat_timing.tcl`` in OpenSTA, one session
+for each mode and corner, two at a time. A session reads the platform's
+NLDM libraries of all three flavours at the corner (SS or FF) and the fakeram
+views, links the top's netlist with the partition's in place of its four
+instances, reads the top's SPEF and the partition's SPEF once for each
+instance (``read_spef -path``), and sources ``constraints/wlr_top.sdc`` with
+``SIGNOFF_MODE`` set and the tree taken as built. Each session writes
+``figures_MODE_CORNER.tsv`` and the five worst setup and hold paths that pass
+through a partition's pin in ``paths_MODE_CORNER.rpt``, and
+``flat_timing.json`` collects them.
+
+The port budgets of the top's constraints count from the mean clock arrival
+of all registers in the flat design, partitions included, where the top's own
+sign-off counts the top's registers only. Paths inside a partition are timed
+against the top's clocks as they arrive at its pin. A session fails on any
+negative slack, on a partition that stays a black box, and when no timed path
+crosses a partition boundary. ``--no-parasitics`` times unrouted levels for
+development, and its result never passes.
+
+Scan shift
+~~~~~~~~~~
+
+``own_scan_shift.py`` first traces every chain in the netlist from its
+``scan_in`` bit, through buffers and inverters, scan flops (``SI`` to ``QN``)
+and lockup latches (``D`` to ``Q``), to the ``scan_out`` bit of the same
+index. The traced order must equal the order in the chain description, line
+by line. A partition's description is mapped to the top's ports by an offset
+of 11 for each partition, so chain ``c`` of ``u_channelN`` is top chain
+``11N + c``. The top's own description must use the partition's format and
+name the top's ports.
+
+It then shifts a random pattern through all chains at once in Verilator, at
+the 100 MHz shift clock with ``test_mode`` and ``scan_en`` high and the resets
+inactive, for the longest chain's length plus 256 cycles. ``clk`` and
+``reg_clk`` are pulsed together, and ``scan_out`` is sampled late in the low
+phase of the clock. Each chain must give out each bit exactly as many cycles
+later as it has flops, inverted when it holds an odd number of inverting
+stages. A lockup latch at the end of a chain holds its bit through the high
+phase and adds no cycle. For a failing chain, the script prints the delay and
+polarity at which the output does match the input, if any.
+
+Four-state check
+~~~~~~~~~~~~~~~~
+
+``own_xcheck.py`` simulates the linked netlist in Icarus with
+``own_xcheck_tb.sv``. Every flop and SRAM word starts unknown and every input
+is known. Each reset is held low for exactly its minimum length (16 ``clk``,
+8 ``reg_clk`` and 4 ``tck`` cycles). The testbench then returns 64 command
+credits on each media port, waits for initialization, sets ``CTRL.ENABLE``
+through the register port and offers 64 host requests, while the TAP reads
+``IDCODE`` and shifts ``BYPASS``. The outputs are checked from the end of
+their own domain's reset onwards:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outputs
+     - Checked
+   * - ``host_req_ready``, ``host_rsp_valid``, ``host_cpl_valid``,
+       ``mediaN_cmd_valid``, ``mediaN_rsp_credit``, ``mediaN_dead_credit``
+     - At every falling edge of ``clk``
+   * - ``host_rsp_tag``, ``host_rsp_error``
+     - While ``host_rsp_valid`` is high
+   * - ``host_cpl_tag`` of a lane
+     - While that lane's valid is high
+   * - ``mediaN_cmd_op``, ``_addr``, ``_tag``, ``_beat``
+     - While ``mediaN_cmd_valid`` is high
+   * - ``reg_ack``
+     - At every falling edge of ``reg_clk``
+   * - ``reg_rdata``
+     - While ``reg_ack`` is high
+   * - ``tdo``
+     - At each rising edge of ``tck`` while the TAP shifts
+
+``host_rsp_data``, ``mediaN_cmd_data`` and ``scan_out`` are not checked.
+Note that Icarus reports ``$isunknown`` of a concatenation of array elements
+as unknown when every element is known, so the testbench checks each field
+alone.
+
+Netlist BIST
+~~~~~~~~~~~~
+
+``own_netlist_bist.py`` counts the 27 SRAM macros in the linked netlist and
+simulates it in Verilator with ``own_bist_tb.sv``. After the resets and
+initialization it reads ``STATUS`` through the register port until the unit
+is idle, reads ``IDCODE``, requests a run with ``BIST_START`` and reads
+``BIST_STATUS`` every 500 cycles. The run passes when ``done`` reads 1 within
+50,000 ``clk`` cycles of the Update-DR of the request, with ``running`` and
+``refused`` at 0, ``all passed`` at 1 and none of the 27 fail bits set. The
+script then reads each macro's signature through ``BIST_SELECT`` and
+``BIST_SIGNATURE`` and prints it with the macro's verdict. The cycle count
+includes up to one polling interval of about 1,500 cycles.
+
+Level targets
+~~~~~~~~~~~~~
+
+``own_levels.py`` reads both netlists, the partition's DEF and the LEF files,
+and the ``flat_timing.json`` of the last flat timing run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - How it is measured
+     - Limit
+   * - SLVT share, each level
+     - Standard cells whose master ends in ``_SL`` over all standard cells of
+       the level's own netlist, by count. The share by area is printed too.
+     - 28%
+   * - Partition utilization
+     - Cells, taps and macros over the core that the rows span, fill and
+       decap cells left out
+     - 50 to 65%, the floorplan check's band around the 53% start
+   * - Chain count
+     - ``scan_in`` bits of the top
+     - 48
+   * - Chain balance
+     - Traced flops and lockup latches of every chain, both levels
+     - Every chain at least 95% of the longest
+   * - Clock across levels
+     - For each partition, mode and corner: the mean arrival at its
+       registers against the mean at the top's registers, flat
+     - 5% of the period or 30 ps, whichever is larger
+   * - Clock-path slew
+     - Worst slew at every pin of the clock network, flat, in every session
+     - The constraints' ``set_max_transition -clock_path``
+
+Each port register of a level is held by sign-off to within the clock bar of
+its own level's mean arrival, and each level's port budgets count from that
+mean, so the difference between the two means is what the check holds to the
+same bar. The script also prints the arrival at each partition's clock pin
+and the partition's own insertion delay below it. When no constraint sets
+a clock-path slew limit, the script says so and judges none.
+
+Summed IR drop
+~~~~~~~~~~~~~~
+
+``own_ir.py`` reads the voltage files that sign-off's ``ir`` check writes
+(``ir/NET.voltage.csv``) in both runs. For each rail and partition instance it
+adds the top's worst drop at that instance's supply pins to the worst drop
+inside the partition's own run, which is fed at its pins. The specification
+allows 3% of the supply at 1.25 times the heaviest draw, and a static drop
+scales with the current, so the sum at the workload's power must stay within
+3% / 1.25 = 2.4%. The supply is taken as 0.7 V, that of sign-off's typical
+power corner, and ``--vdd`` sets another.
+
+Tests
+-----
+
+``tests/own`` feeds each script small inputs written by the tests themselves:
+hand-made gate-level netlists, chain descriptions, DEF, LEF and voltage
+files. Each test sees its script fail on a bad input, for example a chain
+with a stopped clock, a flop without reset on ``host_req_ready``, a netlist
+whose TAP stays silent, a string of buffers that misses setup across a
+partition boundary, or a drop over the limit. A few sound inputs must pass.
+``make own_test`` runs them in under a minute, with no build needed.
+
+Limits of the checks
+--------------------
+
+- The scan shift is zero-delay, so it shows connectivity and order, not
+  shift timing, which ``signoff`` judges in the ``shift`` mode.
+- The four-state check covers one reset sequence and a short run of traffic
+  with no media responses and no dead-line reports.
+- The BIST run starts from one reset, and the signatures are printed but not
+  compared with expected values.
+- Flat timing uses the platform's single set of parasitics as each level
+  wrote them, with no coupling across the boundary.
+- The clock bar across levels is the project's reading of sign-off's port
+  register rule, not a figure of the specification.
+- The utilization band comes from the floorplan check, since the
+  specification gives only the 53% start.
