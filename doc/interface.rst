@@ -315,8 +315,8 @@ a key ``k`` is an AND-EXOR network:
 ``F(x, k)[i] = x[(i+1) % 14] ^ (x[(i+2) % 14] & k[i]) ^ (x[(i+5) % 14] & x[(i+9) % 14]) ^ k[(i+3) % 14]``
 
 Bits [27:26] of the permuted address select the channel. The channel-local
-address ``c = p[25:0]`` splits into the region ``c[25:22]`` and the line
-offset ``la = c[21:0]``, with ``N = 2**22`` lines a region (16 regions).
+address ``c = p[25:0]`` splits into the region ``c[25:23]`` and the line
+offset ``la = c[22:0]``, with ``N = 2**23`` lines a region (8 regions).
 
 Each region has ``start`` (0 to N-1), ``gap`` (0 to N) and a write count. The
 slot of offset ``la`` is ``pa = (la + start) % N``, plus one when
@@ -467,17 +467,17 @@ is disabled do not keep it from being idle.
      - Access
    * - 0
      - Region ``start``
-     - region
-     - bits [21:0]
+     - region, 0 to 7
+     - bits [22:0]
      - RW, idle only
    * - 1
      - Region ``gap``
-     - region
-     - bits [22:0]
+     - region, 0 to 7
+     - bits [23:0]
      - RW, idle only
    * - 2
      - Region write count
-     - region
+     - region, 0 to 7
      - bits [15:0]
      - RW, idle only
    * - 3

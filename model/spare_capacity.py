@@ -7,9 +7,8 @@ import statistics
 import sys
 import time
 
-from wlr_model import OFFSET_BITS, SpareTable, single_row, skewed_row
+from wlr_model import OFFSET_BITS, REGIONS, SpareTable, single_row, skewed_row
 
-REGIONS = 16
 LINES = 1 << OFFSET_BITS
 
 

@@ -12,7 +12,9 @@ KEY_BITS = 14
 KEY_MASK = (1 << KEY_BITS) - 1
 HOST_ADDR_BITS = 28
 CHANNEL_ADDR_BITS = 26
-OFFSET_BITS = 22
+REGIONS = 8
+REGION_BITS = REGIONS.bit_length() - 1
+OFFSET_BITS = CHANNEL_ADDR_BITS - REGION_BITS
 
 AREA_DATA = 0
 AREA_GAP = 1
@@ -335,6 +337,7 @@ class Channel:
         self.read_errors = set()
         self.moves = 0
         self.outcomes = []
+        self.parity_pending = False
 
     def region(self, number):
         if number not in self.regions:
@@ -386,9 +389,10 @@ class Channel:
 class Unit:
     """Transaction-level model of wlr_top with its four partitions."""
 
-    def __init__(self, offset_bits=OFFSET_BITS, instant_moves=True):
+    def __init__(self, offset_bits=OFFSET_BITS, instant_moves=True, deferred_parity=False):
         self.offset_bits = offset_bits
         self.instant_moves = instant_moves
+        self.deferred_parity = deferred_parity
         self.channels = [Channel(index, offset_bits) for index in range(CHANNELS)]
         self.free_list = FreeList()
         self.log = RetirementLog()
@@ -410,6 +414,7 @@ class Unit:
             channel.dropped = 0
             channel.deadline_queue = []
             channel.outcomes = []
+            channel.parity_pending = False
         self.initialize()
 
     def initialize(self):
@@ -437,7 +442,7 @@ class Unit:
 
     def idle(self):
         return (not self.enable and self.init_done and not self.bist_active
-                and not self.pending_moves())
+                and not self.pending_moves() and not self.parity_events_pending())
 
     def ready(self):
         return self.enable and self.init_done and not self.bist_active
@@ -520,11 +525,27 @@ class Unit:
         channel.moves += 1
         self.collect_parity()
 
+    # Parity events
+    # A partition reports a parity error to the top as an event on its
+    # retirement-record port, which can wait for a record credit. With
+    # deferred_parity the event stays pending until deliver_parity(), and a
+    # pending event keeps the unit from being idle.
     def collect_parity(self):
         for channel in self.channels:
             if channel.spare_table.parity_errors:
-                self.error |= ERROR_PARITY
+                channel.parity_pending = True
                 channel.spare_table.parity_errors = 0
+        if not self.deferred_parity:
+            self.deliver_parity()
+
+    def deliver_parity(self):
+        for channel in self.channels:
+            if channel.parity_pending:
+                self.error |= ERROR_PARITY
+                channel.parity_pending = False
+
+    def parity_events_pending(self):
+        return any(channel.parity_pending for channel in self.channels)
 
     # Dead-line reports
     def report_dead(self, channel_index, media_address):
@@ -706,7 +727,7 @@ class Unit:
             if target == TARGET_START:
                 region.start = data & (channel.lines - 1)
             elif target == TARGET_GAP:
-                region.gap = min(data & 0x7FFFFF, channel.lines)
+                region.gap = min(data & ((2 << channel.offset_bits) - 1), channel.lines)
             else:
                 region.count = data & 0xFFFF
         elif target == TARGET_SPARE_ENTRY and index < 1024:

@@ -40,6 +40,8 @@ module wlr_tb_host
   int tag_id [256];
   int next_tag = 0;
   int reset_edges = 0;
+  bit cpl_stalled = 1'b0;
+  int cpl_phase_left = 0;
 
   initial begin
     host_req_valid = 1'b0;
@@ -105,7 +107,7 @@ module wlr_tb_host
       host_writes_total++;
       shadow[host_req_addr] = host_req_data;
       write_issued[t] = 1'b0;
-      count_write(channel, int'(local_address[25:22]));
+      count_write(channel, local_region(local_address));
     end else begin
       host_reads++;
       read_served[t] = 1'b0;
@@ -236,8 +238,22 @@ module wlr_tb_host
     host_req_valid <= host_offering;
 
     // Backpressure on responses and completions
+    // With cpl_stall_max set, host_cpl_ready also drops for whole stretches of up to that many cycles, so that
+    // completions pile up in the unit and its request queues fill behind them.
     host_rsp_ready <= random_range(0, 99) < rsp_ready_percent;
-    host_cpl_ready <= random_range(0, 99) < cpl_ready_percent;
+    if (cpl_stall_max > 0 && cpl_phase_left == 0) begin
+      cpl_stalled = !cpl_stalled;
+      cpl_phase_left = cpl_stalled ? random_range(cpl_stall_max / 4, cpl_stall_max) : random_range(1, cpl_run_max);
+      if (cpl_stalled) cpl_stalls++;
+    end
+    if (cpl_stall_max == 0) begin
+      cpl_stalled = 1'b0;
+      cpl_phase_left = 0;
+    end else begin
+      cpl_phase_left--;
+    end
+    if (cpl_stalled) cpl_stall_cycles++;
+    host_cpl_ready <= !cpl_stalled && random_range(0, 99) < cpl_ready_percent;
   end
 
 endmodule

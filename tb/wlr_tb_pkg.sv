@@ -6,8 +6,13 @@ package wlr_tb_pkg;
 
   // Sizes from the interface
   localparam int CHANNELS = 4;
-  localparam int REGIONS = 16;
-  localparam int LINES = 1 << 22;
+  localparam int REGIONS = 8;
+  localparam int REGION_BITS = $clog2(REGIONS);
+  localparam int OFFSET_BITS = 26 - REGION_BITS;
+  localparam int SLOT_BITS = OFFSET_BITS + 1;
+  localparam int LINES = 1 << OFFSET_BITS;
+  localparam logic [31:0] START_MASK = 32'(LINES - 1);
+  localparam logic [31:0] GAP_MASK = 32'(2 * LINES - 1);
   localparam int SPARE_LINES = 2048;
   localparam int SPARE_ROWS = 256;
   localparam int SPARE_BANKS = 4;
@@ -194,14 +199,36 @@ package wlr_tb_pkg;
     return {check, spare_id};
   endfunction
 
+  // Slot addresses and channel-local addresses
+  // A slot address is {region, slot} with slot N the gap line, and a channel-local address is {region, offset}.
+  function automatic logic [26:0] slot_address(int region, longint slot);
+    return {REGION_BITS'(region), SLOT_BITS'(slot)};
+  endfunction
+
+  function automatic int slot_region(logic [26:0] slot_address);
+    return int'(slot_address[26:SLOT_BITS]);
+  endfunction
+
+  function automatic logic [SLOT_BITS-1:0] slot_number(logic [26:0] slot_address);
+    return slot_address[SLOT_BITS-1:0];
+  endfunction
+
+  function automatic logic [25:0] local_line(int region, longint offset);
+    return {REGION_BITS'(region), OFFSET_BITS'(offset)};
+  endfunction
+
+  function automatic int local_region(logic [25:0] local_address);
+    return int'(local_address[25:OFFSET_BITS]);
+  endfunction
+
   // Media address of an unretired slot
   function automatic logic [27:0] slot_media(logic [26:0] slot_address);
-    logic [3:0] region;
-    logic [22:0] slot;
-    region = slot_address[26:23];
-    slot = slot_address[22:0];
-    if (slot == 23'(LINES)) return {AREA_GAP, 22'b0, region};
-    return {AREA_DATA, region, slot[21:0]};
+    logic [REGION_BITS-1:0] region;
+    logic [SLOT_BITS-1:0] slot;
+    region = slot_address[26:SLOT_BITS];
+    slot = slot_address[SLOT_BITS-1:0];
+    if (slot == SLOT_BITS'(LINES)) return {AREA_GAP, (26 - REGION_BITS)'(0), region};
+    return {AREA_DATA, region, slot[OFFSET_BITS-1:0]};
   endfunction
 
   function automatic logic [27:0] spare_media(logic [10:0] spare_id);
@@ -210,14 +237,14 @@ package wlr_tb_pkg;
 
   // Slot named by a media address
   function automatic logic [26:0] media_slot(logic [27:0] media_address);
-    if (media_address[27:26] == AREA_GAP) return {media_address[3:0], 23'(LINES)};
-    return {media_address[25:22], 1'b0, media_address[21:0]};
+    if (media_address[27:26] == AREA_GAP) return slot_address(int'(media_address[REGION_BITS-1:0]), LINES);
+    return {media_address[25:OFFSET_BITS], 1'b0, media_address[OFFSET_BITS-1:0]};
   endfunction
 
   function automatic bit media_address_valid(logic [27:0] media_address);
     case (media_address[27:26])
       AREA_DATA: return 1'b1;
-      AREA_GAP: return media_address[25:4] == '0;
+      AREA_GAP: return media_address[25:REGION_BITS] == '0;
       AREA_SPARE: return media_address[25:11] == '0;
       default: return 1'b0;
     endcase
@@ -287,8 +314,8 @@ package wlr_tb_pkg;
   bit ready_forbidden = 1'b1;
   bit dead_credit_forbidden = 1'b0;
 
-  logic [21:0] region_start [CHANNELS][REGIONS];
-  logic [22:0] region_gap [CHANNELS][REGIONS];
+  logic [OFFSET_BITS-1:0] region_start [CHANNELS][REGIONS];
+  logic [SLOT_BITS-1:0] region_gap [CHANNELS][REGIONS];
   int region_count [CHANNELS][REGIONS];
   int moves_due [CHANNELS][REGIONS];
   int moves_done [CHANNELS][REGIONS];
@@ -317,7 +344,7 @@ package wlr_tb_pkg;
     for (int c = 0; c < CHANNELS; c++) begin
       for (int r = 0; r < REGIONS; r++) begin
         region_start[c][r] = '0;
-        region_gap[c][r] = 23'(LINES);
+        region_gap[c][r] = SLOT_BITS'(LINES);
         region_count[c][r] = 0;
         moves_due[c][r] = 0;
         moves_done[c][r] = 0;
@@ -348,12 +375,12 @@ package wlr_tb_pkg;
 
   // Map a channel-local address
   function automatic logic [26:0] local_slot(int channel, logic [25:0] local_address);
-    logic [3:0] region;
+    int region;
     logic [23:0] slot;
-    region = local_address[25:22];
-    slot = startgap_slot({2'b0, local_address[21:0]}, {2'b0, region_start[channel][region]},
-                         {1'b0, region_gap[channel][region]});
-    return {region, slot[22:0]};
+    region = local_region(local_address);
+    slot = startgap_slot(24'(local_address[OFFSET_BITS-1:0]), 24'(region_start[channel][region]),
+                         24'(region_gap[channel][region]));
+    return slot_address(region, slot);
   endfunction
 
   function automatic logic [27:0] translate_slot(int channel, logic [26:0] slot_address);
@@ -378,34 +405,34 @@ package wlr_tb_pkg;
   // Find the host line in a slot
   // The slot that holds no line returns all ones.
   function automatic logic [27:0] host_at_slot(int channel, logic [26:0] slot_address);
-    logic [3:0] region;
+    int region;
     longint offset;
-    region = slot_address[26:23];
-    offset = startgap_offset({1'b0, slot_address[22:0]}, {2'b0, region_start[channel][region]},
-                             {1'b0, region_gap[channel][region]});
+    region = slot_region(slot_address);
+    offset = startgap_offset(24'(slot_number(slot_address)), 24'(region_start[channel][region]),
+                             24'(region_gap[channel][region]));
     if (offset < 0) return '1;
-    return host_of_local(channel, {region, offset[21:0]});
+    return host_of_local(channel, local_line(region, offset));
   endfunction
 
   // Slots of a region's next move
   function automatic logic [26:0] move_source(int channel, int region);
-    logic [22:0] gap;
-    gap = region_gap[channel][region];
-    if (gap == 0) return {4'(region), 23'(LINES)};
-    return {4'(region), gap - 23'd1};
+    longint gap;
+    gap = longint'(region_gap[channel][region]);
+    if (gap == 0) return slot_address(region, LINES);
+    return slot_address(region, gap - 1);
   endfunction
 
   function automatic logic [26:0] move_destination(int channel, int region);
-    logic [22:0] gap;
-    gap = region_gap[channel][region];
-    if (gap == 0) return {4'(region), 23'd0};
-    return {4'(region), gap};
+    longint gap;
+    gap = longint'(region_gap[channel][region]);
+    if (gap == 0) return slot_address(region, 0);
+    return slot_address(region, gap);
   endfunction
 
   function automatic void apply_move(int channel, int region);
     if (region_gap[channel][region] == 0) begin
-      region_start[channel][region] = 22'((longint'(region_start[channel][region]) + 1) % LINES);
-      region_gap[channel][region] = 23'(LINES);
+      region_start[channel][region] = OFFSET_BITS'((longint'(region_start[channel][region]) + 1) % LINES);
+      region_gap[channel][region] = SLOT_BITS'(LINES);
     end else begin
       region_gap[channel][region] = region_gap[channel][region] - 1;
     end
@@ -508,6 +535,10 @@ package wlr_tb_pkg;
   // Host port settings and counters
   int rsp_ready_percent = 100;
   int cpl_ready_percent = 100;
+  int cpl_stall_max = 0;
+  int cpl_run_max = 0;
+  longint cpl_stall_cycles = 0;
+  longint cpl_stalls = 0;
   int request_timeout = 6000;
   bit measuring = 1'b0;
   longint host_accepted = 0;
@@ -574,7 +605,9 @@ package wlr_tb_pkg;
 
   // Test sequences
 
-  localparam int WORKLOAD_INTERVAL = 6;
+  // Keep a move in flight in most cycles of every channel. A shorter interval lets a region's next move fall due
+  // before its last one is done, and the writes held for that rule then cost throughput.
+  localparam int WORKLOAD_INTERVAL = 8;
   localparam int WORKLOAD_WARMUP = 1500;
   localparam int WORKLOAD_WINDOW = 4000;
 
@@ -900,10 +933,10 @@ package wlr_tb_pkg;
       gap_interval = value;
     endtask
 
-    task set_region(input int channel, input int region, input logic [21:0] start,
-                              input logic [22:0] gap, input int count);
-      ind_write(TARGET_START, channel, region, {10'b0, start});
-      ind_write(TARGET_GAP, channel, region, {9'b0, gap});
+    task set_region(input int channel, input int region, input logic [OFFSET_BITS-1:0] start,
+                              input logic [SLOT_BITS-1:0] gap, input int count);
+      ind_write(TARGET_START, channel, region, 32'(start));
+      ind_write(TARGET_GAP, channel, region, 32'(gap));
       ind_write(TARGET_COUNT, channel, region, 32'(count));
       region_start[channel][region] = start;
       region_gap[channel][region] = gap;
@@ -930,8 +963,14 @@ package wlr_tb_pkg;
       return 28'(random32());
     endfunction
 
+    // Pick any region but one
+    function int other_region(int region);
+      int other = random_range(0, REGIONS - 2);
+      return (other >= region) ? other + 1 : other;
+    endfunction
+
     function logic [27:0] region_line(int channel, int region);
-      return host_of_local(channel, {4'(region), 22'(random32())});
+      return host_of_local(channel, local_line(region, random32()));
     endfunction
 
     function int channel_of(logic [27:0] address);
@@ -1087,8 +1126,8 @@ package wlr_tb_pkg;
         for (int r = 0; r < REGIONS; r++) begin
           if (host_writes[c][r] > 0 && checked < limit) begin
             ind_expect(TARGET_COUNT, c, r, 32'(region_count[c][r]), 32'hFFFF, {what, ": write count"});
-            ind_expect(TARGET_GAP, c, r, {9'b0, region_gap[c][r]}, 32'h7FFFFF, {what, ": gap"});
-            ind_expect(TARGET_START, c, r, {10'b0, region_start[c][r]}, 32'h3FFFFF, {what, ": start"});
+            ind_expect(TARGET_GAP, c, r, 32'(region_gap[c][r]), GAP_MASK, {what, ": gap"});
+            ind_expect(TARGET_START, c, r, 32'(region_start[c][r]), START_MASK, {what, ": start"});
             checked++;
           end
         end
@@ -1159,7 +1198,7 @@ package wlr_tb_pkg;
       note("workload: reading back a sample");
       foreach (written[i]) void'(read_line(written[i]));
       check_quiet("workload");
-      check_region_counts("workload", 16);
+      check_region_counts("workload", 2 * REGIONS);
     endtask
 
     // Latency and reference vectors
@@ -1170,6 +1209,7 @@ package wlr_tb_pkg;
       string line;
       logic [111:0] feistel_word;
       logic [95:0] startgap_word;
+      bit full_gap_seen;
 
       file = $fopen("tests/cases/feistel_vectors.hex", "r");
       count = 0;
@@ -1177,6 +1217,7 @@ package wlr_tb_pkg;
         fail("cannot read tests/cases/feistel_vectors.hex");
       end else begin
         while ($fgets(line, file) > 0) begin
+          if (line.substr(0, 1) == "//") continue;
           if ($sscanf(line, "%h", feistel_word) == 1) begin
             logic [27:0] host;
             logic [27:0] permuted;
@@ -1191,6 +1232,8 @@ package wlr_tb_pkg;
               fail($sformatf("Feistel vector %0d does not invert", count));
             end
             count++;
+          end else begin
+            fail($sformatf("tests/cases/feistel_vectors.hex: unreadable line %s", line));
           end
         end
         $fclose(file);
@@ -1200,10 +1243,12 @@ package wlr_tb_pkg;
 
       file = $fopen("tests/cases/startgap_vectors.hex", "r");
       count = 0;
+      full_gap_seen = 1'b0;
       if (file == 0) begin
         fail("cannot read tests/cases/startgap_vectors.hex");
       end else begin
         while ($fgets(line, file) > 0) begin
+          if (line.substr(0, 1) == "//") continue;
           if ($sscanf(line, "%h", startgap_word) == 1) begin
             logic [23:0] slot;
             slot = startgap_slot(startgap_word[95:72], startgap_word[71:48], startgap_word[47:24]);
@@ -1213,11 +1258,20 @@ package wlr_tb_pkg;
             if (startgap_offset(slot, startgap_word[71:48], startgap_word[47:24]) != longint'(startgap_word[95:72])) begin
               fail($sformatf("start-gap vector %0d does not invert", count));
             end
+
+            // Reject vectors made for another region size
+            if (startgap_word[95:72] >= LINES || startgap_word[71:48] >= LINES || startgap_word[47:24] > LINES) begin
+              fail($sformatf("start-gap vector %0d: %024h lies outside a region of %0d lines", count, startgap_word, LINES));
+            end
+            if (startgap_word[47:24] == LINES) full_gap_seen = 1'b1;
             count++;
+          end else begin
+            fail($sformatf("tests/cases/startgap_vectors.hex: unreadable line %s", line));
           end
         end
         $fclose(file);
         if (count == 0) fail("tests/cases/startgap_vectors.hex holds no vector");
+        if (!full_gap_seen) fail($sformatf("tests/cases/startgap_vectors.hex holds no vector with gap N = %0d", LINES));
         note($sformatf("latency: %0d start-gap vectors checked", count));
       end
     endtask
@@ -1284,11 +1338,22 @@ package wlr_tb_pkg;
       note("mixed: backpressure on responses and completions, media credits withheld");
       rsp_ready_percent = 60;
       cpl_ready_percent = 50;
+      cpl_stall_max = 60;
+      cpl_run_max = 20;
       random_traffic(2500, 50, 70, pool, 3);
       credit_storm(1500);
       drain("mixed phase 2");
       rsp_ready_percent = 100;
       cpl_ready_percent = 100;
+
+      note("mixed: completions held for long stretches while writes pile up");
+      cpl_stall_max = 300;
+      cpl_run_max = 30;
+      random_traffic(1500, 85, 0, pool, 0);
+      drain("mixed phase 3");
+      cpl_stall_max = 0;
+      note($sformatf("mixed: host_cpl_ready held low in %0d stretches, %0d cycles in all", cpl_stalls, cpl_stall_cycles));
+      if (cpl_stalls < 10) fail($sformatf("mixed: only %0d completion stalls", cpl_stalls));
 
       note("mixed: new keys and interval");
       disable_unit();
@@ -1315,7 +1380,7 @@ package wlr_tb_pkg;
       if (status[STATUS_INIT_DONE]) note("hazards: initialization ended before the refused writes were checked");
       wait_init();
       expect_errors(32'h1 << ERROR_REFUSED, "state write during initialization");
-      ind_expect(TARGET_START, 0, 3, 32'd0, 32'h3FFFFF, "start after a refused write");
+      ind_expect(TARGET_START, 0, 3, 32'd0, START_MASK, "start after a refused write");
       expect_register(REG_KEY1, 32'h0, 32'h3FFF, "KEY1 after a refused write");
     endtask
 
@@ -1363,8 +1428,8 @@ package wlr_tb_pkg;
 
       note($sformatf("hazards: held write to a move source with the queue filling behind it, ch%0d", channel));
       for (int i = 0; i < 40; i++) begin
-        if (i % 2 == 0) void'(write_line(region_line(channel, random_range(4, REGIONS - 1))));
-        else void'(read_line(region_line(channel, random_range(4, REGIONS - 1))));
+        if (i % 2 == 0) void'(write_line(region_line(channel, other_region(region))));
+        else void'(read_line(region_line(channel, other_region(region))));
       end
       cycles(80);
 
@@ -1389,7 +1454,7 @@ package wlr_tb_pkg;
       line = host_at_slot(channel, move_source(channel, region));
       fill_count(channel, region, effective_interval(gap_interval) - 1, line);
       command_credit_hold[channel] = 1'b1;
-      for (int i = 0; i < 20; i++) void'(read_line(region_line(channel, random_range(8, REGIONS - 1))));
+      for (int i = 0; i < 20; i++) void'(read_line(region_line(channel, other_region(region))));
       cycles(60);
       void'(write_line(line));
       do other = region_line(channel, region);
@@ -1412,10 +1477,10 @@ package wlr_tb_pkg;
           int channel = (5 * order + spacing) % CHANNELS;
           note($sformatf("hazards: write to the move source %s the trigger, %0d idle cycles apart, ch%0d",
                          order == 0 ? "before" : "after", spacing, channel));
-          line = host_at_slot(channel, move_source(channel, 9));
-          fill_count(channel, 9, order == 0 ? interval - 2 : interval - 1, line);
-          line = host_at_slot(channel, move_source(channel, 9));
-          do trigger = region_line(channel, 9);
+          line = host_at_slot(channel, move_source(channel, 1));
+          fill_count(channel, 1, order == 0 ? interval - 2 : interval - 1, line);
+          line = host_at_slot(channel, move_source(channel, 1));
+          do trigger = region_line(channel, 1);
           while (trigger == line);
           if (order == 0) begin
             void'(write_line(line));
@@ -1523,24 +1588,24 @@ package wlr_tb_pkg;
       command_credit_hold[0] = 1'b0;
       drain("queued writes");
       wait_idle("queued writes");
-      ind_expect(TARGET_START, 0, 3, {10'b0, region_start[0][3]}, 32'h3FFFFF, "start after a refused write");
+      ind_expect(TARGET_START, 0, 3, 32'(region_start[0][3]), START_MASK, "start after a refused write");
       expect_register(REG_KEY0, {18'b0, keys[0]}, 32'h3FFF, "KEY0 after a refused write");
       expect_register(REG_GAP_INTERVAL, 32'(gap_interval), 32'hFFFF, "GAP_INTERVAL after a refused write");
-      set_region(0, 3, region_start[0][3] + 22'd5, region_gap[0][3], region_count[0][3]);
+      set_region(0, 3, region_start[0][3] + OFFSET_BITS'(5), region_gap[0][3], region_count[0][3]);
       expect_errors(32'h0, "start written while idle");
 
       note("hazards: state write while a move is in flight");
       enable_unit();
-      read_hold_address[1] = translate_slot(1, move_source(1, 11));
+      read_hold_address[1] = translate_slot(1, move_source(1, 6));
       read_hold_valid[1] = 1'b1;
-      start_move(1, 11, '1);
+      start_move(1, 6, '1);
       disable_unit();
-      ind_write(TARGET_GAP, 1, 11, 32'd17);
+      ind_write(TARGET_GAP, 1, 6, 32'd17);
       expect_errors(32'h1 << ERROR_REFUSED, "gap written during a move");
       read_hold_valid[1] = 1'b0;
       drain("move during a refused write");
       wait_idle("move during a refused write");
-      ind_expect(TARGET_GAP, 1, 11, {9'b0, region_gap[1][11]}, 32'h7FFFFF, "gap after a refused write during a move");
+      ind_expect(TARGET_GAP, 1, 6, 32'(region_gap[1][6]), GAP_MASK, "gap after a refused write during a move");
       enable_unit();
     endtask
 
@@ -1551,13 +1616,13 @@ package wlr_tb_pkg;
       set_gap_interval(8);
       enable_unit();
       hazard_hot_region(1, 5);
-      hazard_hot_region(3, 10);
+      hazard_hot_region(3, 2);
       for (int c = 0; c < CHANNELS; c++) hazard_write_read_in_move(c, 3 + c);
       hazard_copy_after_write(3, 7);
       hazard_copy_after_write(0, 7);
       hazard_race_offsets();
-      for (int c = 0; c < CHANNELS; c++) hazard_hammer(c, 12);
-      for (int c = 0; c < CHANNELS; c++) hazard_commit_window(c, 13);
+      for (int c = 0; c < CHANNELS; c++) hazard_hammer(c, 6);
+      for (int c = 0; c < CHANNELS; c++) hazard_commit_window(c, 7);
       hazard_all_regions(2);
       hazard_all_regions(3);
       hazard_refused_when_busy();
@@ -1591,11 +1656,11 @@ package wlr_tb_pkg;
 
       // Wrap one region twice
       note("copies: region wrapped from gap 1 at start N-1");
-      set_region(1, 2, 22'(LINES - 1), 23'd1, 0);
+      set_region(1, 2, OFFSET_BITS'(LINES - 1), SLOT_BITS'(1), 0);
       enable_unit();
-      line_a = host_at_slot(1, {4'd2, 23'd0});
-      line_b = host_at_slot(1, {4'd2, 23'(LINES)});
-      line_c = host_at_slot(1, {4'd2, 23'd2});
+      line_a = host_at_slot(1, slot_address(2, 0));
+      line_b = host_at_slot(1, slot_address(2, LINES));
+      line_c = host_at_slot(1, slot_address(2, 2));
       void'(write_line(line_a));
       void'(write_line(line_b));
       void'(write_line(line_c));
@@ -1603,7 +1668,7 @@ package wlr_tb_pkg;
       void'(write_line(region_line(1, 2)));
       void'(write_line(region_line(1, 2)));
       drain("first wrap");
-      if (region_start[1][2] != 0 || region_gap[1][2] != 23'(LINES - 1)) begin
+      if (region_start[1][2] != 0 || region_gap[1][2] != SLOT_BITS'(LINES - 1)) begin
         fail($sformatf("first wrap left start %0d gap %0d", region_start[1][2], region_gap[1][2]));
       end
       void'(read_line(line_a));
@@ -1614,22 +1679,22 @@ package wlr_tb_pkg;
       note("copies: region wrapped again from gap 0 at start 5");
       disable_unit();
       wait_idle("second wrap");
-      set_region(1, 2, 22'd5, 23'd0, 0);
+      set_region(1, 2, OFFSET_BITS'(5), SLOT_BITS'(0), 0);
       enable_unit();
-      line_a = host_at_slot(1, {4'd2, 23'(LINES)});
-      line_b = host_at_slot(1, {4'd2, 23'd1});
+      line_a = host_at_slot(1, slot_address(2, LINES));
+      line_b = host_at_slot(1, slot_address(2, 1));
       void'(write_line(line_a));
       void'(write_line(line_b));
       drain("second wrap");
-      if (region_start[1][2] != 6 || region_gap[1][2] != 23'(LINES)) begin
+      if (region_start[1][2] != 6 || region_gap[1][2] != SLOT_BITS'(LINES)) begin
         fail($sformatf("second wrap left start %0d gap %0d", region_start[1][2], region_gap[1][2]));
       end
       void'(read_line(line_a));
       void'(read_line(line_b));
-      void'(read_line(host_at_slot(1, {4'd2, 23'd0})));
+      void'(read_line(host_at_slot(1, slot_address(2, 0))));
       drain("second wrap");
-      ind_expect(TARGET_START, 1, 2, 32'd6, 32'h3FFFFF, "start after the second wrap");
-      ind_expect(TARGET_GAP, 1, 2, 32'(LINES), 32'h7FFFFF, "gap after the second wrap");
+      ind_expect(TARGET_START, 1, 2, 32'd6, START_MASK, "start after the second wrap");
+      ind_expect(TARGET_GAP, 1, 2, 32'(LINES), GAP_MASK, "gap after the second wrap");
 
       // Move across retired slots
       note("copies: moves across a retired gap line and a retired slot");
@@ -1637,13 +1702,13 @@ package wlr_tb_pkg;
       wait_idle("retired slots");
       set_gap_interval(4);
       enable_unit();
-      line_a = host_at_slot(2, {4'd6, 23'(LINES - 1)});
-      line_b = host_at_slot(2, {4'd6, 23'(LINES - 2)});
+      line_a = host_at_slot(2, slot_address(6, LINES - 1));
+      line_b = host_at_slot(2, slot_address(6, LINES - 2));
       void'(write_line(line_a));
       void'(write_line(line_b));
       drain("retired slots");
-      dead_queue[2].push_back({AREA_GAP, 22'b0, 4'd6});
-      dead_queue[2].push_back(slot_media({4'd6, 23'(LINES - 2)}));
+      dead_queue[2].push_back(slot_media(slot_address(6, LINES)));
+      dead_queue[2].push_back(slot_media(slot_address(6, LINES - 2)));
       wait_retired(2, "retired slots");
       drain("retired slots");
       for (int i = 0; i < 6; i++) begin
@@ -1653,7 +1718,7 @@ package wlr_tb_pkg;
         void'(write_line(address));
       end
       drain("retired slots");
-      if (region_gap[2][6] != 23'(LINES - 2)) fail($sformatf("retired slots: gap %0d after two moves", region_gap[2][6]));
+      if (region_gap[2][6] != SLOT_BITS'(LINES - 2)) fail($sformatf("retired slots: gap %0d after two moves", region_gap[2][6]));
       void'(read_line(line_a));
       void'(read_line(line_b));
       drain("retired slots");
@@ -1689,7 +1754,7 @@ package wlr_tb_pkg;
       if (result_error[id]) fail("second read after a transient media error returned an error");
 
       note("copies: retirement of a line read with an error");
-      line_c = region_line(0, 8);
+      line_c = region_line(0, 7);
       void'(write_line(line_c));
       drain("bad retirement");
       error_inject_address[0] = local_media(0, 26'(permute(line_c)));
@@ -1821,6 +1886,7 @@ package wlr_tb_pkg;
       int head;
       logic [27:0] line;
       int errors_expected;
+      int refused_writes;
 
       power_on();
       set_keys(14'(random32()), 14'(random32()), 14'(random32()));
@@ -1829,7 +1895,7 @@ package wlr_tb_pkg;
       enable_unit();
       cycles(20);
       disable_unit();
-      slot = {4'd3, 23'h1234};
+      slot = slot_address(3, 'h1234);
       dead_queue[1].push_back(slot_media(slot));
       cycles(300);
       if (retire_pending[1].size() != 1 || retirements_done[1] != 0) fail("report processed while disabled");
@@ -1841,10 +1907,10 @@ package wlr_tb_pkg;
       drain("retired line");
 
       note("retire: duplicate reports back to back");
-      slot = {4'd9, 23'h0777};
+      slot = slot_address(5, 'h0777);
       dead_queue[2].push_back(slot_media(slot));
       dead_queue[2].push_back(slot_media(slot));
-      dead_queue[2].push_back(slot_media({4'd9, 23'h0778}));
+      dead_queue[2].push_back(slot_media(slot_address(5, 'h0778)));
       wait_retired(2, "back-to-back duplicates");
       drain("back-to-back duplicates");
       cycles(50);
@@ -1861,7 +1927,7 @@ package wlr_tb_pkg;
       for (int c = 0; c < CHANNELS; c++) retire_crowded(c);
 
       note("retire: reports on all four channels at once");
-      for (int c = 0; c < CHANNELS; c++) dead_queue[c].push_back(slot_media({4'(12 + c), 23'h0100 + 23'(c)}));
+      for (int c = 0; c < CHANNELS; c++) dead_queue[c].push_back(slot_media(slot_address(4 + c, 'h0100 + c)));
       for (int c = 0; c < CHANNELS; c++) wait_retired(c, "four channels");
       drain("four channels");
       check_counts("four channels");
@@ -1880,12 +1946,12 @@ package wlr_tb_pkg;
       free_ids.push_back(head);
       expect_errors(32'h0, "pool settings written while idle");
       enable_unit();
-      dead_queue[3].push_back(slot_media({4'd1, 23'h00ABC}));
+      dead_queue[3].push_back(slot_media(slot_address(1, 'h00ABC)));
       wait_retired(3, "last spare");
-      dead_queue[3].push_back(slot_media({4'd1, 23'h00ABD}));
+      dead_queue[3].push_back(slot_media(slot_address(1, 'h00ABD)));
       cycles(300);
       drain("empty pool");
-      if (spare_map[{2'd3, 27'({4'd1, 23'h00ABC})}] != 11'(head)) fail("single-bit error in a free-list entry not corrected");
+      if (spare_map[{2'd3, slot_address(1, 'h00ABC)}] != 11'(head)) fail("single-bit error in a free-list entry not corrected");
       errors_expected = (1 << ERROR_POOL_EMPTY);
       expect_errors(errors_expected, "empty pool");
 
@@ -1893,7 +1959,7 @@ package wlr_tb_pkg;
       drain("parity");
       disable_unit();
       wait_idle("parity");
-      slot = {4'd5, 23'h0033};
+      slot = slot_address(5, 'h0033);
       ind_write(TARGET_SPARE, 2, {2'd1, spare_row(1, slot)}, spare_entry(slot, 11'd5) ^ 32'h1);
       enable_unit();
       line = host_at_slot(2, slot);
@@ -1903,10 +1969,63 @@ package wlr_tb_pkg;
       expect_errors(32'h1 << ERROR_PARITY, "read of a bad-parity entry");
       disable_unit();
       wait_idle("parity");
+
+      // Retire the slot in bank 0, so that each report of it is dropped and also reads the bad word in bank 1.
+      // The drop record goes first, so the parity event can still wait for a record credit after the unit is
+      // disabled and everything else is empty. An idle-only write then lands at offsets around that moment.
+      note("retire: parity events of dropped reports pending as the unit is disabled");
+      ind_write(TARGET_SPARE, 2, {2'd0, spare_row(0, slot)}, spare_entry(slot, 11'd7));
+      spare_map[{2'd2, slot}] = 11'd7;
+      forget_host_data();
+      refused_writes = 0;
+      for (int offset = 0; offset < 16; offset += 2) begin
+        logic [31:0] interval;
+        int requested = effective_interval(gap_interval) + 1;
+        bit accepted;
+        enable_unit();
+        cycles(20);
+        fork
+          begin
+            write_register(REG_CTRL, 32'h0);
+            unit_enabled = 1'b0;
+            fork
+              begin
+                cycles(4);
+                ready_forbidden = 1'b1;
+                cycles(12);
+                dead_credit_forbidden = 1'b1;
+              end
+            join_none
+            write_register(REG_GAP_INTERVAL, 32'(requested));
+          end
+          begin
+            cycles(offset);
+            for (int i = 0; i < DEAD_CREDITS; i++) dead_queue[2].push_back(slot_media(slot));
+          end
+        join
+        read_register(REG_GAP_INTERVAL, interval);
+        accepted = interval[15:0] == 16'(requested);
+        if (!accepted && interval[15:0] != 16'(gap_interval)) begin
+          fail($sformatf("GAP_INTERVAL reads %0d after a write of %0d over %0d", interval[15:0], requested, gap_interval));
+        end
+        if (accepted) gap_interval = requested;
+        else refused_writes++;
+        cycles(20);
+        enable_unit();
+        wait_retired(2, "parity events at disable");
+        cycles(40);
+        disable_unit();
+        wait_idle("parity events at disable");
+        expect_errors((32'h1 << ERROR_PARITY) | (accepted ? 32'h0 : 32'h1 << ERROR_REFUSED), "parity events at disable");
+      end
+      note($sformatf("retire: %0d of 8 interval writes refused around the disable", refused_writes));
+      ind_write(TARGET_SPARE, 2, {2'd0, spare_row(0, slot)}, 32'h0);
+      spare_map.delete({2'd2, slot});
+      forget_host_data();
       ind_write(TARGET_SPARE, 2, {2'd1, spare_row(1, slot)}, 32'h0);
 
       note("retire: one slot in two banks, the lower bank wins");
-      slot = {4'd6, 23'h0044};
+      slot = slot_address(6, 'h0044);
       ind_write(TARGET_SPARE, 2, {2'd3, spare_row(3, slot)}, spare_entry(slot, 11'd1500));
       ind_write(TARGET_SPARE, 2, {2'd1, spare_row(1, slot)}, spare_entry(slot, 11'd1400));
       spare_map[{2'd2, slot}] = 11'd1400;
@@ -1952,13 +2071,13 @@ package wlr_tb_pkg;
       expect_register(REG_FREE_COUNT, 32'd2048, 32'hFFF, "FREE_COUNT");
       expect_register(REG_LOG_COUNT, 32'h0, 32'hFFFF, "LOG_COUNT");
       expect_register(REG_IND_SELECT, 32'h0, 32'hF3000FFF, "IND_SELECT");
-      expect_register(REG_IND_DATA, 32'h0, 32'h3FFFFF, "IND_DATA of region 0 start");
+      expect_register(REG_IND_DATA, 32'h0, START_MASK, "IND_DATA of region 0 start");
 
       note("registers: indirect state after reset");
       for (int i = 0; i < 6; i++) begin
         channel = i % CHANNELS;
-        ind_expect(TARGET_START, channel, (5 * i) % REGIONS, 32'h0, 32'h3FFFFF, "start");
-        ind_expect(TARGET_GAP, channel, (7 * i + 3) % REGIONS, 32'(LINES), 32'h7FFFFF, "gap");
+        ind_expect(TARGET_START, channel, (5 * i) % REGIONS, 32'h0, START_MASK, "start");
+        ind_expect(TARGET_GAP, channel, (7 * i + 3) % REGIONS, 32'(LINES), GAP_MASK, "gap");
         ind_expect(TARGET_COUNT, channel, (3 * i + 1) % REGIONS, 32'h0, 32'hFFFF, "write count");
         ind_expect(TARGET_SPARE, channel, random_range(0, 1023), 32'h0, 32'hFFFFFFFF, "spare entry");
       end
@@ -2008,19 +2127,20 @@ package wlr_tb_pkg;
       write_register(REG_IND_SELECT, 32'hFFFFFFFF);
       expect_register(REG_IND_SELECT, 32'hF3000FFF, 32'hF3000FFF, "IND_SELECT of all ones");
       for (int i = 0; i < 4; i++) begin
-        logic [21:0] start = 22'(random32());
-        logic [22:0] gap = 23'(random_range(0, LINES));
+        int region = REGIONS - 1 - i;
+        logic [OFFSET_BITS-1:0] start = OFFSET_BITS'(random32());
+        logic [SLOT_BITS-1:0] gap = SLOT_BITS'(random_range(0, LINES));
         logic [15:0] count = 16'(random_range(0, 99));
-        ind_write(TARGET_START, i, 15 - i, {10'b0, start});
-        ind_write(TARGET_GAP, i, 15 - i, {9'b0, gap});
-        ind_write(TARGET_COUNT, i, 15 - i, {16'b0, count});
-        ind_expect(TARGET_START, i, 15 - i, {10'b0, start}, 32'h3FFFFF, "start written");
-        ind_expect(TARGET_GAP, i, 15 - i, {9'b0, gap}, 32'h7FFFFF, "gap written");
-        ind_expect(TARGET_COUNT, i, 15 - i, {16'b0, count}, 32'hFFFF, "write count written");
-        ind_expect(TARGET_START, i, 14 - i, 32'h0, 32'h3FFFFF, "start of a neighbouring region");
-        region_start[i][15 - i] = start;
-        region_gap[i][15 - i] = gap;
-        region_count[i][15 - i] = count;
+        ind_write(TARGET_START, i, region, 32'(start));
+        ind_write(TARGET_GAP, i, region, 32'(gap));
+        ind_write(TARGET_COUNT, i, region, {16'b0, count});
+        ind_expect(TARGET_START, i, region, 32'(start), START_MASK, "start written");
+        ind_expect(TARGET_GAP, i, region, 32'(gap), GAP_MASK, "gap written");
+        ind_expect(TARGET_COUNT, i, region, {16'b0, count}, 32'hFFFF, "write count written");
+        ind_expect(TARGET_START, i, region - 1, 32'h0, START_MASK, "start of a neighbouring region");
+        region_start[i][region] = start;
+        region_gap[i][region] = gap;
+        region_count[i][region] = count;
       end
       for (int c = 0; c < CHANNELS; c++) begin
         int place = 32'h0C5 + 32'h100 * c;
@@ -2102,17 +2222,17 @@ package wlr_tb_pkg;
         end
       end
       for (int c = 0; c < CHANNELS; c++) begin
-        moves_before = moves_done[c][7 + c];
-        for (int i = 0; i < 13; i++) void'(write_line(region_line(c, 7 + c)));
+        moves_before = moves_done[c][4 + c];
+        for (int i = 0; i < 13; i++) void'(write_line(region_line(c, 4 + c)));
         drain("full count");
-        ind_expect(TARGET_COUNT, c, 7 + c, 32'hFFFE, 32'hFFFF, "write count below the interval");
-        if (moves_done[c][7 + c] != moves_before) fail("move before the count reached the interval");
-        void'(write_line(region_line(c, 7 + c)));
-        void'(write_line(region_line(c, 7 + c)));
+        ind_expect(TARGET_COUNT, c, 4 + c, 32'hFFFE, 32'hFFFF, "write count below the interval");
+        if (moves_done[c][4 + c] != moves_before) fail("move before the count reached the interval");
+        void'(write_line(region_line(c, 4 + c)));
+        void'(write_line(region_line(c, 4 + c)));
         drain("full count");
-        ind_expect(TARGET_COUNT, c, 7 + c, 32'h1, 32'hFFFF, "write count after the interval");
-        if (moves_done[c][7 + c] != moves_before + 1) begin
-          fail($sformatf("ch%0d: %0d moves when the count reached the interval", c, moves_done[c][7 + c] - moves_before));
+        ind_expect(TARGET_COUNT, c, 4 + c, 32'h1, 32'hFFFF, "write count after the interval");
+        if (moves_done[c][4 + c] != moves_before + 1) begin
+          fail($sformatf("ch%0d: %0d moves when the count reached the interval", c, moves_done[c][4 + c] - moves_before));
         end
       end
       disable_unit();
@@ -2152,7 +2272,7 @@ package wlr_tb_pkg;
       set_keys(14'(random32()), 14'(random32()), 14'(random32()));
       set_gap_interval(8);
       enable_unit();
-      slot = {4'd2, 23'h0055};
+      slot = slot_address(2, 'h0055);
       dead_queue[0].push_back(slot_media(slot));
       for (int i = 0; i < 1200; i++) void'(host_push(random_range(0, 1), random_address(), fresh_line(0)));
       cycles(200);
@@ -2241,7 +2361,7 @@ package wlr_tb_pkg;
       expect_register(REG_ERROR, 32'h0, 32'h3F, {what, ": ERROR"});
       expect_register(REG_FREE_COUNT, 32'd2048, 32'hFFF, {what, ": FREE_COUNT"});
       expect_register(REG_DROPPED, 32'h0, 32'hFFFFFFFF, {what, ": DROPPED"});
-      ind_expect(TARGET_GAP, 2, 7, 32'(LINES), 32'h7FFFFF, {what, ": gap"});
+      ind_expect(TARGET_GAP, 2, 7, 32'(LINES), GAP_MASK, {what, ": gap"});
     endtask
 
     // Start traffic for a reset to cut
@@ -2249,13 +2369,16 @@ package wlr_tb_pkg;
       wait_idle("before traffic");
       set_keys(14'(random32()), 14'(random32()), 14'(random32()));
       set_gap_interval(random_range(3, 12));
+      cpl_stall_max = 40;
+      cpl_run_max = 20;
       enable_unit();
       for (int i = 0; i < requests; i++) void'(host_push(random_range(0, 1), random_address(), fresh_line(0)));
-      dead_queue[random_range(0, 3)].push_back(slot_media({4'(random_range(0, 15)), 23'(random32() % LINES)}));
+      dead_queue[random_range(0, 3)].push_back(slot_media(slot_address(random_range(0, REGIONS - 1), random32() % LINES)));
     endtask
 
     // Run traffic after a reset
     task traffic_after_reset(input string what, input int requests);
+      cpl_stall_max = 0;
       enable_unit();
       for (int i = 0; i < requests; i++) void'(host_push(random_range(0, 1), random_address(), fresh_line(0)));
       check_quiet(what);

@@ -13,6 +13,10 @@ sys.path.insert(0, os.path.join(ROOT, "model"))
 import wlr_model as model  # noqa: E402
 import spare_capacity  # noqa: E402
 
+# Lines a region, and the worked slot of the specification (region 3, slot 0x12345)
+LINES = 1 << model.OFFSET_BITS
+WORKED_SLOT = (3 << (model.OFFSET_BITS + 1)) | 0x12345
+
 # Worked cases of the specification: keys, host address, permuted address
 FEISTEL_CASES = [
     ((0, 0, 0), 0x0000001, 0x4004800),
@@ -69,9 +73,16 @@ def test_feistel_inverse():
         assert model.feistel_inverse(model.feistel(address, keys), keys) == address
 
 
+def test_region_split():
+    assert model.REGIONS == 8
+    assert (model.REGION_BITS, model.OFFSET_BITS) == (3, 23)
+
+
 def test_channel_decode_worked_cases():
-    assert model.channel_decode(0x4004800) == (1, 0, 0x4800)
-    assert model.channel_decode(0x9117203) == (2, 4, 0x117203)
+    assert model.channel_decode(0x4004800) == (1, 0, 0x004800)
+    assert model.channel_decode(0x1000A00) == (0, 2, 0x000A00)
+    assert model.channel_decode(0x9117203) == (2, 2, 0x117203)
+    assert model.channel_decode(0xFFFFFFF) == (3, 7, 0x7FFFFF)
 
 
 # Start-gap
@@ -125,9 +136,9 @@ def test_count_restarts_at_interval():
     region = unit.channels[0].region(3)
     for _ in range(99):
         unit.host_write(address, 1)
-    assert (region.count, region.gap) == (99, 1 << 22)
+    assert (region.count, region.gap) == (99, LINES)
     unit.host_write(address, 1)
-    assert (region.count, region.gap) == (0, (1 << 22) - 1)
+    assert (region.count, region.gap) == (0, LINES - 1)
 
 
 def test_write_held_behind_pending_move():
@@ -142,17 +153,16 @@ def test_write_held_behind_pending_move():
     assert region.move_pending and region.count == 0
     assert unit.host_write(address, 3) is False
     assert unit.host_write(address, 4) is True
-    assert region.gap == (1 << 22) - 1 and region.move_pending
+    assert region.gap == LINES - 1 and region.move_pending
     assert unit.host_read(address) == (4, False)
 
 
 # Spare table and free list
 
 def test_spare_rows_worked_case():
-    slot_address = (3 << 23) | 0x12345
-    assert slot_address == 0x1812345
-    assert [model.skewed_row(bank, slot_address) for bank in range(4)] == [0x66, 0xC4, 0x07, 0xE6]
-    assert model.make_entry(slot_address, 0x012) == 0x98123025
+    assert WORKED_SLOT == 0x3012345
+    assert [model.skewed_row(bank, WORKED_SLOT) for bank in range(4)] == [0x66, 0x44, 0x0D, 0x64]
+    assert model.make_entry(WORKED_SLOT, 0x012) == 0xB0123025
 
 
 def test_secded_worked_cases():
@@ -176,20 +186,20 @@ def test_retirement_redirects_and_keeps_data():
     address = unit.host_address(1, 3, 0x12345)
     unit.host_write(address, 0xABCD)
     channel, media = unit.translate(address)
-    assert (channel, media) == (1, (3 << 22) | 0x12345)
+    assert (channel, media) == (1, (3 << model.OFFSET_BITS) | 0x12345)
     assert unit.report_dead(1, media) == "retired"
     assert unit.translate(address) == (1, (2 << 26) | 0)
     assert unit.host_read(address) == (0xABCD, False)
     assert unit.reg_read(model.REG_FREE_COUNT) == 2047
     select(unit, model.TARGET_LOG_RECORD, 0, 0)
-    assert unit.reg_read(model.REG_IND_DATA) == (1 << 30) | 0x1812345
+    assert unit.reg_read(model.REG_IND_DATA) == (1 << 30) | WORKED_SLOT
     select(unit, model.TARGET_SPARE_ENTRY, 1, (0 << 8) | 0x66)
-    assert unit.reg_read(model.REG_IND_DATA) == model.make_entry(0x1812345, 0)
+    assert unit.reg_read(model.REG_IND_DATA) == model.make_entry(WORKED_SLOT, 0)
 
 
 def test_duplicate_report_is_dropped():
     unit = enabled_unit()
-    media = (3 << 22) | 0x12345
+    media = (3 << model.OFFSET_BITS) | 0x12345
     assert unit.report_dead(1, media) == "retired"
     assert unit.report_dead(1, media) == "dropped"
     assert unit.reg_read(model.REG_DROPPED) == 1 << 8
@@ -199,13 +209,13 @@ def test_duplicate_report_is_dropped():
 def test_gap_line_report_and_move_across_retired_slot():
     unit = enabled_unit()
     assert unit.report_dead(0, (1 << 26) | 5) == "retired"
-    address = unit.host_address(0, 5, (1 << 22) - 1)
+    address = unit.host_address(0, 5, LINES - 1)
     unit.host_write(address, 0x77)
     region = unit.channels[0].region(5)
     other = unit.host_address(0, 5, 0)
     for _ in range(99):
         unit.host_write(other, 0x11)
-    assert region.gap == (1 << 22) - 1
+    assert region.gap == LINES - 1
     assert unit.translate(address) == (0, (2 << 26) | 0)
     assert unit.host_read(address) == (0x77, False)
 
@@ -280,15 +290,28 @@ def test_fill_to_first_refusal():
 
 def test_parity_error_is_ignored_and_flagged():
     unit = model.Unit()
-    slot_address = 0x1812345
-    word = model.make_entry(slot_address, 9) ^ 1
+    word = model.make_entry(WORKED_SLOT, 9) ^ 1
     select(unit, model.TARGET_SPARE_ENTRY, 0, 0x66)
     assert unit.reg_write(model.REG_IND_DATA, word)
     assert unit.reg_write(model.REG_CTRL, 1)
     address = unit.host_address(0, 3, 0x12345)
-    assert unit.translate(address) == (0, (3 << 22) | 0x12345)
+    assert unit.translate(address) == (0, (3 << model.OFFSET_BITS) | 0x12345)
     unit.host_read(address)
     assert unit.reg_read(model.REG_ERROR) == model.ERROR_PARITY
+
+
+def test_pending_parity_event_keeps_unit_busy():
+    unit = model.Unit(deferred_parity=True)
+    select(unit, model.TARGET_SPARE_ENTRY, 0, 0x66)
+    assert unit.reg_write(model.REG_IND_DATA, model.make_entry(WORKED_SLOT, 9) ^ 1)
+    assert unit.reg_write(model.REG_CTRL, 1)
+    unit.host_read(unit.host_address(0, 3, 0x12345))
+    assert unit.reg_write(model.REG_CTRL, 0)
+    assert unit.reg_read(model.REG_STATUS) & 1 == 0
+    assert unit.reg_write(model.REG_KEY0, 0x1234) is False
+    unit.deliver_parity()
+    assert unit.reg_read(model.REG_STATUS) & 1 == 1
+    assert unit.reg_read(model.REG_ERROR) == model.ERROR_PARITY | model.ERROR_REFUSED
 
 
 def test_uncorrectable_free_entry_is_passed_over():
@@ -306,10 +329,9 @@ def test_bad_source_line_is_copied_as_bad():
     assert unit.reg_write(model.REG_CTRL, 0)
     assert unit.reg_write(model.REG_GAP_INTERVAL, 2)
     assert unit.reg_write(model.REG_CTRL, 1)
-    lines = 1 << 22
     channel = unit.channels[1]
-    channel.read_errors.add((7 << 22) | (lines - 1))
-    address = unit.host_address(1, 7, lines - 1)
+    channel.read_errors.add((7 << model.OFFSET_BITS) | (LINES - 1))
+    address = unit.host_address(1, 7, LINES - 1)
     other = unit.host_address(1, 7, 0)
     unit.host_write(other, 0)
     unit.host_write(other, 0)
@@ -355,15 +377,15 @@ def test_idle_only_writes_are_refused():
 def test_indirect_values_outside_range():
     unit = model.Unit()
     select(unit, model.TARGET_GAP, 2, 4)
-    assert unit.reg_write(model.REG_IND_DATA, 0x7FFFFF)
-    assert unit.reg_read(model.REG_IND_DATA) == 1 << 22
+    assert unit.reg_write(model.REG_IND_DATA, 0xFFFFFF)
+    assert unit.reg_read(model.REG_IND_DATA) == LINES
     select(unit, model.TARGET_FREE_POINTERS, 0, 1)
     assert unit.reg_write(model.REG_IND_DATA, 0xFFF)
     assert unit.reg_read(model.REG_IND_DATA) == 2048
     select(unit, model.TARGET_FREE_POINTERS, 0, 0)
     assert unit.reg_write(model.REG_IND_DATA, 2049)
     assert unit.reg_read(model.REG_IND_DATA) == 1
-    select(unit, model.TARGET_START, 0, 16)
+    select(unit, model.TARGET_START, 0, model.REGIONS)
     assert unit.reg_write(model.REG_IND_DATA, 5)
     assert unit.reg_read(model.REG_IND_DATA) == 0
     assert unit.reg_read(model.REG_ERROR) == 0
@@ -425,7 +447,7 @@ def test_core_reset_restores_region_state():
         unit.host_write(address, 1)
     unit.reset()
     region = unit.channels[0].region(1)
-    assert (region.start, region.gap, region.count) == (0, 1 << 22, 0)
+    assert (region.start, region.gap, region.count) == (0, LINES, 0)
     assert unit.reg_read(model.REG_CTRL) == 0
 
 
@@ -452,10 +474,24 @@ def test_vector_files_are_current(tmp_path):
 
 def test_vector_files_agree_with_model():
     with open(os.path.join(ROOT, "tests", "cases", "feistel_vectors.hex")) as handle:
+        assert handle.readline().startswith("// Generated by model/gen_vectors.py")
         for line in handle:
             value = int(line, 16)
             keys = [(value >> 96) & 0xFFFF, (value >> 80) & 0xFFFF, (value >> 64) & 0xFFFF]
             assert model.feistel((value >> 32) & 0xFFFFFFFF, keys) == value & 0xFFFFFFFF
+
+
+def test_startgap_vectors_agree_with_model():
+    with open(os.path.join(ROOT, "tests", "cases", "startgap_vectors.hex")) as handle:
+        assert handle.readline().startswith("// Generated by model/gen_vectors.py")
+        gaps = set()
+        for line in handle:
+            value = int(line, 16)
+            offset, start, gap, slot = [(value >> shift) & 0xFFFFFF for shift in (72, 48, 24, 0)]
+            assert offset < LINES and start < LINES and gap <= LINES
+            assert model.map_offset(offset, start, gap, LINES) == slot
+            gaps.add(gap)
+    assert {0, LINES} <= gaps
 
 
 def test_spare_capacity_short_run():
