@@ -48,11 +48,9 @@ not passed sign-off yet.
      - ``layout/final.v`` of each run
    * - ``OWN_CHANNEL_DEF``
      - ``layout/final.def`` of the partition's run
-   * - ``OWN_TOP_CHAINS``
-     - ``scan_chains.txt`` in the top's flow results
-   * - ``OWN_CHANNEL_CHAINS``
-     - ``scan_chains_cts.txt`` in the partition's flow results, the order
-       after the clock tree step reorders the chains
+   * - ``OWN_TOP_CHAINS``, ``OWN_CHANNEL_CHAINS``
+     - ``scan_chains_cts.txt`` in each level's flow results, the order after
+       the clock tree step reorders the chains
    * - ``OWN_BUILD``
      - ``build/own``, where every check writes its logs
    * - ``OWN_THREADS``
@@ -129,11 +127,12 @@ Scan shift
 ``own_scan_shift.py`` first traces every chain in the netlist from its
 ``scan_in`` bit, through buffers and inverters, scan flops (``SI`` to ``QN``)
 and lockup latches (``D`` to ``Q``), to the ``scan_out`` bit of the same
-index. The traced order must equal the order in the chain description, line
-by line. A partition's description is mapped to the top's ports by an offset
-of 11 for each partition, so chain ``c`` of ``u_channelN`` is top chain
-``11N + c``. The top's own description must use the partition's format and
-name the top's ports.
+index. The cells that the chain description lists, flops and any lockup
+latches, must appear in the traced chain in the listed order, and the flop
+count in each chain's header must equal both the listed and the traced flops.
+A partition's description is mapped to the top's ports by an offset of 11 for
+each partition, so chain ``c`` of ``u_channelN`` is top chain ``11N + c``.
+The top's description lists its own four chains by the top's ports.
 
 It then shifts a random pattern through all chains at once in Verilator, at
 the 100 MHz shift clock with ``test_mode`` and ``scan_en`` high and the resets

@@ -13,11 +13,11 @@ OWN_TOP_NETLIST ?= $(OWN_TOP_RUN)/layout/final.v
 OWN_CHANNEL_NETLIST ?= $(OWN_CHANNEL_RUN)/layout/final.v
 OWN_CHANNEL_DEF ?= $(OWN_CHANNEL_RUN)/layout/final.def
 
-# Chain descriptions from the flows. The partition's clock tree step
-# reorders its chains and writes the final order to scan_chains_cts.txt.
+# Chain descriptions from the flows. Each level's clock tree step reorders
+# its chains and writes the final order to scan_chains_cts.txt.
 WLR_TOP_RESULTS ?= $(OWN_ROOT)/build/wlr_top/results/asap7/wlr_top/base
 WLR_CHANNEL_RESULTS ?= $(OWN_ROOT)/build/wlr_channel/results/asap7/wlr_channel/base
-OWN_TOP_CHAINS ?= $(WLR_TOP_RESULTS)/scan_chains.txt
+OWN_TOP_CHAINS ?= $(WLR_TOP_RESULTS)/scan_chains_cts.txt
 OWN_CHANNEL_CHAINS ?= $(WLR_CHANNEL_RESULTS)/scan_chains_cts.txt
 OWN_PARTITION_CHAINS = --chains u_channel0:0:$(OWN_CHANNEL_CHAINS) --chains u_channel1:11:$(OWN_CHANNEL_CHAINS) \
   --chains u_channel2:22:$(OWN_CHANNEL_CHAINS) --chains u_channel3:33:$(OWN_CHANNEL_CHAINS)
@@ -39,15 +39,19 @@ own_flat_timing:
 	  --partition-spef slow=$(OWN_CHANNEL_RUN)/parasitics/SS.spef --partition-spef fast=$(OWN_CHANNEL_RUN)/parasitics/FF.spef \
 	  --sdc $(OWN_ROOT)/constraints/wlr_top.sdc --jobs 2 --out $(OWN_BUILD)/flat_timing
 
-# The partition's eleven chains alone, then all 48 through the linked top
+# The partition's eleven chains alone, then all 48 through the linked top;
+# both run, and the target fails if either failed
 own_scan_shift:
+	@status=0; \
 	$(PYTHON) $(OWN_ROOT)/scripts/own_scan_shift.py --netlist $(OWN_CHANNEL_NETLIST) --top wlr_channel \
 	  --chains $(OWN_CHANNEL_CHAINS) --expect-chains 11 --clock clk \
-	  --hold test_mode=1 --hold scan_en=1 --hold rst_n=1 --threads $(OWN_THREADS) --out $(OWN_BUILD)/scan_channel
+	  --hold test_mode=1 --hold scan_en=1 --hold rst_n=1 --threads $(OWN_THREADS) --out $(OWN_BUILD)/scan_channel \
+	  || status=1; \
 	$(PYTHON) $(OWN_ROOT)/scripts/own_scan_shift.py --netlist $(OWN_TOP_NETLIST) --netlist $(OWN_CHANNEL_NETLIST) \
 	  --top wlr_top --chains $(OWN_TOP_CHAINS) $(OWN_PARTITION_CHAINS) --expect-chains 48 --clock clk --clock reg_clk \
 	  --hold test_mode=1 --hold scan_en=1 --hold rst_n=1 --hold reg_rst_n=1 --threads $(OWN_THREADS) \
-	  --out $(OWN_BUILD)/scan_top
+	  --out $(OWN_BUILD)/scan_top || status=1; \
+	exit $$status
 
 own_xcheck:
 	$(PYTHON) $(OWN_ROOT)/scripts/own_xcheck.py --netlist $(OWN_TOP_NETLIST) --netlist $(OWN_CHANNEL_NETLIST) \

@@ -122,7 +122,8 @@ proc arrival {pin} {
   set times {}
   foreach property {arrival_max_rise arrival_min_rise} {
     set value [get_property $pin $property]
-    if {$value ne "" && [string is double -strict $value]} {
+    # Skip the infinite arrival of an edge that no clock reaches
+    if {$value ne "" && [string is double -strict $value] && abs($value) < 1e12} {
       lappend times $value
     }
   }

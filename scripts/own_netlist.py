@@ -411,7 +411,10 @@ def trace_chain(design, scan_in, scan_out):
 
 
 def read_chain_file(path):
-    """Read a scan_chains.txt: a header line per chain, then its flops in shift order."""
+    """Read a scan_chains.txt: a header line per chain with its flop count, then its cells in shift order.
+
+    The cells are the chain's flops, and may include lockup latches inside it.
+    """
     chains = []
     for number, line in enumerate(open(path), 1):
         if not line.strip() or line.startswith("#"):
@@ -426,7 +429,4 @@ def read_chain_file(path):
             raise NetlistError(f"{path}:{number}: unparsed line: {line.rstrip()}")
     if not chains:
         raise NetlistError(f"{path}: no chain listed")
-    for chain in chains:
-        if chain["count"] != len(chain["members"]):
-            raise NetlistError(f"{path}: chain {chain['chain']} claims {chain['count']} flops and lists {len(chain['members'])}")
     return chains

@@ -66,7 +66,7 @@ def listed_chains(arguments):
                 raise CannotRun(f"{path}: chain {chain['chain']} joins {chain['scan_in']} to {chain['scan_out']}")
             if index in described:
                 raise CannotRun(f"scan_in[{index}] is described twice")
-            described[index] = (path, [prefix + member for member in chain["members"]])
+            described[index] = (path, chain["count"], [prefix + member for member in chain["members"]])
     return described
 
 
@@ -210,11 +210,18 @@ def main():
             if index not in described:
                 problems.append(f"chain {index} is in no chain file")
                 continue
-            path, members = described[index]
-            if members != chain.flops:
-                first = next((i for i, (a, b) in enumerate(zip(members, chain.flops)) if a != b), min(len(members), len(chain.flops)))
-                problems.append(f"chain {index}: the netlist's order leaves {path} at flop {first} "
-                                f"({len(chain.flops)} traced, {len(members)} listed)")
+            path, count, members = described[index]
+            unknown = [member for member in members if member not in design.cells]
+            listed = set(members)
+            traced = [member for member in chain.order if member in listed]
+            if unknown:
+                problems.append(f"chain {index}: {path} lists {len(unknown)} cells that the netlist lacks, such as {unknown[0]}")
+            elif traced != members:
+                first = next(i for i, (a, b) in enumerate(zip(members + [None], traced + [None])) if a != b)
+                problems.append(f"chain {index}: the netlist's order leaves {path} at its cell {first} ({members[first] if first < len(members) else 'end'})")
+            flops = [member for member in members if own_netlist.is_scan_flop(design.cells[member].master)] if not unknown else []
+            if not unknown and not (count == len(flops) == len(chain.flops)):
+                problems.append(f"chain {index}: {path} gives {count} flops and lists {len(flops)}, and the netlist has {len(chain.flops)}")
         for index in sorted(set(described) - set(range(count))):
             problems.append(f"{described[index][0]} lists chain {index}, which has no port")
 

@@ -49,3 +49,13 @@ def test_missing_parasitics_cannot_run(work):
     code, text = flat(work)
     assert code == 1
     assert "no SPEF of both levels for corner slow" in text
+
+
+def test_clock_slew_is_measured_where_limited(work):
+    write_design(work)
+    (work / "test.sdc").write_text(SDC + "set_input_transition 80 [get_ports clk]\n"
+                                   "set_max_transition 60 -clock_path [get_clocks clk]\n")
+    code, text = flat(work, "--no-parasitics")
+    assert "the constraints limit clock-path slew to 60 ps" in text
+    figures = (work / "out" / "figures_func_slow.tsv").read_text()
+    assert "clock_slew_worst_ps\t80.00 launch/CLK" in figures

@@ -22,13 +22,17 @@ def block(stopped_clock=None, cuts=()):
     return module_text("blk", PORTS, body, driven=("scan_out",))
 
 
-def chain_file(order=None):
-    lines = ["# chain scan_in scan_out flops, then the flops from scan_in to scan_out"]
+def chain_file(order=None, counts=None):
+    """A chain description as the flows write it; chain 0 lists its lockup latch as the top's do."""
+    lines = ["# chain scan_in scan_out flops, then the cells from scan_in to scan_out"]
     for chain, length in enumerate(LENGTHS):
         members = [f"f_{chain}_{index}" for index in range(length)]
         if order and chain in order:
             members = order[chain]
-        lines.append(f"{chain} scan_in[{chain}] scan_out[{chain}] {len(members)}")
+        count = counts[chain] if counts else length
+        if chain == 0:
+            members = members + ["lockup_0"]
+        lines.append(f"{chain} scan_in[{chain}] scan_out[{chain}] {count}")
         lines += [f"  {member}" for member in members]
     return "\n".join(lines) + "\n"
 
@@ -61,9 +65,10 @@ def test_cut_chains_fail(work):
 
 
 def test_chain_file_out_of_order_fails(work):
-    code, text = shift(work, block(), chain_file(order={0: ["f_0_1", "f_0_0", "f_0_2"]}))
+    code, text = shift(work, block(), chain_file(order={0: ["f_0_1", "f_0_0", "f_0_2"]}, counts=(3, 5)))
     assert code == 1
-    assert "leaves" in text
+    assert "chain 0: the netlist's order leaves" in text
+    assert "chain 1: " in text and "gives 5 flops and lists 4" in text
 
 
 def test_missing_netlist_cannot_run(work):
