@@ -128,20 +128,40 @@ set_input_delay {*}$at_tck -min 0 $tap_inputs
 set_output_delay {*}$at_tck -max $tap_budget $tap_outputs
 set_output_delay {*}$at_tck -min 0 $tap_outputs
 
-# Scan ports and test controls: 40% of the clk period outside.
+# Scan ports and test controls: 40% of the clk period outside. Every chain
+# ends in a lockup latch that opens on the falling edge, so scan_out changes
+# after that edge and the tester takes it before the next falling edge. Its
+# budget therefore counts from the falling edge.
 set scan_budget [expr {0.4 * $clk_period}]
 set_input_delay {*}$at_clk -max $scan_budget $test_inputs
 set_input_delay {*}$at_clk -min 0 $test_inputs
-set_output_delay {*}$at_clk -max $scan_budget $test_outputs
-set_output_delay {*}$at_clk -min 0 $test_outputs
+set_output_delay {*}$at_clk -clock_fall -max $scan_budget $test_outputs
+set_output_delay {*}$at_clk -clock_fall -min 0 $test_outputs
 
 # In the flow mode scan_en and test_mode are free. They change only at the
 # 100 MHz shift rate and are held in every sign-off mode, so here their
-# paths to clk registers get ten cycles for setup, with hold kept at the
-# launching edge. Their paths to the slower clocks keep one cycle.
+# paths get ten cycles of the capturing clock for setup, with hold kept at
+# the launching edge. Hold counts in the capturing clock's cycles too (-end),
+# because its default, the launching clock's, leaves a tck register 171 ns
+# short. The slower clocks need this too once the tree is
+# built, because their budget counts from the clk registers' arrival, about
+# 700 ps after the reg_clk and tck registers are clocked.
 if {$mode eq "flow"} {
-  set_multicycle_path 10 -setup -from [get_ports {scan_en test_mode}] -to [get_clocks clk]
-  set_multicycle_path 9 -hold -from [get_ports {scan_en test_mode}] -to [get_clocks clk]
+  set_multicycle_path 10 -setup -from [get_ports {scan_en test_mode}] -to [get_clocks {clk reg_clk tck}]
+  set_multicycle_path 9 -hold -end -from [get_ports {scan_en test_mode}] -to [get_clocks {clk reg_clk tck}]
+}
+
+# In the flow mode the clocks also run at their functional rates, so a scan
+# path that changes clock through a lockup latch would be timed as if clk and
+# reg_clk were related at 1 and 4 ns. Such a path carries data only in shift,
+# where both clocks run at 100 MHz and the shift mode times it. The latches
+# exist only once the chains are stitched after global placement.
+if {$mode eq "flow"} {
+  set lockup_outputs [get_pins -quiet scan_lockup_*/Q]
+  if {[llength $lockup_outputs]} {
+    set_false_path -from [get_clocks clk] -through $lockup_outputs -to [get_clocks reg_clk]
+    set_false_path -from [get_clocks reg_clk] -through $lockup_outputs -to [get_clocks clk]
+  }
 }
 
 # Resets. Each is asynchronous and enters through its domain's reset
