@@ -203,6 +203,8 @@ def main():
                 problems.append(f"{key}: no timed path crosses a partition boundary ({name})")
         if figures.get("parasitics") != "1":
             problems.append(f"{key}: timed without parasitics")
+        elif figures.get("unannotated_drivers") != "0":
+            problems.append(f"{key}: {figures.get('unannotated_drivers', 'an unknown number of')} drivers lack parasitics")
 
     summary = {"sessions": results, "problems": problems, "clock_slew_limit_ps": slew_limit,
                "instances": arguments.instances}

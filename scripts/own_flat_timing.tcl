@@ -62,7 +62,6 @@ set_propagated_clock [all_clocks]
 # wrongly until then
 if {$annotated} {
   read_parasitics
-  report_parasitic_annotation
 }
 
 set figures [open $out/figures_${mode}_${corner}.tsv w]
@@ -82,6 +81,19 @@ figure setup_tns_ns [ns [sta::total_negative_slack_cmd max]]
 figure hold_wns_ns [ns $wns_hold]
 figure hold_tns_ns [ns [sta::total_negative_slack_cmd min]]
 figure parasitics $annotated
+
+# Count the drivers that the parasitics leave out
+if {$annotated} {
+  sta::redirect_string_begin
+  report_parasitic_annotation
+  set text [sta::redirect_string_end]
+  puts $text
+  if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]
+      || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
+    error "own_flat_timing.tcl: cannot read the parasitic annotation report"
+  }
+  figure unannotated_drivers [expr {$unannotated + $partial}]
+}
 puts "flat timing: setup WNS [ns $wns_setup] ns, hold WNS [ns $wns_hold] ns"
 
 set endpoints [sta::endpoint_violation_count max]

@@ -4,7 +4,27 @@ from conftest import module_text, run_script
 
 SDC = """create_clock -name clk -period 500 [get_ports clk]
 set_input_delay -clock clk 0 [get_ports in]
+set_input_delay -clock clk -min 60 [get_ports in]
 set_output_delay -clock clk 0 [get_ports out]
+"""
+
+SPEF_HEADER = """*SPEF "IEEE 1481-1998"
+*DESIGN "{design}"
+*DATE "0"
+*VENDOR "test"
+*PROGRAM "test"
+*VERSION "1"
+*DESIGN_FLOW "test"
+*DIVIDER /
+*DELIMITER :
+*BUS_DELIMITER [ ]
+*T_UNIT 1 PS
+*C_UNIT 1 FF
+*R_UNIT 1 OHM
+*L_UNIT 1 HENRY
+
+*PORTS
+{ports}
 """
 
 
@@ -24,6 +44,33 @@ def write_design(work, stages=120, partition=True):
     (work / "test.sdc").write_text(SDC)
 
 
+def spef(design, ports, nets):
+    """A SPEF with one node of 1 fF on each net, joined to every pin by 1 ohm."""
+    text = SPEF_HEADER.format(design=design, ports="\n".join(ports))
+    for name, pins in nets.items():
+        text += f"\n*D_NET {name} 1.0\n*CONN\n"
+        text += "".join(f"*{'P' if ':' not in pin else 'I'} {pin} {direction}\n" for pin, direction in pins)
+        text += f"*CAP\n1 {name}:1 1.0\n*RES\n"
+        text += "".join(f"{index + 1} {pin} {name}:1 1.0\n" for index, (pin, _) in enumerate(pins))
+        text += "*END\n"
+    return text
+
+
+def write_parasitics(work, stages, left_out=None):
+    top = {"in": [("in", "I"), ("launch:D", "I")], "start": [("launch:QN", "O"), ("u_channel0:data", "I")],
+           "result": [("u_channel0:result", "O"), ("drive:A", "I")], "out": [("drive:Y", "O"), ("out", "O")],
+           "clk": [("clk", "I"), ("launch:CLK", "I"), ("u_channel0:clk", "I")]}
+    channel = {"data": [("data", "I"), ("stage_0:A", "I")], "result": [("capture:QN", "O"), ("result", "O")],
+               "clk": [("clk", "I"), ("capture:CLK", "I")]}
+    for index in range(1, stages + 1):
+        load = f"stage_{index}:A" if index < stages else "capture:D"
+        channel[f"n_{index}"] = [(f"stage_{index - 1}:Y", "O"), (load, "I")]
+    channel.pop(left_out, None)
+    (work / "top.spef").write_text(spef("wlr_top", ["clk I", "in I", "out O"], top))
+    (work / "channel.spef").write_text(spef("wlr_channel", ["clk I", "data I", "result O"], channel))
+    return ("--top-spef", f"slow={work / 'top.spef'}", "--partition-spef", f"slow={work / 'channel.spef'}")
+
+
 def flat(work, *extra):
     return run_script("own_flat_timing.py", "--top-netlist", work / "top.v", "--partition-netlist", work / "channel.v",
                       "--sdc", work / "test.sdc", "--instances", "u_channel0", "--modes", "func", "--corners", "slow",
@@ -35,6 +82,19 @@ def test_negative_setup_fails(work):
     code, text = flat(work, "--no-parasitics")
     assert code == 1
     assert "func/slow: setup slack -" in text
+
+
+def test_short_path_with_parasitics_passes(work):
+    write_design(work, stages=3)
+    code, text = flat(work, *write_parasitics(work, 3))
+    assert code == 0, text
+
+
+def test_net_without_parasitics_fails(work):
+    write_design(work, stages=3)
+    code, text = flat(work, *write_parasitics(work, 3, left_out="n_2"))
+    assert code == 1
+    assert "func/slow: 1 drivers lack parasitics" in text
 
 
 def test_unlinked_partition_cannot_run(work):
