@@ -117,8 +117,9 @@ The port budgets of the top's constraints count from the mean clock arrival
 of all registers in the flat design, partitions included, where the top's own
 sign-off counts the top's registers only. Paths inside a partition are timed
 against the top's clocks as they arrive at its pin. A session fails on any
-negative slack, on a partition that stays a black box, and when no timed path
-crosses a partition boundary. ``--no-parasitics`` times unrouted levels for
+negative slack, on a driver that the two SPEF files leave fully or partly
+without parasitics, on a partition that stays a black box, and when no timed
+path crosses a partition boundary. ``--no-parasitics`` times unrouted levels for
 development, and its result never passes.
 
 Scan shift
