@@ -141,11 +141,11 @@ set_output_delay {*}$at_clk -clock_fall -min 0 $test_outputs
 # In the flow mode scan_en and test_mode are free. They change only at the
 # 100 MHz shift rate and are held in every sign-off mode, so here their
 # paths get ten cycles of the capturing clock for setup, with hold kept at
-# the launching edge. Hold counts in the capturing clock's cycles too (-end),
-# because its default, the launching clock's, leaves a tck register 171 ns
-# short. The slower clocks need this too once the tree is
-# built, because their budget counts from the clk registers' arrival, about
-# 700 ps after the reg_clk and tck registers are clocked.
+# the launching edge. The slower clocks need this too once the tree is
+# built, because the budget counts from the clk registers' arrival, about
+# 700 ps after the reg_clk and tck registers are clocked. Hold is moved back
+# in the capturing clock's cycles (-end), since the default, the launching
+# clock's, left a tck register 171 ns short.
 if {$mode eq "flow"} {
   set_multicycle_path 10 -setup -from [get_ports {scan_en test_mode}] -to [get_clocks {clk reg_clk tck}]
   set_multicycle_path 9 -hold -end -from [get_ports {scan_en test_mode}] -to [get_clocks {clk reg_clk tck}]

@@ -9,10 +9,10 @@ WLR_TOP_RESULTS = $(WLR_TOP_WORK)/results/asap7/wlr_top/$(WLR_TOP_VARIANT)
 WLR_TOP_VIEWS ?= $(WLR_TOP_WORK)/views
 WLR_TOP_PLAN ?= $(WLR_TOP_WORK)/plan
 
-# The partition's database that its views are written from: placed if it
-# is, else its floorplan
+# The partition's database that its views are written from: routed if it
+# is, else placed, else its floorplan
 WLR_PARTITION_RESULTS ?= $(WLR_TOP_ROOT)/build/wlr_channel/results/asap7/wlr_channel/base
-WLR_PARTITION_DB ?= $(firstword $(wildcard $(WLR_PARTITION_RESULTS)/3_place.odb $(WLR_PARTITION_RESULTS)/2_floorplan.odb))
+WLR_PARTITION_DB ?= $(firstword $(wildcard $(addprefix $(WLR_PARTITION_RESULTS)/,6_final.odb 3_place.odb 2_floorplan.odb)))
 
 # DONT_USE_CELLS must be given here: the platform file overwrites it.
 # DFFHQx4 is barred because it has no scan twin.
@@ -33,11 +33,12 @@ WLR_TOP_VIEW_RUN = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(WLR_TOP_ROOT)/flow/wlr_channel/config.mk \
   WORK_HOME=$(WLR_TOP_VIEWS)/work \
   NUM_CORES=$(WLR_TOP_CORES) \
-  WLR_TOP_VIEWS=$(WLR_TOP_VIEWS) \
-  WLR_PARTITION_DB=$(WLR_PARTITION_DB) \
-  RUN_SCRIPT=$(WLR_TOP_MK_DIR)/partition_views.tcl
+  WLR_VIEW_DIR=$(WLR_TOP_VIEWS) \
+  WLR_VIEW_DB=$(WLR_PARTITION_DB) \
+  RUN_SCRIPT=$(WLR_TOP_MK_DIR)/views.tcl
 
-.PHONY: wlr_top_views wlr_top_synth wlr_top_plan wlr_top_floorplan wlr_top_place wlr_top_report wlr_top_band wlr_top_clean
+.PHONY: wlr_top_views wlr_top_synth wlr_top_plan wlr_top_floorplan wlr_top_place wlr_top_report wlr_top_band wlr_top_clean \
+  wlr_top_cts wlr_top_grt wlr_top_route wlr_top_final wlr_top_scan_check wlr_top_handoff
 
 wlr_top_views:
 	@test -n "$(WLR_PARTITION_DB)" || { echo "wlr_top_views: no partition database under $(WLR_PARTITION_RESULTS)"; exit 1; }
@@ -65,7 +66,7 @@ wlr_top_plan: wlr_top_synth
 # The flow tracks only the first hook file and not its settings, so a
 # change to any hook, to the settings or to the plan makes the floorplan and
 # placement stale here
-WLR_TOP_HOOKS = $(WLR_TOP_PLAN)/plan.tcl $(addprefix $(WLR_TOP_MK_DIR)/,config.mk floorplan.tcl macros.tcl pins.tcl pdn.tcl request_driver.tcl global_place_post.tcl port_buffers.tcl place_checks.tcl)
+WLR_TOP_HOOKS = $(WLR_TOP_PLAN)/plan.tcl $(addprefix $(WLR_TOP_MK_DIR)/,config.mk scan_swap.tcl scan_domains.tcl floorplan.tcl macros.tcl pins.tcl pdn.tcl request_driver.tcl global_place_post.tcl port_buffers.tcl scan_stitch.tcl place_checks.tcl)
 
 wlr_top_floorplan: wlr_top_plan
 	@for hook in $(WLR_TOP_HOOKS); do \
@@ -80,6 +81,41 @@ wlr_top_floorplan: wlr_top_plan
 wlr_top_place: wlr_top_floorplan
 	$(WLR_TOP_ORFS) place
 
+# Later steps are made stale by their own hooks only. ORFS tracks the global
+# route hook itself.
+wlr_top_stale = for hook in $(3); do \
+  if [ -f $(WLR_TOP_RESULTS)/$(1) ] && [ $(WLR_TOP_MK_DIR)/$$hook -nt $(WLR_TOP_RESULTS)/$(1) ]; then \
+    echo "$@: $$hook changed"; \
+    $(WLR_TOP_ORFS) $(2); \
+    break; \
+  fi; \
+done
+
+wlr_top_cts: wlr_top_place
+	$(call wlr_top_stale,4_1_cts.odb,clean_cts,cts_pre.tcl cts_post.tcl scan_reorder.tcl scan_domains.tcl clock_report.tcl)
+	$(WLR_TOP_ORFS) cts
+
+wlr_top_grt: wlr_top_cts
+	$(WLR_TOP_ORFS) grt
+
+# Detailed route and fill cells (30 to 40 minutes)
+wlr_top_route: wlr_top_grt
+	$(WLR_TOP_ORFS) route
+
+# Metal fill, extraction, final report and the GDS with the partitions'
+# own GDS merged
+wlr_top_final: wlr_top_route
+	$(call wlr_top_stale,6_final.odb,clean_finish,final_pre.tcl final_post.tcl clock_report.tcl)
+	$(WLR_TOP_ORFS) finish
+
+# Trace the top's chains in the latest database and hold every chain of both
+# levels to the scan targets
+WLR_SCAN_CHECK_DB ?= $(lastword $(wildcard $(addprefix $(WLR_TOP_RESULTS)/,3_place.odb 4_cts.odb 5_1_grt.odb 6_final.odb)))
+wlr_top_scan_check:
+	@test -n "$(WLR_SCAN_CHECK_DB)" || { echo "wlr_top_scan_check: no placed top under $(WLR_TOP_RESULTS)"; exit 1; }
+	$(WLR_TOP_ORFS) run RUN_SCRIPT=$(WLR_TOP_MK_DIR)/scan_check.tcl RUN_LOG_NAME_STEM=wlr_top_scan_check \
+	  WLR_SCAN_CHECK_DB=$(WLR_SCAN_CHECK_DB)
+
 wlr_top_clean:
 	rm -rf $(WLR_TOP_WORK)
 
@@ -90,3 +126,55 @@ wlr_top_report: wlr_top_place
 # Global route of the placed top and the band's busiest cuts (half an hour)
 wlr_top_band: wlr_top_place
 	$(WLR_TOP_ORFS) run RUN_SCRIPT=$(WLR_TOP_MK_DIR)/report_band.tcl RUN_LOG_NAME_STEM=wlr_top_band
+
+# Hand-off of both levels: GDS, abstract, Liberty at each corner, final
+# netlist, extracted wires, constraints of each mode and the chain
+# descriptions. The partition's views must have been written from its routed
+# database, and every file must be there at the end.
+WLR_HANDOFF ?= $(WLR_TOP_ROOT)/build/handoff
+WLR_HANDOFF_MODES = func shift capture mbist
+WLR_HANDOFF_CORNERS = slow fast typical
+WLR_HANDOFF_RUN = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  WORK_HOME=$(WLR_HANDOFF)/work \
+  NUM_CORES=$(WLR_TOP_CORES) \
+  RUN_SCRIPT=$(WLR_TOP_MK_DIR)/handoff_sdc.tcl
+WLR_HANDOFF_FILES = $(foreach level,wlr_channel wlr_top,$(addprefix $(WLR_HANDOFF)/$(level)/, \
+  $(level).gds $(level).lef $(level).v $(level).spef scan_chains.txt \
+  $(foreach corner,$(WLR_HANDOFF_CORNERS),$(level)_$(corner).lib) \
+  $(foreach mode,$(WLR_HANDOFF_MODES),$(level)_$(mode).sdc)))
+
+wlr_top_handoff: wlr_top_final
+	@test -f $(WLR_PARTITION_RESULTS)/6_final.odb || { echo "wlr_top_handoff: no routed partition in $(WLR_PARTITION_RESULTS)"; exit 1; }
+	@test $(WLR_TOP_VIEWS)/wlr_channel_slow.lib -nt $(WLR_PARTITION_RESULTS)/6_final.odb || \
+	  { echo "wlr_top_handoff: the partition views are older than its routed database; make wlr_top_views and the top again"; exit 1; }
+	rm -rf $(WLR_HANDOFF)/wlr_channel $(WLR_HANDOFF)/wlr_top
+	mkdir -p $(WLR_HANDOFF)/wlr_channel $(WLR_HANDOFF)/wlr_top
+	cp $(WLR_PARTITION_RESULTS)/6_final.gds $(WLR_HANDOFF)/wlr_channel/wlr_channel.gds
+	cp $(WLR_PARTITION_RESULTS)/6_final.v $(WLR_HANDOFF)/wlr_channel/wlr_channel.v
+	cp $(WLR_PARTITION_RESULTS)/6_final.spef $(WLR_HANDOFF)/wlr_channel/wlr_channel.spef
+	cp $(WLR_PARTITION_RESULTS)/scan_chains_cts.txt $(WLR_HANDOFF)/wlr_channel/scan_chains.txt
+	cp $(WLR_TOP_VIEWS)/wlr_channel.lef $(foreach corner,$(WLR_HANDOFF_CORNERS),$(WLR_TOP_VIEWS)/wlr_channel_$(corner).lib) \
+	  $(WLR_HANDOFF)/wlr_channel/
+	cp $(WLR_TOP_RESULTS)/6_final.gds $(WLR_HANDOFF)/wlr_top/wlr_top.gds
+	cp $(WLR_TOP_RESULTS)/6_final.v $(WLR_HANDOFF)/wlr_top/wlr_top.v
+	cp $(WLR_TOP_RESULTS)/6_final.spef $(WLR_HANDOFF)/wlr_top/wlr_top.spef
+	cp $(WLR_TOP_RESULTS)/scan_chains_cts.txt $(WLR_HANDOFF)/wlr_top/scan_chains.txt
+	for corner in $(WLR_HANDOFF_CORNERS); do \
+	  $(WLR_TOP_ORFS) run RUN_SCRIPT=$(WLR_TOP_MK_DIR)/views.tcl RUN_LOG_NAME_STEM=handoff_views_$$corner \
+	    WLR_VIEW_CORNER=$$corner WLR_VIEW_DB=$(WLR_TOP_RESULTS)/6_final.odb WLR_VIEW_DIR=$(WLR_HANDOFF)/wlr_top || exit 1; \
+	done
+	for mode in $(WLR_HANDOFF_MODES); do \
+	  $(WLR_HANDOFF_RUN) DESIGN_CONFIG=$(WLR_TOP_ROOT)/flow/wlr_channel/config.mk RUN_LOG_NAME_STEM=handoff_sdc_$$mode \
+	    WLR_HANDOFF_MODE=$$mode WLR_HANDOFF_DB=$(WLR_PARTITION_RESULTS)/6_final.odb \
+	    WLR_HANDOFF_SPEF=$(WLR_PARTITION_RESULTS)/6_final.spef \
+	    WLR_HANDOFF_SDC=$(WLR_HANDOFF)/wlr_channel/wlr_channel_$$mode.sdc run || exit 1; \
+	  $(WLR_HANDOFF_RUN) DESIGN_CONFIG=$(WLR_TOP_MK_DIR)/config.mk RUN_LOG_NAME_STEM=handoff_sdc_$$mode \
+	    WLR_TOP_VIEWS=$(WLR_TOP_VIEWS) WLR_TOP_PLAN=$(WLR_TOP_PLAN) \
+	    WLR_HANDOFF_MODE=$$mode WLR_HANDOFF_DB=$(WLR_TOP_RESULTS)/6_final.odb \
+	    WLR_HANDOFF_SPEF=$(WLR_TOP_RESULTS)/6_final.spef \
+	    WLR_HANDOFF_SDC=$(WLR_HANDOFF)/wlr_top/wlr_top_$$mode.sdc run || exit 1; \
+	done
+	@missing=0; for file in $(WLR_HANDOFF_FILES); do \
+	  test -s $$file || { echo "wlr_top_handoff: missing $$file"; missing=1; }; \
+	done; \
+	test $$missing = 0 && echo "wlr_top_handoff: $(words $(WLR_HANDOFF_FILES)) files in $(WLR_HANDOFF)"

@@ -75,12 +75,25 @@ if len(partitions) != 4:
 if len(srams) != 3:
     sys.exit(f"plan: expected 3 SRAMs, found {len(srams)}")
 
-cell_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in cells) / dbu**2
+
+# Count each flop at its scan twin's size, since the floorplan swaps them.
+# The TAP's few flops, which keep their plain master, are counted alike.
+def placed_master(inst):
+    master = inst.getMaster()
+    match = re.match(r"DFF([HL])QNx(\d)_ASAP7_75t_(\w+)$", master.getName())
+    if match:
+        twin = database.findMaster("SDF{}x{}_ASAP7_75t_{}".format(*match.groups()))
+        if twin is not None:
+            return twin
+    return master
+
+
+cell_area = sum(placed_master(inst).getWidth() * placed_master(inst).getHeight() for inst in cells) / dbu**2
 sram_area = sum(
     (inst.getMaster().getWidth() / dbu + 2 * SRAM_HALO_UM) * (inst.getMaster().getHeight() / dbu + 2 * SRAM_HALO_UM)
     for inst in srams
 )
-note(f"top's own cells: {len(cells)}, {cell_area:.0f} um2; SRAMs with halo {sram_area:.0f} um2")
+note(f"top's own cells: {len(cells)}, {cell_area:.0f} um2 with scan twins; SRAMs with halo {sram_area:.0f} um2")
 
 # Partition outline from its abstract
 master = partitions[0].getMaster()
