@@ -560,10 +560,17 @@ module wlr_tb_media
   end
 
   // Predict the outcome of a report
+  // A report that names no line (area 3, a gap line beyond the last region or a spare line beyond the pool) is
+  // dropped like a report of a retired slot.
   function automatic void expect_report(logic [27:0] address);
     logic [26:0] slot;
     bit busy;
-    if (address[27:26] == AREA_SPARE || address[27:26] == 2'd3) begin
+    if (address[27:26] == 2'd3 || (address[27:26] == AREA_GAP && address[25:0] >= REGIONS)
+        || (address[27:26] == AREA_SPARE && address[25:0] >= SPARE_LINES)) begin
+      dropped_expected[CHANNEL]++;
+      return;
+    end
+    if (address[27:26] == AREA_SPARE) begin
       log_expected.push_back({2'(CHANNEL), OUTCOME_SPARE_DEAD, 16'b0, address[10:0]});
       return;
     end

@@ -807,6 +807,55 @@ package wlr_tb_pkg;
       tap_data(length, '0, value);
     endtask
 
+    // Walk the pause and exit states of the TAP
+    // An IDCODE read pauses after bit 1 of the instruction and bit 15 of the data, and again after the last bit
+    // of each, leaving through Exit2. Update-DR then goes straight on to a scan that skips Shift-DR, which must
+    // change nothing.
+    task tap_paths();
+      logic [3:0] captured;
+      logic [31:0] idcode;
+      logic [63:0] raw;
+      bit out_bit;
+      tap_step(1'b1, 1'b0, out_bit);
+      tap_step(1'b1, 1'b0, out_bit);
+      tap_step(1'b0, 1'b0, out_bit);
+      tap_step(1'b0, 1'b0, out_bit);
+      for (int i = 0; i < 4; i++) begin
+        tap_step(i == 1 || i == 3, IR_IDCODE[i], out_bit);
+        captured[i] = out_bit;
+        if (i == 1 || i == 3) begin
+          tap_step(1'b0, 1'b0, out_bit);
+          tap_step(1'b0, 1'b0, out_bit);
+          tap_step(1'b1, 1'b0, out_bit);
+          if (i == 1) tap_step(1'b0, 1'b0, out_bit);
+        end
+      end
+      tap_step(1'b1, 1'b0, out_bit);
+      tap_step(1'b1, 1'b0, out_bit);
+      tap_step(1'b0, 1'b0, out_bit);
+      tap_step(1'b0, 1'b0, out_bit);
+      for (int i = 0; i < 32; i++) begin
+        tap_step(i == 15 || i == 31, 1'b0, out_bit);
+        idcode[i] = out_bit;
+        if (i == 15 || i == 31) begin
+          tap_step(1'b0, 1'b0, out_bit);
+          tap_step(1'b0, 1'b0, out_bit);
+          tap_step(1'b1, 1'b0, out_bit);
+          if (i == 15) tap_step(1'b0, 1'b0, out_bit);
+        end
+      end
+      tap_step(1'b1, 1'b0, out_bit);
+      tap_step(1'b1, 1'b0, out_bit);
+      tap_step(1'b0, 1'b0, out_bit);
+      tap_step(1'b1, 1'b0, out_bit);
+      tap_step(1'b1, 1'b0, out_bit);
+      tap_step(1'b0, 1'b0, out_bit);
+      if (captured != 4'b0001) fail($sformatf("TAP instruction register captured %04b in a paused scan", captured));
+      if (idcode != IDCODE_VALUE) fail($sformatf("IDCODE reads %08h in a paused scan", idcode));
+      tap_data(32, 64'h0, raw);
+      if (raw[31:0] != IDCODE_VALUE) fail($sformatf("IDCODE reads %08h after a scan without Shift-DR", raw[31:0]));
+    endtask
+
     task bist_status(output logic [31:0] value);
       logic [63:0] raw;
       tap_read(IR_BIST_STATUS, 32, raw);
@@ -1648,6 +1697,7 @@ package wlr_tb_pkg;
       logic [27:0] line_a;
       logic [27:0] line_b;
       logic [27:0] line_c;
+      logic [26:0] slot;
       int id;
 
       power_on();
@@ -1724,6 +1774,25 @@ package wlr_tb_pkg;
       drain("retired slots");
 
       // Copy a line read with an error
+      // The report waits for the move to finish and then retires the slot, which is by then the gap line
+      note("copies: report of a move's source while the move is in flight");
+      slot = move_source(0, 2);
+      line_a = host_at_slot(0, slot);
+      void'(write_line(line_a));
+      drain("report during a move");
+      read_hold_address[0] = translate_slot(0, slot);
+      read_hold_valid[0] = 1'b1;
+      start_move(0, 2, line_a);
+      dead_queue[0].push_back(translate_slot(0, slot));
+      cycles(100);
+      if (retire_pending[0].size() != 1 || retirements_done[0] != 0) fail("report of a move's source retired during the move");
+      read_hold_valid[0] = 1'b0;
+      wait_retired(0, "report during a move");
+      drain("report during a move");
+      if (!spare_map.exists({2'd0, slot})) fail("report of a move's source did not retire the slot");
+      void'(read_line(line_a));
+      drain("report during a move");
+
       note("copies: move of a line read with an error");
       line_a = host_at_slot(3, move_source(3, 1));
       void'(write_line(line_a));
@@ -1918,6 +1987,14 @@ package wlr_tb_pkg;
       dead_queue[2].push_back(slot_media(slot));
       cycles(200);
       drain("duplicate far apart");
+      note("retire: reports that name no line");
+      dead_queue[1].push_back({2'd3, 26'h0000123});
+      dead_queue[1].push_back({AREA_GAP, 26'(REGIONS)});
+      dead_queue[1].push_back({AREA_SPARE, 26'(SPARE_LINES)});
+      dead_queue[1].push_back({AREA_GAP, 26'h2000000 + 26'(REGIONS - 1)});
+      cycles(200);
+      check_counts("reports that name no line");
+      expect_errors(32'h0, "reports that name no line");
       note("retire: dead spare line");
       dead_queue[2].push_back(spare_media(11'(spare_map[{2'd2, slot}])));
       cycles(200);
@@ -1932,7 +2009,9 @@ package wlr_tb_pkg;
       drain("four channels");
       check_counts("four channels");
 
-      note("retire: pool with one entry, stored with a single-bit error");
+      // The entry at the head has two bits in error and is dropped, and the one after it has one, which is
+      // corrected. The pool is then empty for the second report.
+      note("retire: pool of two entries, one uncorrectable and one with a single-bit error");
       drain("pool");
       disable_unit();
       wait_idle("pool");
@@ -1940,10 +2019,11 @@ package wlr_tb_pkg;
       ind_expect(TARGET_FREE_POINTER, 0, 0, 32'(SPARE_LINES - free_ids.size()), 32'hFFF, "free-list head");
       ind_expect(TARGET_FREE_POINTER, 0, 1, 32'(free_ids.size()), 32'hFFF, "free-list count");
       ind_expect(TARGET_FREE_ENTRY, 0, head, {16'b0, secded_encode(11'(head))}, 32'hFFFF, "free-list entry");
-      ind_write(TARGET_FREE_ENTRY, 0, head, {16'b0, secded_encode(11'(head)) ^ 16'h0040});
-      ind_write(TARGET_FREE_POINTER, 0, 1, 32'd1);
+      ind_write(TARGET_FREE_ENTRY, 0, head, {16'b0, secded_encode(11'(head)) ^ 16'h0081});
+      ind_write(TARGET_FREE_ENTRY, 0, head + 1, {16'b0, secded_encode(11'(head + 1)) ^ 16'h0040});
+      ind_write(TARGET_FREE_POINTER, 0, 1, 32'd2);
       free_ids.delete();
-      free_ids.push_back(head);
+      free_ids.push_back(head + 1);
       expect_errors(32'h0, "pool settings written while idle");
       enable_unit();
       dead_queue[3].push_back(slot_media(slot_address(1, 'h00ABC)));
@@ -1951,8 +2031,9 @@ package wlr_tb_pkg;
       dead_queue[3].push_back(slot_media(slot_address(1, 'h00ABD)));
       cycles(300);
       drain("empty pool");
-      if (spare_map[{2'd3, slot_address(1, 'h00ABC)}] != 11'(head)) fail("single-bit error in a free-list entry not corrected");
-      errors_expected = (1 << ERROR_POOL_EMPTY);
+      if (spare_map[{2'd3, slot_address(1, 'h00ABC)}] != 11'(head + 1)) fail("single-bit error in a free-list entry not corrected");
+      expect_register(REG_FREE_COUNT, 32'h0, 32'hFFF, "FREE_COUNT after the pool ran out");
+      errors_expected = (1 << ERROR_POOL_EMPTY) | (1 << ERROR_ECC);
       expect_errors(errors_expected, "empty pool");
 
       note("retire: spare entry with bad parity");
@@ -2157,6 +2238,29 @@ package wlr_tb_pkg;
       ind_write(TARGET_FREE_POINTER, 0, 0, 32'd0);
       expect_errors(32'h0, "state written while idle");
 
+      note("registers: indirect values and indexes outside the ranges");
+      ind_write(TARGET_GAP, 0, 2, GAP_MASK);
+      ind_expect(TARGET_GAP, 0, 2, 32'(LINES), 32'hFFFFFFFF, "gap written above N");
+      ind_write(TARGET_START, 0, REGIONS, 32'h5);
+      ind_write(TARGET_COUNT, 0, REGIONS, 32'h7);
+      ind_expect(TARGET_START, 0, REGIONS, 32'h0, 32'hFFFFFFFF, "start of a region beyond the last");
+      ind_expect(TARGET_START, 0, 0, 32'h0, 32'hFFFFFFFF, "start of region 0 after a write beyond the last region");
+      ind_expect(TARGET_COUNT, 0, 0, 32'h0, 32'hFFFFFFFF, "count of region 0 after a write beyond the last region");
+      ind_write(TARGET_SPARE, 1, 1024, 32'h8000_0001);
+      ind_expect(TARGET_SPARE, 1, 1024, 32'h0, 32'hFFFFFFFF, "spare entry beyond the table");
+      ind_expect(TARGET_SPARE, 1, 0, 32'h0, 32'hFFFFFFFF, "spare entry 0 after a write beyond the table");
+      ind_expect(TARGET_FREE_ENTRY, 0, 2048, 32'h0, 32'hFFFFFFFF, "free-list entry beyond the list");
+      ind_expect(TARGET_LOG_RECORD, 0, 256, 32'h0, 32'hFFFFFFFF, "log record beyond the log");
+      ind_expect(TARGET_LOG_POINTER, 0, 1, 32'h0, 32'hFFFFFFFF, "log pointer index 1");
+      ind_expect(TARGET_FREE_POINTER, 0, 2, 32'h0, 32'hFFFFFFFF, "free-list pointer index 2");
+      ind_write(TARGET_FREE_POINTER, 0, 1, 32'd5);
+      ind_write(TARGET_FREE_POINTER, 0, 1, 32'hFFF);
+      ind_expect(TARGET_FREE_POINTER, 0, 1, 32'd2048, 32'hFFFFFFFF, "free-list count written above 2,048");
+      ind_write(TARGET_FREE_POINTER, 0, 0, 32'd2049);
+      ind_expect(TARGET_FREE_POINTER, 0, 0, 32'd1, 32'hFFFFFFFF, "free-list head written as 2,049");
+      ind_write(TARGET_FREE_POINTER, 0, 0, 32'd0);
+      expect_errors(32'h0, "indirect writes outside the ranges");
+
       note("registers: interval below 2 moves every second write");
       write_register(REG_GAP_INTERVAL, 32'd0);
       gap_interval = 0;
@@ -2267,6 +2371,8 @@ package wlr_tb_pkg;
       if (raw[8:0] != {8'hC3, 1'b0}) fail($sformatf("unlisted instruction shifted out %03h", raw[8:0]));
       bist_status(status);
       if (status[2:0] != 3'b000 || status[30:4] != 0) fail($sformatf("BIST_STATUS after reset reads %08h", status));
+      note("bist: TAP pause and exit states");
+      tap_paths();
 
       note("bist: request in mid-traffic is refused");
       set_keys(14'(random32()), 14'(random32()), 14'(random32()));
