@@ -113,13 +113,19 @@ instance (``read_spef -path``), and sources ``constraints/wlr_top.sdc`` with
 through a partition's pin in ``paths_MODE_CORNER.rpt``, and
 ``flat_timing.json`` collects them.
 
+In the ``shift`` mode the session moves the case analysis of ``scan_en`` from
+the port to the ``SE`` pins of the scan flops. OpenSTA passes no rising edge
+through an ICG cell whose ``SE`` is held at 1, and the gated registers, about
+two thirds of the design, would otherwise go untimed. The clock gates then
+see ``scan_en`` as data.
+
 The port budgets of the top's constraints count from the mean clock arrival
 of all registers in the flat design, partitions included, where the top's own
 sign-off counts the top's registers only. Paths inside a partition are timed
 against the top's clocks as they arrive at its pin. A session fails on any
-negative slack, on a driver that the two SPEF files leave fully or partly
-without parasitics, on a partition that stays a black box, and when no timed
-path crosses a partition boundary. ``--no-parasitics`` times unrouted levels for
+negative slack, on a register that no clock reaches, on a driver that the two
+SPEF files leave fully or partly without parasitics, on a partition that
+stays a black box, and when no timed path crosses a partition boundary. ``--no-parasitics`` times unrouted levels for
 development, and its result never passes.
 
 Scan shift

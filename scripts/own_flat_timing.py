@@ -18,7 +18,7 @@ SCRIPT = pathlib.Path(__file__).resolve().with_suffix(".tcl")
 MODES = ("func", "shift", "capture", "mbist")
 INSTANCES = ("u_channel0", "u_channel1", "u_channel2", "u_channel3")
 NEEDED = ("setup_wns_ns", "setup_tns_ns", "hold_wns_ns", "hold_tns_ns", "crossing_setup_ns",
-          "crossing_hold_ns", "clock_top_registers_ps", "period_ns", "complete")
+          "crossing_hold_ns", "clock_top_registers_ps", "registers_without_clock", "period_ns", "complete")
 
 
 class CannotRun(Exception):
@@ -198,6 +198,9 @@ def main():
                 problems.append(f"{key}: {name} reads '{figures[name]}'")
             elif value < 0:
                 problems.append(f"{key}: {name.split('_')[0]} slack {value:.4f} ns")
+        if figures.get("registers_without_clock") != "0":
+            problems.append(f"{key}: {figures.get('registers_without_clock', 'an unknown number of')} registers "
+                            "get no clock arrival")
         for name in ("crossing_setup_ns", "crossing_hold_ns"):
             if figures[name] == "none":
                 problems.append(f"{key}: no timed path crosses a partition boundary ({name})")

@@ -58,6 +58,20 @@ foreach sdc [setting OWN_SDC] {
 }
 set_propagated_clock [all_clocks]
 
+# Move the shift mode's scan_en from the port to the scan flops. OpenSTA
+# passes no rising edge through an ICG whose SE is held at 1, which would
+# leave every gated register untimed. The gates then see scan_en as data and
+# stay transparent to the clock, and the scan flops still select SI.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+  set scan_enables {}
+  foreach cell [get_cells -hierarchical -filter "ref_name =~ SDF*"] {
+    lappend scan_enables [get_pins [get_full_name $cell]/SE]
+  }
+  set_case_analysis 1 $scan_enables
+  puts "flat timing: scan_en held at [llength $scan_enables] scan flops instead of the port"
+}
+
 # Read the parasitics again, since loads set by the constraints are timed
 # wrongly until then
 if {$annotated} {
@@ -182,6 +196,13 @@ foreach pin $register_pins {
   }
 }
 figure clock_top_registers_ps [statistics $top_times]
+set unclocked 0
+foreach pin [all_registers -clock_pins] {
+  if {[arrival $pin] eq ""} {
+    incr unclocked
+  }
+}
+figure registers_without_clock $unclocked
 foreach instance $instances {
   figure clock_registers_${instance}_ps [statistics $partition_times($instance)]
   set entry {}

@@ -28,12 +28,15 @@ SPEF_HEADER = """*SPEF "IEEE 1481-1998"
 """
 
 
-def write_design(work, stages=120, partition=True):
+def write_design(work, stages=120, partition=True, stopped=False):
     """A top flop drives a partition flop through a buffer string that crosses the boundary."""
     ports = [("clk", "input", 1), ("in", "input", 1), ("out", "output", 1)]
     top = ["DFFHQNx1_ASAP7_75t_R launch (.CLK(clk), .D(in), .QN(start));",
            "wlr_channel u_channel0 (.clk(clk), .data(start), .result(result));",
            "BUFx2_ASAP7_75t_R drive (.A(result), .Y(out));"]
+    if stopped:
+        top += ["TIELOx1_ASAP7_75t_R tie (.L(zero));",
+                "DFFHQNx1_ASAP7_75t_R stopped (.CLK(zero), .D(in), .QN(unused));"]
     (work / "top.v").write_text(module_text("wlr_top", ports, top, driven=("out",)))
     body = ["BUFx2_ASAP7_75t_R stage_0 (.A(data), .Y(n_1));"]
     body += [f"BUFx2_ASAP7_75t_R stage_{i} (.A(n_{i}), .Y(n_{i + 1}));" for i in range(1, stages)]
@@ -95,6 +98,13 @@ def test_net_without_parasitics_fails(work):
     code, text = flat(work, *write_parasitics(work, 3, left_out="n_2"))
     assert code == 1
     assert "func/slow: 1 drivers lack parasitics" in text
+
+
+def test_register_without_clock_fails(work):
+    write_design(work, stages=3, stopped=True)
+    code, text = flat(work, *write_parasitics(work, 3))
+    assert code == 1
+    assert "func/slow: 1 registers get no clock arrival" in text
 
 
 def test_unlinked_partition_cannot_run(work):
