@@ -265,7 +265,7 @@ files. Each test sees its script fail on a bad input, for example a chain
 with a stopped clock, a flop without reset on ``host_req_ready``, a netlist
 whose TAP stays silent, a string of buffers that misses setup across a
 partition boundary, or a drop over the limit. A few sound inputs must pass.
-``make own_test`` runs them in under a minute, with no build needed.
+``make own_test`` runs them in about a minute, with no build needed.
 
 Limits of the checks
 --------------------
