@@ -210,7 +210,7 @@ def main():
             if index not in described:
                 problems.append(f"chain {index} is in no chain file")
                 continue
-            path, count, members = described[index]
+            path, listed_count, members = described[index]
             unknown = [member for member in members if member not in design.cells]
             listed = set(members)
             traced = [member for member in chain.order if member in listed]
@@ -220,8 +220,9 @@ def main():
                 first = next(i for i, (a, b) in enumerate(zip(members + [None], traced + [None])) if a != b)
                 problems.append(f"chain {index}: the netlist's order leaves {path} at its cell {first} ({members[first] if first < len(members) else 'end'})")
             flops = [member for member in members if own_netlist.is_scan_flop(design.cells[member].master)] if not unknown else []
-            if not unknown and not (count == len(flops) == len(chain.flops)):
-                problems.append(f"chain {index}: {path} gives {count} flops and lists {len(flops)}, and the netlist has {len(chain.flops)}")
+            if not unknown and not (listed_count == len(flops) == len(chain.flops)):
+                problems.append(f"chain {index}: {path} gives {listed_count} flops and lists {len(flops)}, "
+                                f"and the netlist has {len(chain.flops)}")
         for index in sorted(set(described) - set(range(count))):
             problems.append(f"{described[index][0]} lists chain {index}, which has no port")
 
