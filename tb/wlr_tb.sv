@@ -42,7 +42,6 @@ module wlr_tb;
   logic         media_dead_credit [CHANNELS];
 
   // Scan, held off in functional mode
-  logic        test_mode = 1'b0;
   logic        scan_en = 1'b0;
   logic [47:0] scan_in = '0;
   logic [47:0] scan_out;
@@ -66,6 +65,7 @@ module wlr_tb;
   logic pin_rst_n = 1'b0;
   logic pin_reg_rst_n = 1'b0;
   logic pin_trst_n = 1'b0;
+  logic pin_test_mode = 1'b0;
   logic pin_reg_req = 1'b0;
   logic pin_reg_write = 1'b0;
   logic [11:0] pin_reg_addr = '0;
@@ -74,6 +74,7 @@ module wlr_tb;
   always @(clk) begin
     #0.1;
     pin_rst_n = rst_n;
+    pin_test_mode = test_mode;
   end
 
   always @(reg_clk) begin
@@ -184,7 +185,7 @@ module wlr_tb;
     .tms                (tap_tms),
     .tdi                (tap_tdi),
     .tdo                (tdo),
-    .test_mode          (test_mode),
+    .test_mode          (pin_test_mode),
     .scan_en            (scan_en),
     .scan_in            (scan_in),
     .scan_out           (scan_out)

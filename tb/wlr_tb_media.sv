@@ -101,6 +101,7 @@ module wlr_tb_media
     for (int i = 0; i < COPY_SLOTS; i++) copy_used[i] = 1'b0;
     copies_active[CHANNEL] = 0;
     channel_order[CHANNEL].delete();
+    first_response_credit[CHANNEL] = -1;
   endfunction
 
   initial clear_state();
@@ -363,7 +364,10 @@ module wlr_tb_media
       spare_map[{2'(CHANNEL), slot}] = destination[10:0];
       foreach (retire_pending[CHANNEL][i]) begin
         if (retire_pending[CHANNEL][i] == slot) begin
+          logic [9:0] place = retire_place[CHANNEL][i];
+          table_word[CHANNEL][place[9:8]][place[7:0]] = spare_entry(slot, destination[10:0]);
           retire_pending[CHANNEL].delete(i);
+          retire_place[CHANNEL].delete(i);
           break;
         end
       end
@@ -480,6 +484,7 @@ module wlr_tb_media
 
       // Count credits returned by the unit
       if (rsp_credit) begin
+        if (first_response_credit[CHANNEL] < 0) first_response_credit[CHANNEL] = cycle;
         if (cycles_since_reset <= INIT_CYCLES) fail($sformatf("ch%0d: response credit during initialization", CHANNEL));
         response_credits++;
         if (response_credits > RSP_CREDITS) fail($sformatf("ch%0d: more than %0d response credits", CHANNEL, RSP_CREDITS));
@@ -564,6 +569,7 @@ module wlr_tb_media
   // dropped like a report of a retired slot.
   function automatic void expect_report(logic [27:0] address);
     logic [26:0] slot;
+    logic [9:0] place;
     bit busy;
     if (address[27:26] == 2'd3 || (address[27:26] == AREA_GAP && address[25:0] >= REGIONS)
         || (address[27:26] == AREA_SPARE && address[25:0] >= SPARE_LINES)) begin
@@ -581,10 +587,14 @@ module wlr_tb_media
     end
     if (busy) begin
       dropped_expected[CHANNEL]++;
+    end else if (!table_reserve(CHANNEL, slot, place)) begin
+      installs_refused[CHANNEL]++;
+      log_expected.push_back({2'(CHANNEL), OUTCOME_REFUSED, slot});
     end else if (free_ids.size() <= retirements_outstanding()) begin
       log_expected.push_back({2'(CHANNEL), OUTCOME_POOL_EMPTY, slot});
     end else begin
       retire_pending[CHANNEL].push_back(slot);
+      retire_place[CHANNEL].push_back(place);
     end
   endfunction
 

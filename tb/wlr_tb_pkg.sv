@@ -266,6 +266,7 @@ package wlr_tb_pkg;
   logic tms = 1'b1;
   logic tdi = 1'b0;
   logic tdo;
+  logic test_mode = 1'b0;
 
   // Random numbers, reporting and run control
 
@@ -327,7 +328,8 @@ package wlr_tb_pkg;
 
   // Expected retirements and outcomes
   logic [26:0] retire_pending [CHANNELS][$];
-  bit refusal_possible [CHANNELS] = '{default: 1'b0};
+  logic [9:0] retire_place [CHANNELS][$];
+  int installs_refused [CHANNELS] = '{default: 0};
   int free_ids [$];
   logic [31:0] log_expected [$];
   bit log_known = 1'b1;
@@ -354,11 +356,57 @@ package wlr_tb_pkg;
     end
   endfunction
 
+  // Spare table as the install rule leaves it
+  // The place of each install is predicted when its report is sent, since a partition takes its reports one at a
+  // time and in order, and nothing else writes the table meanwhile.
+  logic [31:0] table_word [CHANNELS][SPARE_BANKS][SPARE_ROWS];
+
+  function automatic void clear_table();
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int b = 0; b < SPARE_BANKS; b++) begin
+        for (int r = 0; r < SPARE_ROWS; r++) table_word[c][b][r] = '0;
+      end
+    end
+  endfunction
+
+  // Reserve a place for a slot
+  // The first free candidate in bank order is taken. Otherwise the first occupant in bank order with a free
+  // alternative moves to its first free alternative and leaves its place. Returns 0 when the install is refused.
+  function automatic bit table_reserve(int channel, logic [26:0] slot, output logic [9:0] place);
+    place = '0;
+    for (int b = 0; b < SPARE_BANKS; b++) begin
+      logic [7:0] row = spare_row(b, slot);
+      if (!table_word[channel][b][row][31]) begin
+        place = {2'(b), row};
+        return 1'b1;
+      end
+    end
+    for (int b = 0; b < SPARE_BANKS; b++) begin
+      logic [7:0] row = spare_row(b, slot);
+      logic [31:0] word = table_word[channel][b][row];
+      logic [26:0] occupant = spare_entry_slot(b, row, word);
+      for (int other = 0; other < SPARE_BANKS; other++) begin
+        logic [7:0] alternative = spare_row(other, occupant);
+        if (other != b && !table_word[channel][other][alternative][31]) begin
+          table_word[channel][other][alternative] = word;
+          table_word[channel][b][row] = '0;
+          place = {2'(b), row};
+          return 1'b1;
+        end
+      end
+    end
+    return 1'b0;
+  endfunction
+
   function automatic void reset_free_list();
     free_ids.delete();
     for (int i = 0; i < SPARE_LINES; i++) free_ids.push_back(i);
     spare_map.delete();
-    for (int c = 0; c < CHANNELS; c++) retire_pending[c].delete();
+    clear_table();
+    for (int c = 0; c < CHANNELS; c++) begin
+      retire_pending[c].delete();
+      retire_place[c].delete();
+    end
   endfunction
 
   // Clear what a core reset clears
@@ -597,6 +645,7 @@ package wlr_tb_pkg;
   int held_response_credits [CHANNELS] = '{default: 0};
   int held_dead_credits [CHANNELS] = '{default: 0};
   int reads_in_flight [CHANNELS] = '{default: 0};
+  longint first_response_credit [CHANNELS] = '{default: -1};
   bit write_half_done [CHANNELS] = '{default: 1'b0};
 
   function automatic void forget_host_data();
@@ -768,6 +817,12 @@ package wlr_tb_pkg;
     task ind_write(input int target, input int channel, input int index, input logic [31:0] value);
       write_register(REG_IND_SELECT, ind_address(target, channel, index));
       write_register(REG_IND_DATA, value);
+    endtask
+
+    // Write a spare-table entry and keep the table model in step
+    task table_write(input int channel, input logic [9:0] place, input logic [31:0] value);
+      ind_write(TARGET_SPARE, channel, int'(place), value);
+      table_word[channel][place[9:8]][place[7:0]] = value;
     endtask
 
     task ind_read(input int target, input int channel, input int index, output logic [31:0] value);
@@ -1041,7 +1096,7 @@ package wlr_tb_pkg;
       if (moves_outstanding() != 0) return 1'b0;
       for (int c = 0; c < CHANNELS; c++) begin
         if (channel_order[c].size() != 0 || reads_in_flight[c] != 0 || write_half_done[c] || copies_active[c] != 0) return 1'b0;
-        if (!refusal_possible[c] && retire_pending[c].size() != 0) return 1'b0;
+        if (retire_pending[c].size() != 0) return 1'b0;
         if (dead_queue[c].size() != 0) return 1'b0;
       end
       return 1'b1;
@@ -1605,6 +1660,10 @@ package wlr_tb_pkg;
       read_hold_all[channel] = 1'b1;
       for (int r = 0; r < REGIONS; r++) void'(write_line(region_line(channel, r)));
       for (int i = 0; i < 24; i++) void'(push_random(2));
+
+      // Retire a slot meanwhile, so that the in-flight table holds an entry beyond the moves
+      cycles(60);
+      dead_queue[channel].push_back(slot_media(slot_address(random_range(0, REGIONS - 1), random32() % LINES)));
       cycles(300);
       read_hold_all[channel] = 1'b0;
       drain("all regions");
@@ -1864,12 +1923,13 @@ package wlr_tb_pkg;
       bit refused;
       bit failed;
       int waited;
+      int refused_before;
       note($sformatf("retire: crowded slots until the first refused install, ch%0d", channel));
       for (int i = 0; i < 64; i++) crowded.push_back(crowded_slot(i));
       crowded.shuffle();
-      refusal_possible[channel] = 1'b1;
       refused = 1'b0;
       failed = 1'b0;
+      refused_before = installs_refused[channel];
       for (int i = 0; i < crowded.size() && !refused && !failed; i++) begin
         waited = 0;
         used.push_back(crowded[i]);
@@ -1880,19 +1940,15 @@ package wlr_tb_pkg;
         end
         if (retire_pending[channel].size() != 0) begin
           read_register(REG_ERROR, value);
-          if (value[ERROR_INSTALL]) begin
-            refused = 1'b1;
-            refused_slot = crowded[i];
-            retire_pending[channel].delete();
-            log_expected.push_back({2'(channel), OUTCOME_REFUSED, refused_slot});
-            note($sformatf("retire: install %0d of crowded slot %07h refused", i + 1, refused_slot));
-          end else begin
-            fail($sformatf("retire: crowded slot %07h neither retired nor refused", crowded[i]));
-            failed = 1'b1;
-          end
+          fail($sformatf("retire: crowded slot %07h not retired as predicted (ERROR %02h)", crowded[i], value[5:0]));
+          failed = 1'b1;
+        end else if (installs_refused[channel] != refused_before) begin
+          refused = 1'b1;
+          refused_slot = crowded[i];
+          cycles(200);
+          note($sformatf("retire: install %0d of crowded slot %07h refused", i + 1, refused_slot));
         end
       end
-      refusal_possible[channel] = 1'b0;
       if (!refused) fail("no install was refused with 64 slots over 16 places");
       if (used.size() > 17) fail($sformatf("first refusal after %0d installs over 16 places", used.size()));
       expect_errors(32'h1 << ERROR_INSTALL, "refused install");
@@ -1914,6 +1970,12 @@ package wlr_tb_pkg;
             ind_read(TARGET_SPARE, channel, int'(place), value);
             table_entry[place] = value;
           end
+        end
+      end
+      foreach (table_entry[place]) begin
+        if (table_entry[place] != table_word[channel][place[9:8]][place[7:0]]) begin
+          fail($sformatf("ch%0d bank %0d row %02h holds %08h where the install rule leaves %08h", channel, place[9:8],
+                         place[7:0], table_entry[place], table_word[channel][place[9:8]][place[7:0]]));
         end
       end
       foreach (slots[i]) begin
@@ -2003,6 +2065,32 @@ package wlr_tb_pkg;
 
       for (int c = 0; c < CHANNELS; c++) retire_crowded(c);
 
+      // The install must write its own place only. Invalid entries that still hold other bits sit where a
+      // needless relocation of an empty bank-0 place would land, and must be left as they are.
+      note("retire: installs beside invalid entries that hold data");
+      drain("invalid entries");
+      disable_unit();
+      wait_idle("invalid entries");
+      for (int c = 0; c < CHANNELS; c++) begin
+        slot = slot_address(6, 'h0500 + c);
+        for (int b = 1; b < SPARE_BANKS; b++) table_write(c, {2'(b), spare_row(0, slot)}, 32'h0123_4567 ^ b);
+      end
+      enable_unit();
+      for (int c = 0; c < CHANNELS; c++) dead_queue[c].push_back(slot_media(slot_address(6, 'h0500 + c)));
+      for (int c = 0; c < CHANNELS; c++) wait_retired(c, "invalid entries");
+      drain("invalid entries");
+      disable_unit();
+      wait_idle("invalid entries");
+      for (int c = 0; c < CHANNELS; c++) begin
+        slot = slot_address(6, 'h0500 + c);
+        for (int b = 0; b < SPARE_BANKS; b++) begin
+          logic [9:0] place = {2'(b), spare_row(0, slot)};
+          ind_expect(TARGET_SPARE, c, int'(place), table_word[c][b][place[7:0]], 32'hFFFFFFFF, "entry beside an install");
+        end
+        for (int b = 1; b < SPARE_BANKS; b++) table_write(c, {2'(b), spare_row(0, slot)}, 32'h0);
+      end
+      enable_unit();
+
       note("retire: reports on all four channels at once");
       for (int c = 0; c < CHANNELS; c++) dead_queue[c].push_back(slot_media(slot_address(4 + c, 'h0100 + c)));
       for (int c = 0; c < CHANNELS; c++) wait_retired(c, "four channels");
@@ -2041,7 +2129,7 @@ package wlr_tb_pkg;
       disable_unit();
       wait_idle("parity");
       slot = slot_address(5, 'h0033);
-      ind_write(TARGET_SPARE, 2, {2'd1, spare_row(1, slot)}, spare_entry(slot, 11'd5) ^ 32'h1);
+      table_write(2, {2'd1, spare_row(1, slot)}, spare_entry(slot, 11'd5) ^ 32'h1);
       enable_unit();
       line = host_at_slot(2, slot);
       void'(write_line(line));
@@ -2055,7 +2143,7 @@ package wlr_tb_pkg;
       // The drop record goes first, so the parity event can still wait for a record credit after the unit is
       // disabled and everything else is empty. An idle-only write then lands at offsets around that moment.
       note("retire: parity events of dropped reports pending as the unit is disabled");
-      ind_write(TARGET_SPARE, 2, {2'd0, spare_row(0, slot)}, spare_entry(slot, 11'd7));
+      table_write(2, {2'd0, spare_row(0, slot)}, spare_entry(slot, 11'd7));
       spare_map[{2'd2, slot}] = 11'd7;
       forget_host_data();
       refused_writes = 0;
@@ -2100,15 +2188,15 @@ package wlr_tb_pkg;
         expect_errors((32'h1 << ERROR_PARITY) | (accepted ? 32'h0 : 32'h1 << ERROR_REFUSED), "parity events at disable");
       end
       note($sformatf("retire: %0d of 8 interval writes refused around the disable", refused_writes));
-      ind_write(TARGET_SPARE, 2, {2'd0, spare_row(0, slot)}, 32'h0);
+      table_write(2, {2'd0, spare_row(0, slot)}, 32'h0);
       spare_map.delete({2'd2, slot});
       forget_host_data();
-      ind_write(TARGET_SPARE, 2, {2'd1, spare_row(1, slot)}, 32'h0);
+      table_write(2, {2'd1, spare_row(1, slot)}, 32'h0);
 
       note("retire: one slot in two banks, the lower bank wins");
       slot = slot_address(6, 'h0044);
-      ind_write(TARGET_SPARE, 2, {2'd3, spare_row(3, slot)}, spare_entry(slot, 11'd1500));
-      ind_write(TARGET_SPARE, 2, {2'd1, spare_row(1, slot)}, spare_entry(slot, 11'd1400));
+      table_write(2, {2'd3, spare_row(3, slot)}, spare_entry(slot, 11'd1500));
+      table_write(2, {2'd1, spare_row(1, slot)}, spare_entry(slot, 11'd1400));
       spare_map[{2'd2, slot}] = 11'd1400;
       forget_host_data();
       enable_unit();
@@ -2119,8 +2207,8 @@ package wlr_tb_pkg;
       disable_unit();
       wait_idle("two banks");
       spare_map.delete({2'd2, slot});
-      ind_write(TARGET_SPARE, 2, {2'd3, spare_row(3, slot)}, 32'h0);
-      ind_write(TARGET_SPARE, 2, {2'd1, spare_row(1, slot)}, 32'h0);
+      table_write(2, {2'd3, spare_row(3, slot)}, 32'h0);
+      table_write(2, {2'd1, spare_row(1, slot)}, 32'h0);
       forget_host_data();
       enable_unit();
       check_quiet("retire");
@@ -2225,10 +2313,10 @@ package wlr_tb_pkg;
       end
       for (int c = 0; c < CHANNELS; c++) begin
         int place = 32'h0C5 + 32'h100 * c;
-        ind_write(TARGET_SPARE, c, place, 32'h0123_4567 + c);
+        table_write(c, 10'(place), 32'h0123_4567 + c);
         ind_expect(TARGET_SPARE, c, place, 32'h0123_4567 + c, 32'hFFFFFFFF, "spare entry written");
         ind_expect(TARGET_SPARE, (c + 1) % CHANNELS, place, 32'h0, 32'hFFFFFFFF, "spare entry of another channel");
-        ind_write(TARGET_SPARE, c, place, 32'h0);
+        table_write(c, 10'(place), 32'h0);
       end
       ind_write(TARGET_FREE_ENTRY, 0, 77, 32'h0000_BEEF);
       ind_expect(TARGET_FREE_ENTRY, 0, 77, 32'h0000_BEEF, 32'hFFFF, "free-list entry written");
@@ -2446,7 +2534,8 @@ package wlr_tb_pkg;
       expect_register(REG_FREE_COUNT, 32'd2048, 32'hFFF, "FREE_COUNT after BIST");
       ind_expect(TARGET_FREE_ENTRY, 0, 0, {16'b0, secded_encode(11'd0)}, 32'hFFFF, "free-list entry after BIST");
       check_region_counts("after bist", 8);
-      ind_write(TARGET_SPARE, 0, int'(place), spare_entry_before);
+      clear_table();
+      table_write(0, place, spare_entry_before);
       ind_write(TARGET_FREE_POINTER, 0, 0, 32'(SPARE_LINES - free_ids.size()));
       ind_write(TARGET_FREE_POINTER, 0, 1, 32'(free_ids.size()));
       expect_errors(32'h0, "restore after BIST");
@@ -2498,6 +2587,8 @@ package wlr_tb_pkg;
 
     task test_reset_core();
       logic [31:0] value;
+      longint delay_functional [CHANNELS];
+      longint delay_test [CHANNELS];
       int id;
       power_on();
 
@@ -2580,6 +2671,45 @@ package wlr_tb_pkg;
       wait_init();
       check_reset_registers("after a minimum core reset");
       traffic_after_reset("minimum core reset", 600);
+
+      // The response credits leave a fixed number of cycles after initialization, which starts once the reset
+      // has passed the top's synchronizer and the partition's. With test_mode high neither delays it.
+      note("reset_core: test_mode bypasses the reset synchronizers");
+      disable_unit();
+      wait_idle("test mode");
+      reset_credit_delays(delay_functional);
+      test_mode = 1'b1;
+      cycles(4);
+      reset_credit_delays(delay_test);
+      test_mode = 1'b0;
+      cycles(4);
+      core_reset(16);
+      wait_init();
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (delay_functional[c] - delay_test[c] != 4) begin
+          fail($sformatf("ch%0d: first response credit %0d cycles after the reset in functional mode, %0d in test mode",
+                         c, delay_functional[c], delay_test[c]));
+        end
+      end
+      note($sformatf("reset_core: first response credit %0d cycles after the reset, %0d with test_mode high",
+                     delay_functional[0], delay_test[0]));
+    endtask
+
+    // Time the first response credit after a core reset
+    task reset_credit_delays(output longint delay [CHANNELS]);
+      longint released;
+      int waited = 0;
+      core_reset(16);
+      released = cycle;
+      for (int c = 0; c < CHANNELS; c++) begin
+        while (first_response_credit[c] < 0 && waited < 2000) begin
+          cycles(1);
+          waited++;
+        end
+        delay[c] = first_response_credit[c] - released;
+      end
+      if (waited >= 2000) fail("no response credit after a core reset");
+      wait_init();
     endtask
 
     task test_reset_reg();
