@@ -587,18 +587,18 @@ their reset value 0, where the host line address and the line offset are:
    * - 1
      - 0x4006000
      - 0x0000001
-   * - N-3 (4,194,301)
-     - 0x167403E
-     - 0x03FFFFD
-   * - N-2 (4,194,302)
-     - 0xDA7A03F
-     - 0x03FFFFE
-   * - N-1 (4,194,303)
-     - 0x9E7C03F
-     - 0x03FFFFF
+   * - N-3 (8,388,605)
+     - 0x14D517E
+     - 0x07FFFFD
+   * - N-2 (8,388,606)
+     - 0xD8DB17F
+     - 0x07FFFFE
+   * - N-1 (8,388,607)
+     - 0x9CDD17F
+     - 0x07FFFFF
 
 Set ``GAP_INTERVAL`` to 2 while the unit is idle. The first move of region 0
-is then due after two writes to the region and copies slot N-1 (0x03FFFFF) to
+is then due after two writes to the region and copies slot N-1 (0x07FFFFF) to
 the gap line (0x4000000). After it, offset N-1 maps to 0x4000000, and the
 next move copies slot N-2 to slot N-1. Spare line ``k`` is at
 0x8000000 + ``k``. In every case the testbench's media model also checks that
@@ -616,25 +616,25 @@ no command comes between the two beats of a write.
        0x4000000), hold back both credits for 0 to 8 cycles. Meanwhile send
        a write and a read of offset 0 and a read or a write of offset N-1,
        accepting the last one 0 to 8 cycles before that beat. Sweep both.
-     - No command to 0x03FFFFF follows the copy's read of it. The request of
+     - No command to 0x07FFFFF follows the copy's read of it. The request of
        offset N-1 is issued to 0x4000000, and a read of offset N-1 returns
        its latest write.
    * - Duplicate reports (R7)
-     - Write offset N-3, then send two dead-line reports of 0x03FFFFD on
+     - Write offset N-3, then send two dead-line reports of 0x07FFFFD on
        consecutive cycles.
-     - One copy from 0x03FFFFD to one spare line, ``FREE_COUNT`` down by 1,
+     - One copy from 0x07FFFFD to one spare line, ``FREE_COUNT`` down by 1,
        one log record with outcome 0, ``DROPPED`` of channel 0 up by 1, no
        error bit. A read of offset N-3 goes to the spare line and returns the
        written data.
    * - Report sent back with a full queue (R7)
      - Make the first move due and delay the media's read beats of
-       0x03FFFFF by 50 cycles. While the move waits, report 0x03FFFFF, then
+       0x07FFFFF by 50 cycles. While the move waits, report 0x07FFFFF, then
        report offsets 0 to 3 (0x0000000 to 0x0000003) as fast as dead-line
        credits allow.
      - The unit never holds more than 4 dead-line credits' worth of reports
        and returns exactly one credit for each report. All five reports reach
        an outcome: five log records with outcome 0 and five spare lines
-       taken. The report of 0x03FFFFF is handled after the move and copies the
+       taken. The report of 0x07FFFFF is handled after the move and copies the
        slot that is then the gap.
    * - Reports while disabled (R7, R9)
      - After reset, with ``CTRL.ENABLE`` 0, send a report of 0x0000001 and
@@ -649,15 +649,15 @@ no command comes between the two beats of a write.
      - Write offset 0 four times back to back, so the second move waits for
        the first one's entry. Clear ``CTRL.ENABLE`` right after the fourth
        write is accepted, and start BIST through the TAP every 10 cycles.
-     - ``idle`` of ``u_channel0`` stays 0 until the copy from 0x03FFFFE to
-       0x03FFFFF has issued both beats, and every BIST start before then reads
+     - ``idle`` of ``u_channel0`` stays 0 until the copy from 0x07FFFFE to
+       0x07FFFFF has issued both beats, and every BIST start before then reads
        ``refused``.
    * - Install beside a redirect (R5)
-     - Retire offset N-3 (report 0x03FFFFD). Then read offset N-3 every cycle
+     - Retire offset N-3 (report 0x07FFFFD). Then read offset N-3 every cycle
        while the retirement of offset 1 (report 0x0000001) commits. The case
        matters when both entries sit in one bank.
      - Every read of offset N-3 goes to its spare line and returns its data.
-       No read goes to 0x03FFFFD.
+       No read goes to 0x07FFFFD.
    * - One command credit (R10)
      - The media controller returns a single command credit. Write and read
        offsets 0 and N-1 through two moves.
@@ -671,7 +671,7 @@ no command comes between the two beats of a write.
    * - DR-7 at each offset
      - Write offset 0 twice, then write offset N-1, accepted 0 to 4 cycles
        after the second write. Read offset N-1.
-     - The read returns the last write. The write's beats to 0x03FFFFF come
+     - The read returns the last write. The write's beats to 0x07FFFFF come
        before the copy's read of it, or the write goes to 0x4000000 after
        the copy's beats.
    * - DR-6
@@ -682,10 +682,10 @@ no command comes between the two beats of a write.
      - Hold back command credits while a write of offset N-1 waits at edge 9
        and the second write to the region makes the move due.
      - The write's two beats reach the media before the copy's read of
-       0x03FFFFF, and a later read of offset N-1 returns the write's data.
+       0x07FFFFF, and a later read of offset N-1 returns the write's data.
    * - DR-3
-     - Write offset N-2, retire it (report 0x03FFFFE), then write region 0
+     - Write offset N-2, retire it (report 0x07FFFFE), then write region 0
        four times.
-     - The second move reads the spare line, not 0x03FFFFE, and writes
-       0x03FFFFF. A read of offset N-2 returns the written data from
-       0x03FFFFF.
+     - The second move reads the spare line, not 0x07FFFFE, and writes
+       0x07FFFFF. A read of offset N-2 returns the written data from
+       0x07FFFFF.
