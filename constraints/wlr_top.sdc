@@ -140,23 +140,27 @@ set_output_delay {*}$at_clk -clock_fall -min 0 $test_outputs
 
 # In the flow mode scan_en and test_mode are free. They change only at the
 # 100 MHz shift rate and are held in every sign-off mode, so here their
-# paths get ten cycles of the capturing clock for setup, with hold kept at
-# the launching edge. The slower clocks need this too once the tree is
-# built, because the budget counts from the clk registers' arrival, about
-# 700 ps after the reg_clk and tck registers are clocked. Hold is moved back
-# in the capturing clock's cycles (-end), since the default, the launching
-# clock's, left a tck register 171 ns short.
+# paths to clk registers get ten cycles for setup, with hold kept at the
+# launching edge. Their paths to reg_clk and tck registers are not timed in
+# this mode: once the tree is built, the input budget counts from the clk
+# registers' arrival, about 700 ps after those registers are clocked, and
+# the crossing bounds below, which ignore clock latency, would take the
+# inputs as clk data (test_mode missed 430 ps into the register port's read
+# data).
 if {$mode eq "flow"} {
-  set_multicycle_path 10 -setup -from [get_ports {scan_en test_mode}] -to [get_clocks {clk reg_clk tck}]
-  set_multicycle_path 9 -hold -end -from [get_ports {scan_en test_mode}] -to [get_clocks {clk reg_clk tck}]
+  set_multicycle_path 10 -setup -from [get_ports {scan_en test_mode}] -to [get_clocks clk]
+  set_multicycle_path 9 -hold -from [get_ports {scan_en test_mode}] -to [get_clocks clk]
+  set_false_path -from [get_ports {scan_en test_mode}] -to [get_clocks {reg_clk tck}]
 }
 
-# In the flow mode the clocks also run at their functional rates, so a scan
-# path that changes clock through a lockup latch would be timed as if clk and
-# reg_clk were related at 1 and 4 ns. Such a path carries data only in shift,
-# where both clocks run at 100 MHz and the shift mode times it. The latches
-# exist only once the chains are stitched after global placement.
-if {$mode eq "flow"} {
+# Outside shift the clocks run at their functional rates, so a scan path
+# that changes clock through a lockup latch would be timed as if clk and
+# reg_clk were related at 1 and 4 ns. SDFH's hold check on SI has no
+# condition, so it stays on with scan_en held low. Such a
+# path carries data only in shift, where both clocks run at 100 MHz and the
+# shift mode times it. The latches exist only once the top's chains are
+# stitched after global placement.
+if {$mode ne "shift"} {
   set lockup_outputs [get_pins -quiet scan_lockup_*/Q]
   if {[llength $lockup_outputs]} {
     set_false_path -from [get_clocks clk] -through $lockup_outputs -to [get_clocks reg_clk]

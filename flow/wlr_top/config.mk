@@ -87,9 +87,9 @@ export WLR_PARTITION_CHAINS ?= $(WLR_ROOT)/build/wlr_channel/results/asap7/wlr_c
 # media buffer, or an unconstrained point
 export POST_DETAIL_PLACE_TCL = $(WLR_TOP_FLOW)/place_checks.tcl
 
-# Repair at both corners. Hold keeps 20 ps for sign-off, which extracts the
-# routed top and reads the partitions' final views.
-export HOLD_SLACK_MARGIN = 20
+# Repair at both corners. Hold keeps 15 ps for sign-off, which extracts the
+# routed top and reads the partitions' final views, as the partition does.
+export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
 
 # Clock tree

@@ -56,6 +56,66 @@ set ::clock_tree_built 1
 read_sdc $::env(WLR_SDC_FILE)
 estimate_parasitics -placement
 
+# Delay the gated trees that came out early
+# The tree builder balances each gated tree to the partitions' insertion
+# delay by its own estimate, and the four response beat trees and the two
+# host trees came out 10 to 60 ps ahead of the other clk registers at the
+# slow corner, which put the scan and data paths that leave them under hold. A clock buffer goes in
+# ahead of such a gate's clock pin, one at a time, until its registers' mean
+# arrival is within 10 ps of the mean of all clk registers.
+source /opt/signoff/sdc.tcl
+proc gate_arrivals {} {
+  set sums {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set gate ""
+    while {$gate eq "" && $net ne "NULL"} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq ""} break
+      if {[string match ICG* [[$driver getMaster] getName]]} {
+        set gate [$driver getName]
+      } else {
+        set net [[lindex [lmap iterm [$driver getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] getNet]
+      }
+    }
+    dict lappend sums $gate [expr {1e12 * [dict get $corners slow]}]
+  }
+  return $sums
+}
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+set arrivals [gate_arrivals]
+set target [mean [concat {*}[dict values $arrivals]]]
+set tree_buffer [lindex $::env(CTS_BUF_LIST) 0]
+set added 0
+dict for {gate values} $arrivals {
+  set mean [mean $values]
+  if {$gate eq "" || $mean > $target - 10.0} continue
+  set start $mean
+  for {set count 1} {$count <= 8 && $mean < $target - 10.0} {incr count} {
+    set location [[$block findInst $gate] getLocation]
+    incr added
+    insert_buffer -buffer_cell $tree_buffer -load_pins [get_pins $gate/CLK] \
+      -location [lmap value $location {expr {$value / double($dbu)}}] \
+      -buffer_name "clkgate_delay_$added" -net_name "clkgate_delay_net_$added"
+    estimate_parasitics -placement
+    set mean [mean [dict get [gate_arrivals] $gate]]
+  }
+  puts [format "CTS: %s mean arrival %.1f to %.1f ps against %.1f ps, %d buffers" \
+    $gate $start $mean $target [expr {$count - 1}]]
+}
+puts "CTS: $added buffers ahead of early clock gates"
+if {$added > 0} {
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 proc top_slack_report {label} {
   foreach scene {slow fast} {
     set corner [sta::find_scene $scene]
@@ -73,7 +133,9 @@ report_checks -path_delay min -scenes fast -group_path_count 5 -endpoint_path_co
 report_checks -path_delay max -scenes slow -group_path_count 5 -endpoint_path_count 1 -format end -digits 1
 
 # Repair setup and hold at both corners, then legalize
-repair_timing_helper
+# Hold repair at the top needs about as many buffers as there are scan
+# flops, so the resizer may add up to 40% of the instances, twice its default.
+repair_timing_helper -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

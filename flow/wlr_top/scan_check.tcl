@@ -5,6 +5,7 @@ read_db $::env(WLR_SCAN_CHECK_DB)
 set block [ord::get_db_block]
 set first_chain $::env(WLR_SCAN_FIRST)
 set chains $::env(WLR_SCAN_CHAINS)
+set port_clock [lindex $::env(WLR_SCAN_CLOCKS) 0]
 set limit_chains 48
 set limit_spread 0.05
 set failures {}
@@ -63,6 +64,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         }
         if {$last eq "" || ![string match DLL* [[$last getMaster] getName]]} {
           lappend problems "ends without a lockup latch"
+        } elseif {[scan_clock_root [[$last findITerm CLK] getNet]] ne $port_clock} {
+          lappend problems "ends on [scan_clock_root [[$last findITerm CLK] getNet]], not on $port_clock"
         }
         set ended 1
       }
@@ -81,6 +84,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         set root [scan_clock_root [[$object findITerm CLK] getNet]]
         if {$clock ne "" && $root ne $clock && ![string match DLL* [[$last getMaster] getName]]} {
           lappend problems "clock changes from $clock to $root at [$object getName] without a lockup latch"
+        }
+        if {$clock eq "" && $root ne $port_clock} {
+          lappend problems "starts on $root, not on $port_clock"
         }
         set clock $root
         incr flops

@@ -5,6 +5,7 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set first_chain $::env(WLR_SCAN_FIRST)
 set chains $::env(WLR_SCAN_CHAINS)
+set port_clock [lindex $::env(WLR_SCAN_CLOCKS) 0]
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
 set latch_master [$db findMaster DLLx1_ASAP7_75t_R]
 
@@ -40,9 +41,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set up [lsort -integer -increasing -index 2 [lrange $strip $half end]]
   set snake [concat $down $up]
 
-  # Keep each clock domain in one run, so that a chain changes clock at most
-  # once for each domain that it holds. The runs follow the mean place of
-  # their flops along the snake.
+  # Keep each clock domain in one run, so that a chain changes clock only a
+  # few times. The runs follow the mean place of their flops along the snake.
   set runs {}
   set index 0
   foreach flop $snake {
@@ -57,9 +57,24 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
     lappend ranked [list [expr {double($sum) / [llength $entries]}] $root [lmap entry $entries {lindex $entry 1}]]
   }
+  set runs [lmap run [lsort -real -index 0 $ranked] {lrange $run 1 2}]
+
+  # Start and end the chain on the scan ports' own clock (clk). Its run is
+  # split in two halves around the other clocks' runs, so that neither port
+  # meets a register on another clock, which the 1.0 GHz modes would time as
+  # a crossing.
+  set port_run [lsearch -index 0 -inline $runs $port_clock]
+  if {$port_run ne "" && [llength $runs] > 1} {
+    set members [lindex $port_run 1]
+    set half [expr {[llength $members] / 2}]
+    set others [lsearch -index 0 -all -inline -not $runs $port_clock]
+    set runs [concat [list [list $port_clock [lrange $members 0 [expr {$half - 1}]]]] $others \
+      [list [list $port_clock [lrange $members $half end]]]]
+  }
+
   set segments {}
-  foreach run [lsort -real -index 0 $ranked] {
-    lassign $run - root members
+  foreach run $runs {
+    lassign $run root members
 
     # End no run on a synchronizer's first stage, because its output settles
     # only after the second stage and must not reach a port or another clock.
