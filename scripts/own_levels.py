@@ -118,6 +118,8 @@ def main():
     parser.add_argument("--partition-def", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--flat-timing", required=True, help="flat_timing.json of own_flat_timing")
+    parser.add_argument("--chains", action="append", default=[],
+                        help="scan_chains.txt as FILE, or INSTANCE:OFFSET:FILE for a partition's, held to the trace")
     arguments = parser.parse_args()
     problems = []
 
@@ -155,12 +157,27 @@ def main():
         count = len(modules[arguments.top].port_bits("scan_in"))
         judge(count <= MAX_CHAINS, f"{count} scan chains, at most {MAX_CHAINS}")
         lengths = {}
+        flops = {}
         for index in range(count):
             try:
                 chain = own_netlist.trace_chain(design, f"scan_in[{index}]", f"scan_out[{index}]")
                 lengths[index] = chain.length
+                flops[index] = len(chain.flops)
             except own_netlist.NetlistError as error:
                 judge(False, str(error))
+
+        # Hold the traced chains to the chain descriptions, where they are given
+        if arguments.chains:
+            described, joined = own_netlist.join_chain_files(own_netlist.chain_arguments(arguments.chains))
+            for problem in joined:
+                judge(False, problem)
+            differ = [index for index in flops if described.get(index, (None, None))[1] != flops[index]]
+            for index in differ[:8]:
+                judge(False, f"chain {index}: the description gives "
+                             f"{described[index][1] if index in described else 'no'} flops, the netlist {flops[index]}")
+            judge(not differ and not joined and len(described) == count,
+                  f"{len(described)} described chains, {len(flops) - len(differ)} of {count} traced chains "
+                  f"with the described flop count")
         if lengths:
             longest = max(lengths.values())
             shortest = min(lengths.values())

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Gate-level netlist reader for the own checks
 
+import pathlib
 import re
 
 # Output pins of the kit's cells and macros; every other cell pin is an input
@@ -411,22 +412,121 @@ def trace_chain(design, scan_in, scan_out):
 
 
 def read_chain_file(path):
-    """Read a scan_chains.txt: a header line per chain with its flop count, then its cells in shift order.
+    """Read a scan_chains.txt: a header line per chain with its flop count, then its elements in shift order.
 
-    The cells are the chain's flops, and may include lockup latches inside it.
+    An element is a cell, a flop or a lockup latch, or for a chain that runs through a partition first a line
+    'partition INSTANCE CHAIN FLOPS', whose cells the partition's own description lists. The header's count
+    covers the flops of both levels.
     """
     chains = []
     for number, line in enumerate(open(path), 1):
         if not line.strip() or line.startswith("#"):
             continue
         header = re.match(r"^(\d+) (\S+) (\S+) (\d+)\s*$", line)
+        part = re.match(r"^\s+partition (\S+) (\d+) (\d+)\s*$", line)
         if header:
             chains.append({"chain": int(header.group(1)), "scan_in": header.group(2),
-                           "scan_out": header.group(3), "count": int(header.group(4)), "members": []})
-        elif line.startswith(" ") and chains:
+                           "scan_out": header.group(3), "count": int(header.group(4)), "members": [],
+                           "partition": None})
+        elif part and chains:
+            if chains[-1]["members"] or chains[-1]["partition"]:
+                raise NetlistError(f"{path}:{number}: a partition part must come first in its chain, and once")
+            chains[-1]["partition"] = (part.group(1), int(part.group(2)), int(part.group(3)))
+        elif re.match(r"^\s+\S+\s*$", line) and chains:
             chains[-1]["members"].append(line.strip().replace("\\", ""))
         else:
             raise NetlistError(f"{path}:{number}: unparsed line: {line.rstrip()}")
     if not chains:
         raise NetlistError(f"{path}: no chain listed")
     return chains
+
+
+def parse_chain_argument(text):
+    """FILE, or INSTANCE:OFFSET:FILE for a partition's chains entering the top at port bit OFFSET."""
+    parts = text.split(":")
+    if len(parts) == 1:
+        return "", 0, pathlib.Path(parts[0])
+    if len(parts) == 3 and parts[1].isdigit():
+        return parts[0], int(parts[1]), pathlib.Path(parts[2])
+    raise NetlistError(f"chain description '{text}' is not FILE or INSTANCE:OFFSET:FILE")
+
+
+def chain_arguments(texts):
+    """The (instance, offset, path) of each chain description argument; every file must exist."""
+    files = []
+    for text in texts:
+        instance, offset, path = parse_chain_argument(text)
+        if not path.is_file():
+            raise NetlistError(f"chain file {path} is missing")
+        files.append((instance, offset, path))
+    return files
+
+
+def bit_index(name, port):
+    match = re.match(rf"^{port}\[(\d+)\]$", name)
+    if not match:
+        raise NetlistError(f"chain port {name} is not a bit of {port}")
+    return int(match.group(1))
+
+
+def join_chain_files(files):
+    """Join the levels' chain descriptions into the chains of the top, by scan_in bit.
+
+    files holds (instance, offset, path): instance is empty for the top's own description, else a partition
+    whose chain c enters the top at scan_in[offset + c]. A top chain that names a partition part takes that
+    partition chain's cells, prefixed with the instance, ahead of its own. Returns a dict of
+    scan_in bit to (path, flop count, cells) and a list of problems.
+    """
+    partitions = {}
+    tops = []
+    for instance, offset, path in files:
+        chains = read_chain_file(path)
+        if instance:
+            partitions[instance] = (offset, path, {chain["chain"]: chain for chain in chains})
+        else:
+            tops.append((path, chains))
+
+    described = {}
+    problems = []
+    used = set()
+
+    def add(index, entry):
+        if index in described:
+            raise NetlistError(f"scan_in[{index}] is described twice")
+        described[index] = entry
+
+    for path, chains in tops:
+        for chain in chains:
+            index = bit_index(chain["scan_in"], "scan_in")
+            if bit_index(chain["scan_out"], "scan_out") != index:
+                raise NetlistError(f"{path}: chain {chain['chain']} joins {chain['scan_in']} to {chain['scan_out']}")
+            members = list(chain["members"])
+            if chain["partition"]:
+                instance, number, flops = chain["partition"]
+                if instance not in partitions:
+                    raise NetlistError(f"{path}: chain {index} runs through {instance}, whose chain description is not given")
+                _, partition_path, partition_chains = partitions[instance]
+                if number not in partition_chains:
+                    raise NetlistError(f"{path}: chain {index} runs through {instance} chain {number}, "
+                                       f"which {partition_path} does not list")
+                inner = partition_chains[number]
+                if inner["count"] != flops:
+                    problems.append(f"chain {index}: {path} gives {instance} chain {number} {flops} flops, "
+                                    f"{partition_path} {inner['count']}")
+                members = [f"{instance}/{member}" for member in inner["members"]] + members
+                used.add((instance, number))
+            add(index, (path, chain["count"], members))
+
+    for instance, (offset, path, chains) in sorted(partitions.items()):
+        for number, chain in sorted(chains.items()):
+            if (instance, number) in used:
+                continue
+            index = offset + bit_index(chain["scan_in"], "scan_in")
+            if offset + bit_index(chain["scan_out"], "scan_out") != index:
+                raise NetlistError(f"{path}: chain {number} joins {chain['scan_in']} to {chain['scan_out']}")
+            if index in described:
+                problems.append(f"chain {index}: {described[index][0]} describes it without a partition part, "
+                                f"where {path} puts {instance} chain {number}")
+                continue
+            add(index, (path, chain["count"], [f"{instance}/{member}" for member in chain["members"]]))
+    return described, problems

@@ -35,39 +35,9 @@ def parse_hold(pairs):
     return holds
 
 
-def parse_chain_argument(text):
-    """FILE, or INSTANCE:OFFSET:FILE for a partition's chains entering the top at port bit OFFSET."""
-    parts = text.split(":")
-    if len(parts) == 1:
-        return "", 0, pathlib.Path(parts[0])
-    if len(parts) == 3 and parts[1].isdigit():
-        return parts[0], int(parts[1]), pathlib.Path(parts[2])
-    raise CannotRun(f"--chains '{text}' is not FILE or INSTANCE:OFFSET:FILE")
-
-
-def bit_index(name, port):
-    match = re.match(rf"^{port}\[(\d+)\]$", name)
-    if not match:
-        raise CannotRun(f"chain port {name} is not a bit of {port}")
-    return int(match.group(1))
-
-
 def listed_chains(arguments):
-    """Chains described by the chain files, by top-level scan_in bit."""
-    described = {}
-    for text in arguments.chains:
-        instance, offset, path = parse_chain_argument(text)
-        if not path.is_file():
-            raise CannotRun(f"chain file {path} is missing")
-        prefix = instance + "/" if instance else ""
-        for chain in own_netlist.read_chain_file(path):
-            index = offset + bit_index(chain["scan_in"], "scan_in")
-            if offset + bit_index(chain["scan_out"], "scan_out") != index:
-                raise CannotRun(f"{path}: chain {chain['chain']} joins {chain['scan_in']} to {chain['scan_out']}")
-            if index in described:
-                raise CannotRun(f"scan_in[{index}] is described twice")
-            described[index] = (path, chain["count"], [prefix + member for member in chain["members"]])
-    return described
+    """Chains described by the chain files, by top-level scan_in bit, and the problems in joining them."""
+    return own_netlist.join_chain_files(own_netlist.chain_arguments(arguments.chains))
 
 
 def testbench(module, chains, clocks, holds, seed):
@@ -205,7 +175,8 @@ def main():
         say(f"traced {len(chains)} of {count} chains in {len(design.cells)} cells")
 
         # Hold the traced chains to the chain files
-        described = listed_chains(arguments)
+        described, joined = listed_chains(arguments)
+        problems.extend(joined)
         for index, chain in sorted(chains.items()):
             if index not in described:
                 problems.append(f"chain {index} is in no chain file")
@@ -214,11 +185,16 @@ def main():
             unknown = [member for member in members if member not in design.cells]
             listed = set(members)
             traced = [member for member in chain.order if member in listed]
+            left_out = [flop for flop in chain.flops if flop not in listed]
             if unknown:
                 problems.append(f"chain {index}: {path} lists {len(unknown)} cells that the netlist lacks, such as {unknown[0]}")
             elif traced != members:
                 first = next(i for i, (a, b) in enumerate(zip(members + [None], traced + [None])) if a != b)
                 problems.append(f"chain {index}: the netlist's order leaves {path} at its cell {first} ({members[first] if first < len(members) else 'end'})")
+            if left_out:
+                scopes = sorted({flop.rsplit("/", 1)[0] if "/" in flop else "the top" for flop in left_out})
+                problems.append(f"chain {index}: the description leaves out {len(left_out)} traced flops, "
+                                f"in {', '.join(scopes)}, such as {left_out[0]}")
             flops = [member for member in members if own_netlist.is_scan_flop(design.cells[member].master)] if not unknown else []
             if not unknown and not (listed_count == len(flops) == len(chain.flops)):
                 problems.append(f"chain {index}: {path} gives {listed_count} flops and lists {len(flops)}, "

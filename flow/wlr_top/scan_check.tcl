@@ -39,11 +39,27 @@ proc chain_loads {net} {
   return $found
 }
 
-# Trace each of the top's chains from its scan input in the netlist
-set lengths {}
-for {set chain 0} {$chain < $chains} {incr chain} {
-  set port [expr {$first_chain + $chain}]
-  set net [[$block findBTerm "scan_in\[$port\]"] getNet]
+# Read the partition's chain lengths
+set partition_lengths [dict create]
+set partition_file $::env(WLR_PARTITION_CHAINS)
+if {![file exists $partition_file]} {
+  lappend failures "no partition chain description $partition_file"
+} else {
+  set file [open $partition_file]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^(\d+) \S+ \S+ (\d+)$} $line -> index length]} {
+      dict set partition_lengths $index $length
+    }
+  }
+  close $file
+  if {![dict size $partition_lengths]} {
+    lappend failures "no chain in $partition_file"
+  }
+}
+
+# Trace a chain from a net to scan_out of its number
+# Returns the flops, the lockup latches and the problems found on the way.
+proc trace_chain {net port port_clock} {
   set flops 0
   set latches 0
   set clock ""
@@ -53,7 +69,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   for {set step 0} {$step < 100000 && !$ended} {incr step} {
     set next [chain_loads $net]
     if {[llength $next] != 1} {
-      lappend problems "[llength $next] chain loads after [expr {$last eq "" ? "scan_in\[$port\]" : [$last getName]}]"
+      lappend problems "[llength $next] chain loads after [expr {$last eq "" ? [$net getName] : [$last getName]}]"
       break
     }
     lassign [lindex $next 0] kind object
@@ -68,6 +84,10 @@ for {set chain 0} {$chain < $chains} {incr chain} {
           lappend problems "ends on [scan_clock_root [[$last findITerm CLK] getNet]], not on $port_clock"
         }
         set ended 1
+      }
+      partition {
+        lappend problems "reaches partition pin $object"
+        break
       }
       latch {
         if {$last eq "" || [[$object findITerm CLK] getNet] ne [[$last findITerm CLK] getNet]} {
@@ -98,75 +118,82 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   if {!$ended && ![llength $problems]} {
     lappend problems "does not reach a port"
   }
+  return [list $flops $latches $problems]
+}
+
+# Trace each of the top's own chains from its scan input
+set lengths [dict create]
+set top_latches 0
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set port [expr {$first_chain + $chain}]
+  lassign [trace_chain [[$block findBTerm "scan_in\[$port\]"] getNet] $port $port_clock] flops latches problems
   foreach problem $problems {
     lappend failures "chain $port: $problem"
   }
-  lappend lengths $flops
+  dict set lengths $port $flops
+  incr top_latches $latches
   puts "Scan check: chain $port, $flops flops, [expr {$latches == 1 ? "1 lockup latch" : "$latches lockup latches"}][expr {[llength $problems] ? ", [llength $problems] problems" : ""}]"
 }
 
-# Follow each partition chain from the top's scan input through the
-# partition to the top's scan output of the same number
-set passed 0
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  foreach iterm [$inst getITerms] {
-    set pin [[$iterm getMTerm] getName]
-    if {![regexp {^scan_out\[(\d+)\]$} $pin -> index]} continue
-    set out_loads [chain_loads [$iterm getNet]]
-    if {[llength $out_loads] != 1 || [lindex $out_loads 0 0] ne "port"} {
-      lappend failures "[$inst getName]/$pin reaches [llength $out_loads] chain loads, not one port"
-      continue
-    }
-    set port [lindex $out_loads 0 1]
-    regexp {\[(\d+)\]} $port -> number
-    set in_loads [chain_loads [[$block findBTerm "scan_in\[$number\]"] getNet]]
-    if {$in_loads ne [list [list partition "[$inst getName]/scan_in\[$index\]"]]} {
-      lappend failures "scan_in\[$number\] does not reach [$inst getName]/scan_in\[$index\] alone"
-      continue
-    }
-    incr passed
+# Trace each chain through a partition
+# scan_in[k] must reach one partition scan_in pin alone, as the RTL wires it.
+# The partition's scan_out pin of the same index must reach only the first
+# flop of a segment of top flops, which ends in a lockup latch at scan_out[k].
+set partitions [llength [lsearch -all -inline [lmap inst [$block getInsts] {[$inst getMaster] getName}] wlr_channel]]
+for {set port 0} {$port < $first_chain} {incr port} {
+  set in_loads [chain_loads [[$block findBTerm "scan_in\[$port\]"] getNet]]
+  if {[llength $in_loads] != 1 || [lindex $in_loads 0 0] ne "partition"
+      || ![regexp {^(.+)/scan_in\[(\d+)\]$} [lindex $in_loads 0 1] -> instance index]} {
+    lappend failures "chain $port: scan_in\[$port\] reaches [llength $in_loads] chain loads, not one partition scan_in pin"
+    continue
   }
+  if {![dict exists $partition_lengths $index]} {
+    lappend failures "chain $port: $partition_file has no chain $index"
+    continue
+  }
+  set partition_length [dict get $partition_lengths $index]
+  set out_net [[[$block findInst $instance] findITerm "scan_out\[$index\]"] getNet]
+  set out_loads [expr {$out_net eq "NULL" ? {} : [chain_loads $out_net]}]
+  if {$out_loads eq [list [list port "scan_out\[$port\]"]]} {
+    lappend failures "chain $port: $instance/scan_out\[$index\] reaches scan_out\[$port\] without a segment of top flops"
+    dict set lengths $port $partition_length
+    continue
+  }
+  if {[llength $out_loads] != 1 || [lindex $out_loads 0 0] ne "flop"} {
+    lappend failures "chain $port: $instance/scan_out\[$index\] reaches [llength $out_loads] chain loads, not one top flop ([join [lmap load $out_loads {lindex $load 0}] {, }])"
+    continue
+  }
+  lassign [trace_chain $out_net $port $port_clock] flops latches problems
+  foreach problem $problems {
+    lappend failures "chain $port: $problem"
+  }
+  dict set lengths $port [expr {$partition_length + $flops}]
+  incr top_latches $latches
+  puts "Scan check: chain $port, $instance chain $index of $partition_length flops, then $flops top flops, [expr {$latches == 1 ? "1 lockup latch" : "$latches lockup latches"}][expr {[llength $problems] ? ", [llength $problems] problems" : ""}]"
 }
-puts "Scan check: $passed partition chains pass from scan_in to scan_out of the same number"
+if {$partitions * [dict size $partition_lengths] != $first_chain} {
+  lappend failures "$partitions partitions of [dict size $partition_lengths] chains for $first_chain chains through partitions"
+}
 
 # Compare every chain of both levels with the longest
-set partition_lengths {}
-set partition_file $::env(WLR_PARTITION_CHAINS)
-if {![file exists $partition_file]} {
-  lappend failures "no partition chain description $partition_file"
-} else {
-  set file [open $partition_file]
-  foreach line [split [read $file] \n] {
-    if {[regexp {^\d+ \S+ \S+ (\d+)$} $line -> length]} {
-      lappend partition_lengths $length
-    }
+set all [dict values $lengths]
+if {[llength $all] != $first_chain + $chains} {
+  lappend failures "[llength $all] chains measured, against [expr {$first_chain + $chains}]"
+}
+if {[llength $all]} {
+  set longest [tcl::mathfunc::max {*}$all]
+  set shortest [tcl::mathfunc::min {*}$all]
+  puts [format "Scan check: %d chains of %d to %d flops, the shortest %.1f%% of the longest, %d lockup latches at the top" \
+    [llength $all] $shortest $longest [expr {100.0 * $shortest / $longest}] $top_latches]
+  if {[llength $all] > $limit_chains} {
+    lappend failures "[llength $all] chains, more than $limit_chains"
   }
-  close $file
-  if {![llength $partition_lengths]} {
-    lappend failures "no chain in $partition_file"
+  if {$shortest < (1.0 - $limit_spread) * $longest} {
+    set short [lmap {port length} $lengths {expr {$length < (1.0 - $limit_spread) * $longest ? $port : [continue]}}]
+    lappend failures [format "shortest chain %d flops is %.1f%% of the longest %d, under %.0f%% (chains %s)" \
+      $shortest [expr {100.0 * $shortest / $longest}] $longest [expr {100 * (1.0 - $limit_spread)}] \
+      [join [lrange $short 0 7] {, }]]
   }
-}
-set partitions [llength [lsearch -all -inline [lmap inst [$block getInsts] {[$inst getMaster] getName}] wlr_channel]]
-if {$passed != $partitions * [llength $partition_lengths]} {
-  lappend failures "$passed partition chains pass through, against [llength $partition_lengths] in each of $partitions partitions"
-}
-set all $lengths
-for {set copy 0} {$copy < $partitions} {incr copy} {
-  lappend all {*}$partition_lengths
-}
-set longest [tcl::mathfunc::max {*}$all]
-set shortest [tcl::mathfunc::min {*}$all]
-puts [format "Scan check: %d chains, %d in %d partitions of %s and %d at the top; top %d to %d flops, partition %s flops" \
-  [llength $all] [expr {$partitions * [llength $partition_lengths]}] $partitions [file tail $partition_file] \
-  [llength $lengths] [tcl::mathfunc::min {*}$lengths] [tcl::mathfunc::max {*}$lengths] \
-  [expr {[llength $partition_lengths] ? "[tcl::mathfunc::min {*}$partition_lengths] to [tcl::mathfunc::max {*}$partition_lengths]" : "none"}]]
-if {[llength $all] > $limit_chains} {
-  lappend failures "[llength $all] chains, more than $limit_chains"
-}
-if {$shortest < (1.0 - $limit_spread) * $longest} {
-  lappend failures [format "shortest chain %d flops is %.1f%% of the longest %d, under %.0f%%" \
-    $shortest [expr {100.0 * $shortest / $longest}] $longest [expr {100 * (1.0 - $limit_spread)}]]
 }
 
 foreach failure $failures {

@@ -6,14 +6,20 @@ set reordered_file $::env(RESULTS_DIR)/scan_chains_cts.txt
 
 # Read the chains as stitched after global placement
 # Each chain is a list of runs on one clock. A lockup latch ends every run.
+# A chain through a partition names the partition's chain first, and its one
+# run is the segment of top flops after it.
 set chains {}
 set comments {}
 set file [open $chain_file]
 foreach line [split [read $file] \n] {
-  if {[regexp {^#} $line]} {
+  if {[string trim $line] eq ""} {
+    continue
+  } elseif {[regexp {^#} $line]} {
     lappend comments $line
   } elseif {[regexp {^(\d+) (\S+) (\S+) (\d+)$} $line -> chain in_port out_port count]} {
-    dict set chains $chain [dict create in $in_port out $out_port runs {{}} latches {}]
+    dict set chains $chain [dict create in $in_port out $out_port runs {{}} latches {} partition {}]
+  } elseif {[regexp {^\s+partition (\S+) (\d+) (\d+)$} $line -> instance index length]} {
+    dict set chains $chain partition [list $instance $index $length]
   } elseif {[regexp {^\s+(\S+)$} $line -> name]} {
     if {[string match scan_lockup_* $name]} {
       dict with chains $chain {
@@ -25,10 +31,12 @@ foreach line [split [read $file] \n] {
         lset runs end [concat [lindex $runs end] [list $name]]
       }
     }
+  } else {
+    error "scan_reorder.tcl: $chain_file has an unparsed line: $line"
   }
 }
 close $file
-if {[dict size $chains] != $::env(WLR_SCAN_CHAINS)} {
+if {[dict size $chains] != $::env(WLR_SCAN_FIRST) + $::env(WLR_SCAN_CHAINS)} {
   error "scan_reorder.tcl: $chain_file lists [dict size $chains] chains"
 }
 
@@ -62,7 +70,8 @@ proc remove_unloaded_buffers {net} {
 # a group keep their old order. The runs and their latches stay where they
 # are, each latch moved onto the new last flop of its run.
 set report [open $reordered_file w]
-foreach line $comments {
+puts $report "# Top scan chains after the clock tree, written by flow/wlr_top/scan_reorder.tcl"
+foreach line [lrange $comments 1 end] {
   puts $report $line
 }
 set changed 0
@@ -71,6 +80,7 @@ dict for {chain fields} $chains {
   set out_port [dict get $fields out]
   set runs [dict get $fields runs]
   set latches [dict get $fields latches]
+  set partition [dict get $fields partition]
   if {[llength $latches] != [llength $runs] - 1} {
     error "scan_reorder.tcl: chain $chain has [llength $runs] runs but [llength $latches] latches"
   }
@@ -145,11 +155,18 @@ dict for {chain fields} $chains {
     incr flops [llength $order]
   }
 
-  puts $report "$chain $in_port $out_port $flops"
+  if {[llength $partition]} {
+    lassign $partition instance index length
+    puts $report "$chain $in_port $out_port [expr {$length + $flops}]"
+    puts $report "  partition $instance $index $length"
+    puts "Scan reorder: chain $chain, $instance chain $index, then $flops flops on $leaves clock leaves"
+  } else {
+    puts $report "$chain $in_port $out_port $flops"
+    puts "Scan reorder: chain $chain, $flops flops on $leaves clock leaves in [llength $runs] runs"
+  }
   foreach name $listing {
     puts $report "  $name"
   }
-  puts "Scan reorder: chain $chain, $flops flops on $leaves clock leaves in [llength $runs] runs"
 }
 close $report
 puts "Scan reorder: $changed scan inputs moved"

@@ -9,6 +9,75 @@ set port_clock [lindex $::env(WLR_SCAN_CLOCKS) 0]
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
 set latch_master [$db findMaster DLLx1_ASAP7_75t_R]
 
+# Read the partition's chain lengths
+# Chains 0 to first_chain - 1 run through a partition chain and then a
+# segment of top flops, sized from these lengths so that every chain of both
+# levels comes out the same length.
+if {![info exists ::env(WLR_PARTITION_CHAINS)] || ![file exists $::env(WLR_PARTITION_CHAINS)]} {
+  error "scan_stitch.tcl: no partition chain description (WLR_PARTITION_CHAINS)"
+}
+set partition_file $::env(WLR_PARTITION_CHAINS)
+set partition_lengths [dict create]
+set file [open $partition_file]
+foreach line [split [read $file] \n] {
+  if {[regexp {^(\d+) \S+ \S+ (\d+)$} $line -> index length]} {
+    dict set partition_lengths $index $length
+  }
+}
+close $file
+if {![dict size $partition_lengths]} {
+  error "scan_stitch.tcl: no chain in $partition_file"
+}
+
+# Follow a net through buffers to the cell pins and output ports it reaches
+proc buffered_loads {net} {
+  set found {}
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      lappend found [list port [$bterm getName]]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      lappend found {*}[buffered_loads [[$inst findITerm Y] getNet]]
+    } else {
+      lappend found [list pin $inst [[$iterm getMTerm] getName]]
+    }
+  }
+  return $found
+}
+
+# Find the partition chain behind each of the first ports
+# The RTL wires scan_in[k] to a partition's scan_in pin and that partition's
+# scan_out pin of the same index to scan_out[k]. The inputs stay as they are,
+# because equivalence compares the partition's input pins.
+set composites {}
+for {set port 0} {$port < $first_chain} {incr port} {
+  set in_port [$block findBTerm "scan_in\[$port\]"]
+  if {$in_port eq "NULL" || [$in_port getNet] eq "NULL"} {
+    error "scan_stitch.tcl: scan_in\[$port\] is not connected"
+  }
+  set loads [buffered_loads [$in_port getNet]]
+  if {[llength $loads] != 1 || [lindex $loads 0 0] ne "pin" || ![[[lindex $loads 0 1] getMaster] isBlock]
+      || ![regexp {^scan_in\[(\d+)\]$} [lindex $loads 0 2] -> index]} {
+    error "scan_stitch.tcl: scan_in\[$port\] reaches [llength $loads] loads, not one partition scan_in pin"
+  }
+  set inst [lindex $loads 0 1]
+  if {![dict exists $partition_lengths $index]} {
+    error "scan_stitch.tcl: $partition_file has no chain $index for [$inst getName]"
+  }
+  set out_pin [$inst findITerm "scan_out\[$index\]"]
+  if {$out_pin eq "NULL" || [$out_pin getNet] eq "NULL"
+      || [buffered_loads [$out_pin getNet]] ne [list [list port "scan_out\[$port\]"]]} {
+    error "scan_stitch.tcl: [$inst getName]/scan_out\[$index\] does not reach scan_out\[$port\] alone"
+  }
+  set box [$out_pin getBBox]
+  lappend composites [list $port [$inst getName] $index [dict get $partition_lengths $index] \
+    [expr {([$box xMin] + [$box xMax]) / 2}]]
+}
+
 # Collect the scan flops at their placed centres with their clock ports
 set flops {}
 foreach inst [$block getInsts] {
@@ -21,6 +90,86 @@ foreach inst [$block getInsts] {
   lappend flops [list [$inst getName] \
     [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $root]
 }
+set top_flops [llength $flops]
+
+# Size the segments
+# Every chain gets the mean length of all chains of both levels: each
+# segment tops its partition chain up to it, and the top's own chains share
+# the rest, with every reg_clk flop among them.
+set partition_sum 0
+foreach composite $composites {
+  incr partition_sum [lindex $composite 3]
+}
+set target [expr {round(double($partition_sum + $top_flops) / ([llength $composites] + $chains))}]
+set segment_sum 0
+set sized {}
+foreach composite $composites {
+  set length [expr {$target - [lindex $composite 3]}]
+  if {$length < 1} {
+    error "scan_stitch.tcl: partition chain [lindex $composite 3] flops long, over the mean chain of $target"
+  }
+  lappend sized [list {*}$composite $length]
+  incr segment_sum $length
+}
+set port_flops [lsort -integer -index 1 [lsearch -all -inline -exact -index 3 $flops $port_clock]]
+if {$segment_sum + 2 * $chains > [llength $port_flops]} {
+  error "scan_stitch.tcl: segments need $segment_sum $port_clock flops, [llength $port_flops] placed"
+}
+puts "Scan chains: $top_flops top flops, partition chains [tcl::mathfunc::min {*}[dict values $partition_lengths]] to [tcl::mathfunc::max {*}[dict values $partition_lengths]] flops, $segment_sum $port_clock flops in segments, target $target"
+
+# Cut the segments from both ends of the clk flops by x
+# The scan ports sit on the north edge over the column, with the west
+# partitions' chains west of the top's own and the east ones east of them. The
+# chains whose partition pin lies west of the die's centre take strips from
+# the west end, in the order of their pins, and the others from the east end.
+# Each segment runs down the outer half of its strip and back up the inner
+# half, so that it ends near the scan ports.
+set die [$block getDieArea]
+set centre [expr {([$die xMin] + [$die xMax]) / 2}]
+set west [lsort -integer -index 4 [lmap composite $sized {expr {[lindex $composite 4] < $centre ? $composite : [continue]}}]]
+set east [lsort -integer -index 4 [lmap composite $sized {expr {[lindex $composite 4] >= $centre ? $composite : [continue]}}]]
+set east_sum 0
+foreach composite $east {
+  incr east_sum [lindex $composite 5]
+}
+set partition_segments [dict create]
+set first 0
+foreach side {west east} {
+  if {$side eq "east"} {
+    set middle_end [expr {[llength $port_flops] - $east_sum}]
+    set middle [lrange $port_flops $first [expr {$middle_end - 1}]]
+    set first $middle_end
+  }
+  foreach composite [set $side] {
+    set length [lindex $composite 5]
+    set strip [lrange $port_flops $first [expr {$first + $length - 1}]]
+    incr first $length
+    set half [expr {$length / 2}]
+    if {$side eq "west"} {
+      set outer [lrange $strip 0 [expr {$half - 1}]]
+      set inner [lrange $strip $half end]
+    } else {
+      set outer [lrange $strip [expr {$length - $half}] end]
+      set inner [lrange $strip 0 [expr {$length - $half - 1}]]
+    }
+    set members [lmap flop [concat [lsort -integer -decreasing -index 2 $outer] [lsort -integer -increasing -index 2 $inner]] {
+      lindex $flop 0
+    }]
+
+    # End no segment on a synchronizer's first stage
+    set keep [lsearch -all -not -glob $members *first_stage*]
+    if {![llength $keep]} {
+      error "scan_stitch.tcl: the segment of chain [lindex $composite 0] holds first stages only"
+    }
+    set tail [lindex $keep end]
+    set members [concat [lreplace $members $tail $tail] [list [lindex $members $tail]]]
+    dict set partition_segments [lindex $composite 0] [list {*}$composite $members]
+  }
+}
+
+# The top's own chains take the clk flops between the segments and every
+# flop on another clock
+set flops [concat $middle [lsearch -all -inline -not -exact -index 3 $flops $port_clock]]
 set count [llength $flops]
 if {$count < $chains} {
   error "scan_stitch.tcl: $count scan flops for $chains chains"
@@ -139,19 +288,22 @@ proc port_point {bterm} {
 # The DLLx1 is open while the clock is low, so it holds the flop's bit
 # through the high phase, and the next flop, on another clock or at the
 # tester, takes it on a later rising edge.
-proc add_lockup {name flop data} {
+proc add_lockup {name flop data {output ""}} {
   set box [$flop getBBox]
   set latch [add_cell [[ord::get_db] findMaster DLLx1_ASAP7_75t_R] $name [$box xMin] [$box yMin]]
   [$latch findITerm D] connect $data
   [$latch findITerm CLK] connect [[$flop findITerm CLK] getNet]
-  set output [odb::dbNet_create [ord::get_db_block] "${name}_q"]
+  if {$output eq ""} {
+    set output [odb::dbNet_create [ord::get_db_block] "${name}_q"]
+  }
   [$latch findITerm Q] connect $output
   return $output
 }
 
-# Stitch each chain
-set lengths {}
-set report_lines {}
+# Stitch each of the top's own chains
+set lengths [dict create]
+set report_lines [dict create]
+set latch_count 0
 for {set chain 0} {$chain < $chains} {incr chain} {
   set port [expr {$first_chain + $chain}]
   set segments [lindex $order $chain]
@@ -200,6 +352,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 
   # End the chain in a lockup latch on the last flop's clock
   set end_latch [add_lockup "scan_lockup_$port" $last_flop $previous]
+  incr latch_count [expr {$lockups + 1}]
 
   # Replace the RTL's constant on scan_out with the chain's buffered end
   set out_port [$block findBTerm "scan_out\[$port\]"]
@@ -219,46 +372,64 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   [$out_buffer findITerm A] connect $end_latch
   [$out_buffer findITerm Y] connect $out_net
 
-  lappend lengths $flop_count
-  lappend report_lines "$port scan_in\[$port\] scan_out\[$port\] $flop_count" {*}[lmap name $members {string cat "  " $name}]
+  dict set lengths $port $flop_count
+  dict set report_lines $port [list "$port scan_in\[$port\] scan_out\[$port\] $flop_count" {*}[lmap name $members {string cat "  " $name}]]
   puts "Scan chains: chain $port has $flop_count flops in [llength $segments] clock runs: [join [lmap segment $segments {lindex $segment 0}] {, }]"
 }
 
-# Compare the chains with the partition's
-# Every chain of both levels must be within 5% of the longest. The partition's
-# chains are read from its own chain description when it is there.
-set longest [tcl::mathfunc::max {*}$lengths]
-set shortest [tcl::mathfunc::min {*}$lengths]
-set balance "top chains $shortest to $longest flops"
-set partition_file [expr {[info exists ::env(WLR_PARTITION_CHAINS)] ? $::env(WLR_PARTITION_CHAINS) : ""}]
-if {$partition_file ne "" && [file exists $partition_file]} {
-  set partition_lengths {}
-  set file [open $partition_file]
-  foreach line [split [read $file] \n] {
-    if {[regexp {^\d+ \S+ \S+ (\d+)$} $line -> length]} {
-      lappend partition_lengths $length
+# Append each segment to its partition chain
+# The partition's scan_out pin moves to a new net that reaches only the
+# segment's first flop. The segment ends in a lockup latch on its last flop's
+# clock, which drives the pin's old net, so the port keeps its buffers.
+dict for {port segment} $partition_segments {
+  lassign $segment port instance index partition_length pin_x length members
+  set out_pin [[$block findInst $instance] findITerm "scan_out\[$index\]"]
+  set port_net [$out_pin getNet]
+  $out_pin disconnect
+  set previous [odb::dbNet_create $block "scan_partition_out_$port"]
+  $out_pin connect $previous
+  foreach name $members {
+    set flop [$block findInst $name]
+    [$flop findITerm SI] connect $previous
+    set previous [[$flop findITerm QN] getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "${name}_scan_q"]
+      [$flop findITerm QN] connect $previous
     }
   }
-  close $file
-  set all [concat $lengths $partition_lengths]
-  set ratio [expr {100.0 * [tcl::mathfunc::min {*}$all] / [tcl::mathfunc::max {*}$all]}]
-  append balance [format ", partition chains %d to %d flops, shortest of all %.1f%% of the longest" \
-    [tcl::mathfunc::min {*}$partition_lengths] [tcl::mathfunc::max {*}$partition_lengths] $ratio]
-  if {$ratio < 95.0} {
-    append balance ", over the 5% limit"
-  }
-} else {
-  append balance ", partition chains not read"
+  add_lockup "scan_lockup_$port" $flop $previous $port_net
+  incr latch_count
+
+  dict set lengths $port [expr {$partition_length + [llength $members]}]
+  dict set report_lines $port [list "$port scan_in\[$port\] scan_out\[$port\] [dict get $lengths $port]" \
+    "  partition $instance $index $partition_length" {*}[lmap name $members {string cat "  " $name}]]
+  puts "Scan chains: chain $port has $partition_length flops of $instance chain $index and [llength $members] top flops"
 }
-if {100.0 * $shortest / $longest < 95.0} {
-  error "scan_stitch.tcl: top chains from $shortest to $longest flops"
-}
+
+# Hold every chain of both levels within 5% of the longest
+set all [dict values $lengths]
+set longest [tcl::mathfunc::max {*}$all]
+set shortest [tcl::mathfunc::min {*}$all]
+set balance [format "%d chains of %d to %d flops, the shortest %.1f%% of the longest, %d lockup latches at the top" \
+  [llength $all] $shortest $longest [expr {100.0 * $shortest / $longest}] $latch_count]
 puts "Scan chains: $balance"
+if {$shortest < 0.95 * $longest} {
+  error "scan_stitch.tcl: chains of $shortest to $longest flops, over the 5% limit"
+}
 
 # Write the chain description
+# The format is given at the head of the file, so that its readers can be
+# held to it.
 set report [open $::env(RESULTS_DIR)/scan_chains.txt w]
-puts $report "# chain scan_in scan_out flops, then the cells from scan_in to scan_out"
-puts $report "# scan_lockup_* are DLLx1 lockup latches, which add no shift cycle; each chain also ends in one"
+puts $report "# Top scan chains, written by flow/wlr_top/scan_stitch.tcl"
+puts $report "# Each chain starts with a line: chain scan_in scan_out flops, the flops of both levels."
+puts $report "# Its elements follow one a line, indented, in shift order from scan_in to scan_out."
+puts $report "# An element is a top cell, or 'partition INSTANCE CHAIN FLOPS' for that chain of a partition,"
+puts $report "# whose cells its own description lists, ending in the partition's lockup latch."
+puts $report "# scan_lockup_* cells are DLLx1 lockup latches, which add no shift cycle."
+puts $report "# Every chain ends in one more, scan_lockup_CHAIN, which is not listed."
 puts $report "# $balance"
-puts $report [join $report_lines \n]
+foreach port [lsort -integer [dict keys $report_lines]] {
+  puts $report [join [dict get $report_lines $port] \n]
+}
 close $report

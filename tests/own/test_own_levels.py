@@ -31,10 +31,25 @@ def chain(prefix, port, length, flavour="R"):
     return body
 
 
-def write_levels(work, top_length=20, partition_length=20, partition_flavour="R", apart_ps=0.0, slew=None, placed=86):
+def segment(length):
+    """Top flops after the partition's scan_out, ending in a lockup latch at scan_out[0]."""
+    body = []
+    for index in range(length):
+        body.append(f"SDFHx1_ASAP7_75t_R seg_f{index} (.CLK(clk), .D(zero), .SE(scan_en), "
+                    f".SI({'p_out' if index == 0 else f'seg_{index}'}), .QN(seg_{index + 1}));")
+    body.append(f"DLLx1_ASAP7_75t_R scan_lockup_0 (.CLK(clk), .D(seg_{length}), .Q(seg_q));")
+    body.append("BUFx2_ASAP7_75t_R seg_out (.A(seg_q), .Y(scan_out[0]));")
+    return body
+
+
+def write_levels(work, top_length=20, partition_length=20, partition_flavour="R", apart_ps=0.0, slew=None, placed=86,
+                 segment_length=0):
     ports = [("clk", "input", 1), ("scan_en", "input", 1), ("scan_in", "input", 2), ("scan_out", "output", 2)]
     top = ["TIELOx1_ASAP7_75t_R tie (.L(zero));"] + chain("top", 1, top_length)
-    top.append("wlr_channel u_channel0 (.clk(clk), .scan_en(scan_en), .scan_in(scan_in[0]), .scan_out(scan_out[0]));")
+    partition_out = "p_out" if segment_length else "scan_out[0]"
+    top.append(f"wlr_channel u_channel0 (.clk(clk), .scan_en(scan_en), .scan_in(scan_in[0]), .scan_out({partition_out}));")
+    if segment_length:
+        top += segment(segment_length)
     (work / "top.v").write_text(module_text("wlr_top", ports, top, driven=("scan_out",)))
     partition_ports = [("clk", "input", 1), ("scan_en", "input", 1), ("scan_in", "input", 1), ("scan_out", "output", 1)]
     partition = ["TIELOx1_ASAP7_75t_R tie (.L(zero));"] + chain("p", 0, partition_length, partition_flavour)
@@ -59,10 +74,25 @@ def write_levels(work, top_length=20, partition_length=20, partition_flavour="R"
     (work / "flat.json").write_text(json.dumps(flat))
 
 
-def levels(work):
+def levels(work, *chains):
     return run_script("own_levels.py", "--top-netlist", work / "top.v", "--partition-netlist", work / "channel.v",
                       "--partition-def", work / "channel.def", "--lef", work / "cells.lef",
-                      "--flat-timing", work / "flat.json")
+                      "--flat-timing", work / "flat.json", *chains)
+
+
+def write_descriptions(work, partition_length, segment_length, top_length, partition_part=True):
+    """The top's chain description, chain 0 through the partition, and the partition's own."""
+    top = ["# chain scan_in scan_out flops, then its elements from scan_in to scan_out"]
+    if partition_part:
+        top += [f"0 scan_in[0] scan_out[0] {partition_length + segment_length}", f"  partition u_channel0 0 {partition_length}"]
+    else:
+        top += [f"0 scan_in[0] scan_out[0] {segment_length}"]
+    top += [f"  seg_f{index}" for index in range(segment_length)]
+    top += [f"1 scan_in[1] scan_out[1] {top_length}"] + [f"  top_f{index}" for index in range(top_length)]
+    (work / "top_chains.txt").write_text("\n".join(top) + "\n")
+    partition = [f"0 scan_in[0] scan_out[0] {partition_length}"] + [f"  p_f{index}" for index in range(partition_length)]
+    (work / "channel_chains.txt").write_text("\n".join(partition) + "\n")
+    return ("--chains", work / "top_chains.txt", "--chains", f"u_channel0:0:{work / 'channel_chains.txt'}")
 
 
 def test_sound_levels_pass(work):
@@ -112,3 +142,19 @@ def test_missing_flat_timing_cannot_run(work):
     code, text = levels(work)
     assert code == 1
     assert "cannot run" in text
+
+
+def test_chain_through_the_partition_and_a_segment_passes(work):
+    write_levels(work, partition_length=15, segment_length=5)
+    code, text = levels(work, *write_descriptions(work, 15, 5, 20))
+    assert code == 0, text
+    assert "chains of 21 to 22 elements" in text
+    assert "pass: 2 described chains, 2 of 2 traced chains with the described flop count" in text
+
+
+def test_description_without_the_partition_part_fails(work):
+    write_levels(work, partition_length=15, segment_length=5)
+    code, text = levels(work, *write_descriptions(work, 15, 5, 20, partition_part=False))
+    assert code == 1
+    assert "describes it without a partition part" in text
+    assert "chain 0: the description gives 5 flops, the netlist 20" in text
