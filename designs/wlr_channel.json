@@ -68,14 +68,26 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_channel0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=mixed",
+      "+test=hazards",
+      "+test=copies",
+      "+test=retire",
+      "+test=registers",
+      "+test=bist",
+      "+test=reset_core",
+      "+test=reset_reg",
+      "+test=reset_tap",
+      "+test=reset_all +seed=7"
     ]
   },
   "spec": "doc/specification.rst",
   "model": "model/wlr_model.py",
   "macros": [
+    "fakeram7_256x32",
     "fakeram7_64x256",
-    "fakeram7_256x32"
+    "fakeram_256x64"
   ],
   "platform": "asap7",
   "flow": {

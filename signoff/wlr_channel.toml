@@ -65,3 +65,31 @@ name = ["scan_in*", "scan_out*", "scan_en", "test_mode", "rst_n"]
 modes = ["shift"]
 input_ns = [0.05, 4.5]
 output_ns = [0.0, 4.5]
+
+# Scan is added after synthesis: flops swapped at the floorplan, chains
+# stitched after global placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan twins and chains are added by the flow after synthesis; the RTL's scan_out is tied low"
+
+# Each chain ends in a lockup latch at its scan_out
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch at each chain's end, open while clk is low, so that the next chain or the tester takes the bit on a later rising edge"
+
+# The channel field of a retirement record is filled in at the top
+[[allow]]
+what = "constant_output"
+names = ["ret_record[30]", "ret_record[31]"]
+reason = "record bits [31:30] carry the channel number, which the top's retirement log inserts; the partition sends them as 0"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.stages"]
+modes = ["func", "mbist"]
+reason = "asynchronous core reset, asserted at once and released through the two-stage reset synchronizer"
