@@ -4,7 +4,7 @@ WLR_TOP_MK_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 WLR_TOP_ROOT := $(abspath $(WLR_TOP_MK_DIR)/../..)
 WLR_TOP_WORK ?= $(WLR_TOP_ROOT)/build/wlr_top
 WLR_TOP_VARIANT ?= base
-WLR_TOP_CORES ?= 4
+WLR_TOP_CORES ?= 8
 WLR_TOP_RESULTS = $(WLR_TOP_WORK)/results/asap7/wlr_top/$(WLR_TOP_VARIANT)
 WLR_TOP_VIEWS ?= $(WLR_TOP_WORK)/views
 WLR_TOP_PLAN ?= $(WLR_TOP_WORK)/plan
@@ -15,12 +15,8 @@ WLR_PARTITION_RESULTS ?= $(WLR_TOP_ROOT)/build/wlr_channel/results/asap7/wlr_cha
 WLR_PARTITION_DB ?= $(firstword $(wildcard $(addprefix $(WLR_PARTITION_RESULTS)/,6_final.odb 3_place.odb 2_floorplan.odb)))
 
 # DONT_USE_CELLS must be given here: the platform file overwrites it.
-# DFFHQx4 is barred because it has no scan twin. The platform bars every
-# *xp* cell, and the patterns here name them all but the HB delay cells,
-# because hold repair after the tree ran out of buffers (RSZ-0060, 9,200
-# BUFx2 on 8,150 endpoints) without them.
-WLR_TOP_DONT_USE = *x1p*_ASAP7* *xp2_ASAP7* *xp25_ASAP7* *xp33_ASAP7* *xp5_ASAP7* *xp75_ASAP7* \
-  A*xp67_ASAP7* I*xp67_ASAP7* N*xp67_ASAP7* O*xp67_ASAP7* SDF* ICG* DFFHQx4*
+# DFFHQx4 is barred because it has no scan twin.
+WLR_TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 WLR_TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(WLR_TOP_MK_DIR)/config.mk \
