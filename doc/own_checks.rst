@@ -253,8 +253,9 @@ adds the top's worst drop at that instance's supply pins to the worst drop
 inside the partition's own run, which is fed at its pins. The specification
 allows 3% of the supply at 1.25 times the heaviest draw, and a static drop
 scales with the current, so the sum at the workload's power must stay within
-3% / 1.25 = 2.4%. The supply is taken as 0.7 V, that of sign-off's typical
-power corner, and ``--vdd`` sets another.
+3% / 1.25 = 2.4%. The supply is taken as 0.7 V, the nominal voltage of the
+kit's typical Liberty, which sign-off's power corner uses, and ``--vdd`` sets
+another.
 
 Tests
 -----
