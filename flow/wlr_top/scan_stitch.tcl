@@ -304,6 +304,7 @@ proc add_lockup {name flop data {output ""}} {
 set lengths [dict create]
 set report_lines [dict create]
 set latch_count 0
+set removed_repeaters 0
 for {set chain 0} {$chain < $chains} {incr chain} {
   set port [expr {$first_chain + $chain}]
   set segments [lindex $order $chain]
@@ -380,12 +381,30 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 # Append each segment to its partition chain
 # The partition's scan_out pin moves to a new net that reaches only the
 # segment's first flop. The segment ends in a lockup latch on its last flop's
-# clock, which drives the pin's old net, so the port keeps its buffers.
+# clock, which drives the port's own buffer. The repeaters that placement put
+# on the pin's old way to the port are removed, because the latch would
+# otherwise drive them back to the partition and out again.
 dict for {port segment} $partition_segments {
   lassign $segment port instance index partition_length pin_x length members
   set out_pin [[$block findInst $instance] findITerm "scan_out\[$index\]"]
   set port_net [$out_pin getNet]
+  set repeaters {}
+  while {![llength [$port_net getBTerms]]} {
+    set loads [lmap iterm [$port_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set buffer [[lindex $loads 0] getInst]
+    set output [[$buffer findITerm Y] getNet]
+    if {[llength [$output getBTerms]]} {
+      break
+    }
+    lappend repeaters $buffer $port_net
+    set port_net $output
+  }
   $out_pin disconnect
+  foreach {buffer net} $repeaters {
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+  }
+  incr removed_repeaters [expr {[llength $repeaters] / 2}]
   set previous [odb::dbNet_create $block "scan_partition_out_$port"]
   $out_pin connect $previous
   foreach name $members {
@@ -405,6 +424,7 @@ dict for {port segment} $partition_segments {
     "  partition $instance $index $partition_length" {*}[lmap name $members {string cat "  " $name}]]
   puts "Scan chains: chain $port has $partition_length flops of $instance chain $index and [llength $members] top flops"
 }
+puts "Scan chains: $removed_repeaters repeaters removed between partition pins and scan_out ports"
 
 # Hold every chain of both levels within 5% of the longest
 set all [dict values $lengths]
