@@ -134,8 +134,15 @@ report_checks -path_delay max -scenes slow -group_path_count 5 -endpoint_path_co
 
 # Repair setup and hold at both corners, then legalize
 # Hold repair at the top needs about as many buffers as there are scan
-# flops, so the resizer may add up to 40% of the instances, twice its default.
+# flops, and with BUFx2 alone it ran out of them (RSZ-0060, 9,200 buffers on
+# 8,150 endpoints). The HB delay cells, which the platform's *xp* pattern
+# bars, are free for this repair only, because placement's repair would also
+# take them as plain buffers, and the resizer may add up to 40% of the
+# instances, twice its default.
+set delay_cells [get_lib_cells */HB*]
+unset_dont_use $delay_cells
 repair_timing_helper -max_buffer_percent 40
+set_dont_use $delay_cells
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

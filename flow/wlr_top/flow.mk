@@ -9,10 +9,13 @@ WLR_TOP_RESULTS = $(WLR_TOP_WORK)/results/asap7/wlr_top/$(WLR_TOP_VARIANT)
 WLR_TOP_VIEWS ?= $(WLR_TOP_WORK)/views
 WLR_TOP_PLAN ?= $(WLR_TOP_WORK)/plan
 
-# The partition's database that its views are written from: routed if it
-# is, else placed, else its floorplan
-WLR_PARTITION_RESULTS ?= $(WLR_TOP_ROOT)/build/wlr_channel/results/asap7/wlr_channel/base
-WLR_PARTITION_DB ?= $(firstword $(wildcard $(addprefix $(WLR_PARTITION_RESULTS)/,6_final.odb 3_place.odb 2_floorplan.odb)))
+# The partition's database that its views are written from: the repaired
+# routed one (its eco variant) if it is there, else the routed, placed or
+# floorplanned one of its base run
+WLR_PARTITION_BASE ?= $(WLR_TOP_ROOT)/build/wlr_channel/results/asap7/wlr_channel/base
+WLR_PARTITION_ECO ?= $(WLR_TOP_ROOT)/build/wlr_channel/results/asap7/wlr_channel/eco
+WLR_PARTITION_RESULTS ?= $(if $(wildcard $(WLR_PARTITION_ECO)/6_final.odb),$(WLR_PARTITION_ECO),$(WLR_PARTITION_BASE))
+WLR_PARTITION_DB ?= $(firstword $(wildcard $(WLR_PARTITION_RESULTS)/6_final.odb $(addprefix $(WLR_PARTITION_BASE)/,3_place.odb 2_floorplan.odb)))
 
 # DONT_USE_CELLS must be given here: the platform file overwrites it.
 # DFFHQx4 is barred because it has no scan twin.
@@ -25,6 +28,7 @@ WLR_TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   NUM_CORES=$(WLR_TOP_CORES) \
   WLR_TOP_VIEWS=$(WLR_TOP_VIEWS) \
   WLR_TOP_PLAN=$(WLR_TOP_PLAN) \
+  WLR_PARTITION_GDS=$(WLR_PARTITION_RESULTS)/6_final.gds \
   DONT_USE_CELLS='$(WLR_TOP_DONT_USE)'
 
 # Views are written with the partition's own flow settings, one corner a
