@@ -138,8 +138,10 @@ index. The cells that the chain description lists, flops and any lockup
 latches, must appear in the traced chain in the listed order, and the flop
 count in each chain's header must equal both the listed and the traced flops.
 A partition's description is mapped to the top's ports by an offset of 11 for
-each partition, so chain ``c`` of ``u_channelN`` is top chain ``11N + c``.
-The top's description lists its own four chains by the top's ports.
+each partition, so chain ``c`` of ``u_channelN`` enters at top chain
+``11N + c``. Where the top's description names the partition chain that a
+top chain continues, that partition chain's cells come first, and every
+traced flop must then be listed in one of the two descriptions.
 
 It then shifts a random pattern through all chains at once in Verilator, at
 the 100 MHz shift clock with ``test_mode`` and ``scan_en`` high and the resets
@@ -227,7 +229,8 @@ and the ``flat_timing.json`` of the last flat timing run.
      - ``scan_in`` bits of the top
      - 48
    * - Chain balance
-     - Traced flops and lockup latches of every chain, both levels
+     - Traced flops and lockup latches of every chain, both levels, with the
+       flop count of each chain held to the chain descriptions
      - Every chain at least 95% of the longest
    * - Clock across levels
      - For each partition, mode and corner: the mean arrival at its

@@ -65,7 +65,7 @@ own_netlist_bist:
 own_levels:
 	$(PYTHON) $(OWN_ROOT)/scripts/own_levels.py --top-netlist $(OWN_TOP_NETLIST) \
 	  --partition-netlist $(OWN_CHANNEL_NETLIST) --partition-def $(OWN_CHANNEL_DEF) --lef $(OWN_LEFS) \
-	  --flat-timing $(OWN_BUILD)/flat_timing/flat_timing.json
+	  --chains $(OWN_TOP_CHAINS) $(OWN_PARTITION_CHAINS) --flat-timing $(OWN_BUILD)/flat_timing/flat_timing.json
 
 own_ir:
 	$(PYTHON) $(OWN_ROOT)/scripts/own_ir.py --top-run $(OWN_TOP_RUN) --partition-run $(OWN_CHANNEL_RUN)
