@@ -505,7 +505,10 @@ def join_chain_files(files):
                 instance, number, flops = chain["partition"]
                 if instance not in partitions:
                     raise NetlistError(f"{path}: chain {index} runs through {instance}, whose chain description is not given")
-                _, partition_path, partition_chains = partitions[instance]
+                offset, partition_path, partition_chains = partitions[instance]
+                if offset + number != index:
+                    problems.append(f"chain {index}: {path} runs it through {instance} chain {number}, which "
+                                    f"enters the top at scan_in[{offset + number}]")
                 if number not in partition_chains:
                     raise NetlistError(f"{path}: chain {index} runs through {instance} chain {number}, "
                                        f"which {partition_path} does not list")

@@ -119,7 +119,7 @@ def composite_files(partition_part=True):
     return "\n".join(top) + "\n", "\n".join(partition) + "\n"
 
 
-def shift_composite(work, partition_part=True):
+def shift_composite(work, partition_part=True, offset=0):
     top, partition = composite_netlists()
     (work / "blk.v").write_text(top)
     (work / "part.v").write_text(partition)
@@ -127,7 +127,7 @@ def shift_composite(work, partition_part=True):
     (work / "top_chains.txt").write_text(top_chains)
     (work / "part_chains.txt").write_text(partition_chains)
     return run_script("own_scan_shift.py", "--netlist", work / "blk.v", "--netlist", work / "part.v", "--top", "blk",
-                      "--chains", work / "top_chains.txt", "--chains", f"u_part:0:{work / 'part_chains.txt'}",
+                      "--chains", work / "top_chains.txt", "--chains", f"u_part:{offset}:{work / 'part_chains.txt'}",
                       "--expect-chains", 2, "--clock", "clk", "--hold", "scan_en=1", "--hold", "test_mode=1",
                       "--hold", "rst_n=1", "--threads", 2, "--out", work / "out")
 
@@ -143,3 +143,9 @@ def test_composite_description_without_its_partition_part_fails(work):
     assert code == 1
     assert "describes it without a partition part, where" in text
     assert "chain 0: the description leaves out 3 traced flops, in u_part" in text
+
+
+def test_partition_part_entering_at_another_bit_fails(work):
+    code, text = shift_composite(work, offset=1)
+    assert code == 1
+    assert "chain 0: " in text and "runs it through u_part chain 0, which enters the top at scan_in[1]" in text
