@@ -14,6 +14,7 @@ all: ci
 
 include flow/wlr_channel/flow.mk
 include flow/wlr_top/flow.mk
+include scripts/own.mk
 
 # Model and script tests
 test:
@@ -35,6 +36,10 @@ early: wlr_channel_place wlr_top_views wlr_top_synth
 # What CI runs on every landing. The steps run one after another, because
 # the flow's own make breaks its floorplan step when it inherits parallel jobs.
 ci: test bench wlr_channel_check early
+
+# Every level from a clean checkout to GDS, sign-off of each level and the
+# project's own checks (hours; outside CI)
+signoff: signoff_all
 
 clean:
 	rm -rf build/*

@@ -5,8 +5,8 @@ patience = 2
 
 [files]
 synth = "build/wlr_channel/results/asap7/wlr_channel/base/1_2_yosys.v"
-odb = "build/wlr_channel/results/asap7/wlr_channel/base/6_final.odb"
-gds = "build/wlr_channel/results/asap7/wlr_channel/base/6_final.gds"
+odb = "build/wlr_channel/results/asap7/wlr_channel/eco/6_final.odb"
+gds = "build/wlr_channel/results/asap7/wlr_channel/eco/6_final.gds"
 
 # SRAMs: the kit's views with the project's overwrite models
 [[macro]]
@@ -93,3 +93,13 @@ from = ["rst_n"]
 to = ["u_reset_sync.stages"]
 modes = ["func", "mbist"]
 reason = "asynchronous core reset, asserted at once and released through the two-stage reset synchronizer"
+
+# Registers that synthesis merged with equal ones
+[[retimed]]
+registers = ["u_move_engine.g_buffer*.u_collar.expected*", "u_spare_table.g_bank*.u_collar.expected*",
+  "u_move_engine.destination_id*", "u_move_engine.source_id*", "u_move_engine.lookup_wait*",
+  "u_move_engine.beats*", "u_move_engine.lookup_todo*", "u_move_engine.copy_first*",
+  "u_move_engine.stash_word_second*", "u_move_engine.move_region*", "u_hazard.linger*", "u_hazard.s7_slot*",
+  "u_media.tag_owner*", "u_media.top_credits*", "u_media.stash_read_pointer*", "u_media.beats_passed*",
+  "u_media.drain_first*", "u_spare_table.s6_slot_address*", "move_source*", "s7_region*"]
+reason = "Yosys merges registers that always hold equal values (the collars' expected words, copies of IDs and counters kept per entry, pipeline copies of the region and slot), so the routed netlist has no register under these names; what they feed is compared over the random runs, and the final netlist is proved equal to the synthesized one"

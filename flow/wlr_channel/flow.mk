@@ -29,7 +29,7 @@ wlr_channel_stale = for hook in $(2); do \
     rm -f $(WLR_CHANNEL_RESULTS)/$(1); fi; done
 
 .PHONY: wlr_channel_synth wlr_channel_floorplan wlr_channel_place wlr_channel_report \
-  wlr_channel_check wlr_channel_clean wlr_channel_cts wlr_channel_grt wlr_channel_route wlr_channel_final
+  wlr_channel_check wlr_channel_clean wlr_channel_cts wlr_channel_grt wlr_channel_route wlr_channel_final wlr_channel_eco
 
 wlr_channel_synth:
 	$(WLR_CHANNEL_ORFS) synth
@@ -57,6 +57,28 @@ wlr_channel_route: wlr_channel_grt
 # Fill, final report and GDS
 wlr_channel_final: wlr_channel_route
 	$(WLR_CHANNEL_ORFS_LAYOUT) finish
+
+# Repair of the routed database, as a variant of its own. The routed wires
+# leave some slew misses that global routing did not see; the ECO repairs
+# them, routes the changed nets again, and the variant's final report and
+# GDS follow from its 6_1_fill.odb. Its results are the partition's hand-off.
+WLR_CHANNEL_ECO = $(WLR_CHANNEL_WORK)/results/asap7/wlr_channel/eco
+WLR_CHANNEL_ECO_RUN = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(WLR_CHANNEL_MK_DIR)/config.mk WORK_HOME=$(WLR_CHANNEL_WORK) \
+  FLOW_VARIANT=eco DONT_USE_CELLS='$(WLR_CHANNEL_DONT_USE)' NUM_CORES=$(WLR_CHANNEL_LAYOUT_CORES)
+
+wlr_channel_eco: wlr_channel_final
+	@if [ ! -f $(WLR_CHANNEL_ECO)/6_final.gds ] || [ $(WLR_CHANNEL_RESULTS)/6_final.odb -nt $(WLR_CHANNEL_ECO)/6_final.gds ] \
+	    || [ $(WLR_CHANNEL_MK_DIR)/eco.tcl -nt $(WLR_CHANNEL_ECO)/6_final.gds ]; then \
+	  mkdir -p $(WLR_CHANNEL_ECO) && \
+	  cp $(WLR_CHANNEL_RESULTS)/6_final.odb $(WLR_CHANNEL_ECO)/5_eco_in.odb && \
+	  cp $(WLR_CHANNEL_RESULTS)/6_final.sdc $(WLR_CHANNEL_ECO)/5_eco_in.sdc && \
+	  $(WLR_CHANNEL_ECO_RUN) RUN_SCRIPT=$(WLR_CHANNEL_MK_DIR)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run && \
+	  cp $(WLR_CHANNEL_ECO)/6_1_fill.sdc $(WLR_CHANNEL_ECO)/6_final.sdc && \
+	  $(WLR_CHANNEL_ECO_RUN) do-6_report do-gds; \
+	else \
+	  echo "wlr_channel_eco: $(WLR_CHANNEL_ECO)/6_final.gds is up to date"; \
+	fi
 
 # Report cells, utilization and slack of the placed partition in each mode
 wlr_channel_report:

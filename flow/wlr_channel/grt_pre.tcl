@@ -9,3 +9,11 @@
 foreach {layer adjustment} {M2 0.50 M3 0.45 M4 0.30 M5 0.20 M6 0.15} {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+
+# Repair slew and load with margin at this stage
+# The first routed partition had 55 pins over the kit's 320 ps slew at the
+# slow corner (worst 385 ps, mostly scan inputs on long chain wires), all
+# under the limit at global route. A margin here leaves room for the detailed
+# route's longer wires.
+set ::env(SLEW_MARGIN) 25
+set ::env(CAP_MARGIN) 20
