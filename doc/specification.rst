@@ -839,6 +839,21 @@ Liberty models have a single corner with a flat 218 ps access.
      - About 22,000 cells a partition, 16,000 at the top, 104,000 placed
      - Synthesis
 
+The unit is about twice the size estimate. With ``REGIONS`` set to 8, the
+region count that comes nearest the estimate, the flow's synthesis gives
+47,638 cells a partition (14,115 of them flip-flops, 16 ingress lines of
+512 bits among them) against about 22,000, and the top places about 36,600
+cells of its own against 16,000. A trial synthesis with 16 regions gave
+2,300 cells more a partition. Nothing was cut or padded to meet the
+estimate, so the outlines follow the measured sizes.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit ``385d617``. A later change to ``rtl/`` needs a
+reason from a report, a review finding or a failing test, named in its
+commit.
+
 Reference model
 ---------------
 
