@@ -44,3 +44,18 @@ sdc = ["constraints/wlr_top.sdc"]
 [[mode]]
 name = "mbist"
 sdc = ["constraints/wlr_top.sdc"]
+
+# Scan is added after synthesis: flops swapped at the floorplan, chains
+# stitched after global placement, partition chains continued through top
+# segments to their scan_out ports
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan twins and chains are added by the flow after synthesis; the RTL ties the top's own scan_out bits low and wires the partitions' scan_out pins straight to the ports"
+
+# Lockup latches at each chain's end and where a chain changes clock
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches, open while their clock is low, at each chain's end and wherever a chain changes clock, so the next flop or the tester takes the bit on a later rising edge"
