@@ -108,3 +108,36 @@ extraction. A dash means that the stage did not produce the figure.
      - \-
      - 5,122 of the top's own cells
      - ``wlr_top_place_1.rst``
+   * - ch-route-2
+     - ``wlr_channel``
+     - GDS (``REGIONS`` 8, M2 to M6 derated before global route)
+     - +3.7 (routed, flow's extraction)
+     - 0
+     - +5.4
+     - 0
+     - 0 router violations; sign-off: routing, DRC, LVS, antenna, setup and
+       hold in all four modes pass, 55 slew misses
+     - 14,167 (57%)
+     - ``wlr_channel_route_2.rst``
+   * - ch-eco-1
+     - ``wlr_channel``
+     - repair of the routed database, stopped
+     - \-
+     - \-
+     - \-
+     - \-
+     - detailed route stopped (DRT-1231, a pin without access point after
+       cells moved)
+     - \-
+     - ``wlr_channel_route_2.rst``
+   * - top-place-3
+     - ``wlr_top``
+     - placement (completion skid register, top scan stitched)
+     - -207.8 (``scan_out[47]`` from a lockup latch), -63.1 on the request
+       bus with views of the placed partition
+     - -527
+     - +2.3 (slow corner)
+     - \-
+     - \-
+     - 6,043 of the top's own cells
+     - ``wlr_top_route_1.rst``

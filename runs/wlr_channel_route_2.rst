@@ -58,3 +58,43 @@ spans 281 to 368 ps (mean 333 ps), and the six SRAMs are clocked at 326 to
 
 Not judged in this record: sign-off's own timing, DRC and LVS, which the
 sign-off run of this database gives.
+
+Sign-off of this database
+-------------------------
+
+``signoff run signoff/wlr_channel.toml`` on this database passed routing,
+DRC, LVS, antennas, the grid, placement, macros, parasitics, corners, setup
+and hold in all four modes at both corners, clocks, power, IR, equivalence
+with the synthesized netlist and the bench on both netlists. It failed
+electrical on 55 pins over the kit's 320 ps slew at the slow corner, the
+worst a scan input at 385 ps::
+
+  fail slew/func/SS: 55 pins over; worst u_media.buffer_write_data[158]$_DFF_P_/SI
+  0.3847 ns (at most 0.32), _48036_/A 0.3661 ns (at most 0.32)
+
+It also left open the comparison with the RTL (registers that synthesis
+merged have no partner under their RTL names), the structure and crossing
+lists (filled in since), the mutants (20 of 30 in this level's draw) and
+coverage, whose runs were then the workload alone.
+
+Repair of the routed database
+-----------------------------
+
+A repair stage on the routed database (``flow/wlr_channel/eco.tcl``, make
+target ``wlr_channel_eco``) reads the final report's extraction, repairs
+slew and load with a 15% margin, legalizes, clears the wires of every net
+whose pins changed or whose cells moved, and routes again. It stopped twice:
+
+- With extraction in the same session, the router found broken wires on
+  thousands of nets and crashed, because extraction drops the router's
+  patches from the database. The stage now reads the final report's SPEF.
+- It then fixed the 55 pins with buffers on 233 nets, and the router stopped
+  at pin access (``DRT-1231``: a scan-enable pin of an untouched flip-flop
+  had no access point after its neighbours moved).
+
+The partition was therefore routed again from global route, with a slew
+margin of 25% and a load margin of 20% for the repair at that stage, in
+``grt_pre.tcl``. That repair found 125 slew violations and inserted 270
+buffers, and setup at global route was +0.1 ps. The repair stage stays in
+the flow, and hands the routed database on unchanged when nothing is over
+its limit.
