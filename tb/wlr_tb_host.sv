@@ -101,6 +101,7 @@ module wlr_tb_host
     tag_id[t] = offer.id;
     result_done[offer.id] = 1'b0;
     result_accepted[offer.id] = cycle;
+    result_tag[offer.id] = t;
     host_accepted++;
     if (measuring) measured_accepted++;
     if (host_req_write) begin

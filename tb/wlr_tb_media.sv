@@ -41,7 +41,9 @@ module wlr_tb_media
   int dead_credits_initial;
   longint cycles_since_reset;
   int dead_wait;
+  int credit_wait;
   int reset_edges = 0;
+  logic [31:0] idle_pattern = '0;
 
   // Reads in flight, by media tag
   bit read_busy [64];
@@ -93,6 +95,7 @@ module wlr_tb_media
     dead_credits_initial = 0;
     cycles_since_reset = 0;
     dead_wait = 0;
+    credit_wait = 0;
     reads_outstanding = 0;
     read_sequence = 0;
     sending = 1'b0;
@@ -299,6 +302,7 @@ module wlr_tb_media
       write_is_copy = 1'b0;
       write_host_tag = head.tag;
       write_expected = head.data;
+      write_address_issued[head.tag] = cmd_addr;
       return;
     end
     index = match_copy_write(cmd_op, cmd_addr, cmd_data);
@@ -444,7 +448,8 @@ module wlr_tb_media
     int best = -1;
     for (int t = 0; t < 64; t++) begin
       if (read_busy[t] && read_ready[t] <= cycle && !read_hold_all[CHANNEL]
-          && !(read_hold_valid[CHANNEL] && read_hold_address[CHANNEL] == read_address[t])) begin
+          && !(read_hold_valid[CHANNEL] && read_hold_address[CHANNEL] == read_address[t])
+          && !read_hold_line.exists({2'(CHANNEL), read_address[t]})) begin
         if (best < 0 || read_ready[t] < read_ready[best]
             || (read_ready[t] == read_ready[best] && read_order[t] < read_order[best])) begin
           best = t;
@@ -463,15 +468,18 @@ module wlr_tb_media
   endfunction
 
   // Media side of the port
+  // Fields without a beat or a report carry a changing pattern, which the unit must ignore. The tag steps
+  // through every value in 64 cycles.
   always @(posedge clk) begin
+    idle_pattern = idle_pattern + 1;
     cmd_credit <= 1'b0;
     rsp_valid <= 1'b0;
-    rsp_tag <= '0;
-    rsp_beat <= 1'b0;
-    rsp_data <= '0;
-    rsp_error <= 1'b0;
+    rsp_tag <= idle_pattern[5:0];
+    rsp_beat <= idle_pattern[6];
+    rsp_data <= {8{idle_pattern * 32'h9E3779B9}};
+    rsp_error <= idle_pattern[7];
     dead_valid <= 1'b0;
-    dead_addr <= '0;
+    dead_addr <= 28'(idle_pattern * 32'h85EBCA6B);
     if (!rst_n) begin
       reset_edges++;
       if (reset_edges > reset_grace && (rsp_credit || dead_credit || cmd_valid)) begin
@@ -504,15 +512,20 @@ module wlr_tb_media
       if (cmd_valid) take_command();
 
       // Return command credits
-      if (!command_credit_hold[CHANNEL]) begin
+      // A spacing leaves that many cycles without a credit after each one returned.
+      if (credit_wait > 0) begin
+        credit_wait--;
+      end else if (!command_credit_hold[CHANNEL]) begin
         if (credits_to_return > 0) begin
           credits_to_return--;
           unit_command_credits++;
           cmd_credit <= 1'b1;
+          credit_wait = command_credit_spacing[CHANNEL];
         end else if (credit_return_due.size() > 0 && credit_return_due[0] <= cycle) begin
           void'(credit_return_due.pop_front());
           unit_command_credits++;
           cmd_credit <= 1'b1;
+          credit_wait = command_credit_spacing[CHANNEL];
         end
       end
 

@@ -560,6 +560,7 @@ package wlr_tb_pkg;
   bit read_error [256];
   logic [511:0] read_data [256];
   bit write_issued [256];
+  logic [27:0] write_address_issued [256];
 
   // Host requests and their outcomes
   typedef struct packed {
@@ -579,6 +580,7 @@ package wlr_tb_pkg;
   bit result_error [int];
   longint result_accepted [int];
   longint result_finished [int];
+  int result_tag [int];
 
   // Host port settings and counters
   int rsp_ready_percent = 100;
@@ -626,6 +628,8 @@ package wlr_tb_pkg;
   bit read_hold_valid [CHANNELS] = '{default: 1'b0};
   bit read_hold_all [CHANNELS] = '{default: 1'b0};
   logic [27:0] read_hold_address [CHANNELS];
+  bit read_hold_line [bit [29:0]];
+  int command_credit_spacing [CHANNELS] = '{default: 0};
   bit error_inject_valid [CHANNELS] = '{default: 1'b0};
   logic [27:0] error_inject_address [CHANNELS];
   logic [1:0] error_inject_beats [CHANNELS];
@@ -1459,6 +1463,17 @@ package wlr_tb_pkg;
       note($sformatf("mixed: host_cpl_ready held low in %0d stretches, %0d cycles in all", cpl_stalls, cpl_stall_cycles));
       if (cpl_stalls < 10) fail($sformatf("mixed: only %0d completion stalls", cpl_stalls));
 
+      // Keep most read tags of one channel in use
+      // Responses are held until 60 reads are outstanding, while the idle response fields step through every tag.
+      note("mixed: reads held by the media until 60 of the 64 read tags are in use, ch1");
+      read_hold_all[1] = 1'b1;
+      for (int i = 0; i < 60; i++) void'(read_line(region_line(1, random_range(0, REGIONS - 1)), 3));
+      while (host_queue.size() > 0 || host_offering) cycles(1);
+      cycles(80);
+      if (reads_in_flight[1] != 60) fail($sformatf("mixed: %0d reads outstanding on ch1, expected 60", reads_in_flight[1]));
+      read_hold_all[1] = 1'b0;
+      drain("mixed reads outstanding");
+
       note("mixed: new keys and interval");
       disable_unit();
       wait_idle("mixed");
@@ -1717,6 +1732,76 @@ package wlr_tb_pkg;
       enable_unit();
     endtask
 
+    // Wait until a channel stops issuing commands
+    task wait_commands_stop(input int channel, input string what);
+      int last;
+      int quiet = 0;
+      int waited = 0;
+      last = held_command_credits[channel];
+      while (quiet < 20 && waited < 1000) begin
+        cycles(1);
+        waited++;
+        quiet = (held_command_credits[channel] == last) ? quiet + 1 : 0;
+        last = held_command_credits[channel];
+      end
+      if (quiet < 20) fail($sformatf("%s: ch%0d went on issuing commands", what, channel));
+    endtask
+
+    // Allocate a move while the pipeline stands
+    // The unit's command credits are used up first, so the write that makes a move due waits at edge 8 with a
+    // write to the move's source right behind it. The move is allocated during that stall, so the second write
+    // must be held and land at the line's new slot after the move. The credits that the unit holds are found
+    // first by letting it use up all it has.
+    task hazard_alloc_in_stall(input int channel, input int region);
+      logic [27:0] line;
+      logic [27:0] trigger;
+      logic [27:0] new_address;
+      int unused;
+      int credits;
+      int id;
+      note($sformatf("hazards: move allocated while a write to its source waits behind the trigger, ch%0d", channel));
+      line = host_at_slot(channel, move_source(channel, region));
+      fill_count(channel, region, effective_interval(gap_interval) - 1, line);
+      line = host_at_slot(channel, move_source(channel, region));
+      new_address = translate_slot(channel, move_destination(channel, region));
+      cycles(20);
+
+      // Count the credits that the unit does not hold
+      command_credit_hold[channel] = 1'b1;
+      for (int i = 0; i < command_credits[channel] + 4; i++) void'(read_line(region_line(channel, other_region(region))));
+      while (host_queue.size() > 0 || host_offering) cycles(1);
+      wait_commands_stop(channel, "move in a stall");
+      unused = held_command_credits[channel];
+      if (unused != 0) note($sformatf("hazards: ch%0d stopped with %0d credits returned to it unused", channel, unused));
+      command_credit_hold[channel] = 1'b0;
+      drain("move in a stall");
+      cycles(20);
+
+      // Use up the command credits
+      command_credit_hold[channel] = 1'b1;
+      credits = held_command_credits[channel] - unused;
+      for (int i = 0; i < credits; i++) void'(read_line(region_line(channel, other_region(region))));
+      while (host_queue.size() > 0 || host_offering) cycles(1);
+      wait_commands_stop(channel, "move in a stall");
+      if (channel_order[channel].size() != 0) fail("move in a stall: reads wait for credits the unit should hold");
+
+      // Send the trigger and the write to the source back to back
+      do trigger = region_line(channel, region);
+      while (trigger == line);
+      void'(write_line(trigger));
+      id = write_line(line);
+      cycles(60);
+      command_credit_hold[channel] = 1'b0;
+      wait_done(id, "move in a stall");
+      drain("move in a stall");
+      if (write_address_issued[result_tag[id]] != new_address) begin
+        fail($sformatf("move in a stall: write to the moving line went to %07h, not to its new place %07h",
+                       write_address_issued[result_tag[id]], new_address));
+      end
+      void'(read_line(line));
+      drain("move in a stall");
+    endtask
+
     task test_hazards();
       power_on();
       hazard_refused_in_init();
@@ -1733,6 +1818,8 @@ package wlr_tb_pkg;
       for (int c = 0; c < CHANNELS; c++) hazard_commit_window(c, 7);
       hazard_all_regions(2);
       hazard_all_regions(3);
+      hazard_alloc_in_stall(0, 2);
+      hazard_alloc_in_stall(1, 3);
       hazard_refused_when_busy();
       check_quiet("hazards");
       check_region_counts("hazards", 12);
@@ -1750,6 +1837,87 @@ package wlr_tb_pkg;
           return;
         end
       end
+    endtask
+
+    // Hold moves in five regions at once
+    // The media holds the source reads of moves in regions 0 to 4, started in that order, so entries 0 to 4 of
+    // the in-flight table stay live. The move of region 1 reads a retired source, a retirement meanwhile takes
+    // entry 5, and a write held on the move of region 0 must go on once that move alone is released.
+    task copies_held_moves(input int channel);
+      localparam int MOVES = 5;
+      logic [29:0] hold_key [MOVES];
+      logic [27:0] moved_line [MOVES];
+      logic [26:0] slot;
+      logic [511:0] data;
+      int interval = effective_interval(gap_interval);
+      int write_id;
+      int waited;
+
+      note($sformatf("copies: moves held in %0d regions at once, ch%0d", MOVES, channel));
+
+      // Retire the source slot of region 1's next move
+      disable_unit();
+      wait_idle("held moves");
+      for (int r = 0; r < MOVES; r++) begin
+        ind_write(TARGET_COUNT, channel, r, 32'd0);
+        region_count[channel][r] = 0;
+      end
+      enable_unit();
+      slot = move_source(channel, 1);
+      void'(write_line(host_at_slot(channel, slot)));
+      drain("held moves");
+      dead_queue[channel].push_back(slot_media(slot));
+      wait_retired(channel, "held moves");
+      drain("held moves");
+
+      // Bring each region one write short of its move
+      disable_unit();
+      wait_idle("held moves");
+      for (int r = 0; r < MOVES; r++) begin
+        ind_write(TARGET_COUNT, channel, r, 32'(interval - 1));
+        region_count[channel][r] = interval - 1;
+      end
+      enable_unit();
+
+      // Start the moves one after another behind held source reads
+      for (int r = 0; r < MOVES; r++) begin
+        logic [27:0] address;
+        moved_line[r] = host_at_slot(channel, move_source(channel, r));
+        hold_key[r] = {2'(channel), translate_slot(channel, move_source(channel, r))};
+        read_hold_line[hold_key[r]] = 1'b1;
+        do address = region_line(channel, r);
+        while (address == moved_line[r]);
+        void'(write_line(address));
+        waited = 0;
+        while (!move_active[channel][r] && waited < 500) begin
+          cycles(1);
+          waited++;
+        end
+        if (!move_active[channel][r]) fail($sformatf("held moves: move of region %0d never read its source", r));
+      end
+
+      // Hold a write on the first move
+      data = fresh_line(moved_line[0]);
+      write_id = host_push(1'b1, moved_line[0], data);
+      cycles(40);
+      if (request_done(write_id)) fail("held moves: write to a line under its move was not held");
+
+      // Retire a slot beside the held moves
+      dead_queue[channel].push_back(slot_media(slot_address(MOVES + 1, random32() % LINES)));
+      wait_retired(channel, "retirement beside held moves");
+
+      // Release the first move alone
+      read_hold_line.delete(hold_key[0]);
+      waited = 0;
+      while (!request_done(write_id) && waited < 400) begin
+        cycles(1);
+        waited++;
+      end
+      if (!request_done(write_id)) fail("held moves: write still held after its move was released, while other moves wait");
+      for (int r = 1; r < MOVES; r++) read_hold_line.delete(hold_key[r]);
+      drain("held moves");
+      for (int r = 0; r < MOVES; r++) void'(read_line(moved_line[r]));
+      drain("held moves");
     endtask
 
     task test_copies();
@@ -1896,6 +2064,8 @@ package wlr_tb_pkg;
       wait_done(id, "bad retirement");
       if (!result_error[id]) fail("read of a line retired with an error returned no error");
 
+      copies_held_moves(1);
+
       check_quiet("copies");
       check_log("copies");
       expect_errors(32'h0, "copies");
@@ -2011,6 +2181,102 @@ package wlr_tb_pkg;
       end
     endtask
 
+    // Relocate for an install while the pipeline stands
+    // The table is written so that the new slot's four places are full and the bank-0 occupant can move only to
+    // bank 3, to a row with bit 1 set whose neighbour two rows down is full. Reads of the same channel wait
+    // meanwhile for command credits that the media returns slowly, so the pipeline stands in most cycles and
+    // the probe of the occupant's places is read again in a stall.
+    task retire_probe_in_stall(input int channel);
+      logic [26:0] slot;
+      logic [7:0] candidate [SPARE_BANKS];
+      logic [7:0] alternative [SPARE_BANKS];
+      logic [7:0] neighbour;
+      logic [18:0] tag;
+      logic [7:0] low;
+      logic [26:0] occupant;
+      logic [9:0] filled [$];
+      logic [9:0] touched [$];
+      logic [26:0] written [$];
+      bit found;
+
+      note($sformatf("retire: relocation probed while the pipeline stands, ch%0d", channel));
+      slot = slot_address(2, 'h0345 + channel);
+      for (int b = 0; b < SPARE_BANKS; b++) candidate[b] = spare_row(b, slot);
+
+      // Choose the bank-0 occupant
+      found = 1'b0;
+      for (int k = 1; k < 4096 && !found; k++) begin
+        tag = 19'(k * 32'h0002F5B1);
+        low = candidate[0] ^ spare_hash(0, tag);
+        occupant = {tag, low};
+        for (int b = 1; b < SPARE_BANKS; b++) alternative[b] = low ^ spare_hash(b, tag);
+        neighbour = alternative[3] & 8'hFD;
+        found = alternative[3][1] && occupant != slot && alternative[1] != candidate[1] && alternative[2] != candidate[2]
+                && alternative[3] != candidate[3] && neighbour != candidate[3];
+        for (int b = 0; b < SPARE_BANKS; b++) found = found && !table_word[channel][b][candidate[b]][31];
+        found = found && !table_word[channel][1][alternative[1]][31] && !table_word[channel][2][alternative[2]][31]
+                && !table_word[channel][3][alternative[3]][31] && !table_word[channel][3][neighbour][31];
+      end
+      if (!found) begin
+        fail("retire: no occupant found for the relocation probe");
+        return;
+      end
+
+      // Fill the places, each entry for a slot of its own
+      for (int b = 0; b < SPARE_BANKS; b++) filled.push_back({2'(b), candidate[b]});
+      filled.push_back({2'd1, alternative[1]});
+      filled.push_back({2'd2, alternative[2]});
+      filled.push_back({2'd3, neighbour});
+      touched = filled;
+      touched.push_back({2'd3, alternative[3]});
+      drain("relocation in a stall");
+      disable_unit();
+      wait_idle("relocation in a stall");
+      foreach (filled[i]) begin
+        logic [18:0] entry_tag = (i == 0) ? tag : 19'(tag ^ (19'(i) << 12));
+        logic [26:0] entry_slot = spare_entry_slot(int'(filled[i][9:8]), filled[i][7:0], {1'b1, entry_tag, 12'b0});
+        foreach (written[j]) begin
+          if (written[j] == entry_slot) fail("retire: two probe entries name one slot");
+        end
+        if (entry_slot == slot) fail("retire: a probe entry names the new slot");
+        written.push_back(entry_slot);
+        table_write(channel, filled[i], spare_entry(entry_slot, 11'(2040 + i)));
+        spare_map[{2'(channel), entry_slot}] = 11'(2040 + i);
+      end
+      forget_host_data();
+
+      // Slow the command credits and keep reads waiting for them
+      command_credit_spacing[channel] = 5;
+      enable_unit();
+      for (int i = 0; i < 100; i++) void'(read_line(region_line(channel, random_range(0, REGIONS - 1))));
+      cycles(60);
+      dead_queue[channel].push_back(slot_media(slot));
+      while (dead_queue[channel].size() != 0) cycles(1);
+      if (table_word[channel][3][alternative[3]] != spare_entry(occupant, 11'd2040)) begin
+        fail("retire: the install rule did not move the bank-0 occupant to bank 3");
+      end
+      wait_retired(channel, "relocation in a stall");
+      drain("relocation in a stall");
+      command_credit_spacing[channel] = 0;
+      cycles(100);
+
+      // Compare the places and clear the probe entries
+      disable_unit();
+      wait_idle("relocation in a stall");
+      foreach (touched[i]) begin
+        logic [9:0] place = touched[i];
+        ind_expect(TARGET_SPARE, channel, int'(place), table_word[channel][place[9:8]][place[7:0]], 32'hFFFFFFFF,
+                   "place after a relocation probed in a stall");
+        if (table_word[channel][place[9:8]][place[7:0]][31]
+            && spare_entry_slot(int'(place[9:8]), place[7:0], table_word[channel][place[9:8]][place[7:0]]) != slot) begin
+          table_write(channel, place, 32'h0);
+        end
+      end
+      foreach (written[i]) spare_map.delete({2'(channel), written[i]});
+      forget_host_data();
+      enable_unit();
+    endtask
+
     task test_retire();
       logic [26:0] slot;
       logic [31:0] value;
@@ -2063,6 +2329,7 @@ package wlr_tb_pkg;
       check_counts("duplicates");
       expect_errors(32'h1 << ERROR_SPARE_DEAD, "dead spare line");
 
+      retire_probe_in_stall(3);
       for (int c = 0; c < CHANNELS; c++) retire_crowded(c);
 
       // The install must write its own place only. Invalid entries that still hold other bits sit where a
