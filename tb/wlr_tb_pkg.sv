@@ -786,6 +786,7 @@ package wlr_tb_pkg;
         "reset_reg":  test_reset_reg();
         "reset_tap":  test_reset_tap();
         "reset_all":  test_reset_all();
+        "credits":    test_credits();
         default: fail($sformatf("unknown test %s", name));
       endcase
     endtask
@@ -2480,6 +2481,35 @@ package wlr_tb_pkg;
       enable_unit();
       check_quiet("retire");
       check_log("retire");
+    endtask
+
+    // Command credits returned right after a core reset
+    // The media controller returns its credits from the first edge after rst_n rises, one a cycle. A channel
+    // given a single credit must still issue, and one given 16 must issue 16 commands before it waits for more.
+    task test_credits();
+      int id;
+      command_credits[1] = 1;
+      power_on();
+      enable_unit();
+
+      note("credits: a single command credit on ch1");
+      id = write_line(region_line(1, 3));
+      wait_done(id, "single credit", 500);
+      id = read_line(region_line(1, 4));
+      wait_done(id, "single credit", 500);
+
+      note("credits: every command credit of ch0 used before the channel waits");
+      command_credit_hold[0] = 1'b1;
+      for (int i = 0; i < command_credits[0] + 4; i++) void'(read_line(region_line(0, random_range(0, REGIONS - 1))));
+      while (host_queue.size() > 0 || host_offering) cycles(1);
+      wait_commands_stop(0, "credits");
+      if (held_command_credits[0] != 0) begin
+        fail($sformatf("credits: ch0 stopped issuing with %0d of its %0d command credits unused", held_command_credits[0],
+                       command_credits[0]));
+      end
+      command_credit_hold[0] = 1'b0;
+      check_quiet("credits");
+      command_credits[1] = 16;
     endtask
 
     // Registers
