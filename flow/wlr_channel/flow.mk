@@ -69,11 +69,11 @@ WLR_CHANNEL_ECO_RUN = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 wlr_channel_eco: wlr_channel_final
 	@if [ ! -f $(WLR_CHANNEL_ECO)/6_final.gds ] || [ $(WLR_CHANNEL_RESULTS)/6_final.odb -nt $(WLR_CHANNEL_ECO)/6_final.gds ] \
-	    || [ $(WLR_CHANNEL_MK_DIR)/eco.tcl -nt $(WLR_CHANNEL_ECO)/6_final.gds ]; then \
+	    || [ $(WLR_CHANNEL_ROOT)/flow/eco.tcl -nt $(WLR_CHANNEL_ECO)/6_final.gds ]; then \
 	  mkdir -p $(WLR_CHANNEL_ECO) && \
 	  cp $(WLR_CHANNEL_RESULTS)/6_final.odb $(WLR_CHANNEL_ECO)/5_eco_in.odb && \
 	  cp $(WLR_CHANNEL_RESULTS)/6_final.sdc $(WLR_CHANNEL_ECO)/5_eco_in.sdc && \
-	  $(WLR_CHANNEL_ECO_RUN) RUN_SCRIPT=$(WLR_CHANNEL_MK_DIR)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run && \
+	  $(WLR_CHANNEL_ECO_RUN) RUN_SCRIPT=$(WLR_CHANNEL_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run && \
 	  cp $(WLR_CHANNEL_ECO)/6_1_fill.sdc $(WLR_CHANNEL_ECO)/6_final.sdc && \
 	  $(WLR_CHANNEL_ECO_RUN) do-6_report do-gds; \
 	else \

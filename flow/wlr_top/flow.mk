@@ -42,7 +42,7 @@ WLR_TOP_VIEW_RUN = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   RUN_SCRIPT=$(WLR_TOP_MK_DIR)/views.tcl
 
 .PHONY: wlr_top_views wlr_top_synth wlr_top_plan wlr_top_floorplan wlr_top_place wlr_top_report wlr_top_band wlr_top_clean \
-  wlr_top_cts wlr_top_grt wlr_top_route wlr_top_final wlr_top_scan_check wlr_top_handoff
+  wlr_top_cts wlr_top_grt wlr_top_route wlr_top_final wlr_top_eco wlr_top_scan_check wlr_top_handoff
 
 wlr_top_views:
 	@test -n "$(WLR_PARTITION_DB)" || { echo "wlr_top_views: no partition database under $(WLR_PARTITION_RESULTS)"; exit 1; }
@@ -111,6 +111,23 @@ wlr_top_route: wlr_top_grt
 wlr_top_final: wlr_top_route
 	$(call wlr_top_stale,6_final.odb,clean_finish,final_pre.tcl final_post.tcl clock_report.tcl)
 	$(WLR_TOP_ORFS) finish
+
+# Repair of the routed top, as a variant of its own whose results are the
+# top's hand-off: slew and load, and hold with a 10 ps margin, on the routed
+# wires (see flow/eco.tcl)
+WLR_TOP_ECO = $(WLR_TOP_WORK)/results/asap7/wlr_top/eco
+wlr_top_eco: wlr_top_final
+	@if [ ! -f $(WLR_TOP_ECO)/6_final.gds ] || [ $(WLR_TOP_RESULTS)/6_final.odb -nt $(WLR_TOP_ECO)/6_final.gds ] \
+	    || [ $(WLR_TOP_ROOT)/flow/eco.tcl -nt $(WLR_TOP_ECO)/6_final.gds ]; then \
+	  mkdir -p $(WLR_TOP_ECO) && \
+	  cp $(WLR_TOP_RESULTS)/6_final.odb $(WLR_TOP_ECO)/5_eco_in.odb && \
+	  cp $(WLR_TOP_RESULTS)/6_final.sdc $(WLR_TOP_ECO)/5_eco_in.sdc && \
+	  $(WLR_TOP_ORFS) FLOW_VARIANT=eco WLR_ECO_HOLD_MARGIN=10 RUN_SCRIPT=$(WLR_TOP_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run && \
+	  cp $(WLR_TOP_ECO)/6_1_fill.sdc $(WLR_TOP_ECO)/6_final.sdc && \
+	  $(WLR_TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds; \
+	else \
+	  echo "wlr_top_eco: $(WLR_TOP_ECO)/6_final.gds is up to date"; \
+	fi
 
 # Trace the top's chains in the latest database and hold every chain of both
 # levels to the scan targets

@@ -1,4 +1,4 @@
-# Channel repair on the routed database
+# Repair on a routed database
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_eco_in.odb 5_eco_in.sdc
@@ -22,7 +22,9 @@ proc eco_report {label} {
 eco_report "before repair"
 
 # Hand the routed database on unchanged when nothing is over its limit
-if {[sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0} {
+set hold_margin [expr {[info exists ::env(WLR_ECO_HOLD_MARGIN)] ? $::env(WLR_ECO_HOLD_MARGIN) : ""}]
+set hold_short [expr {$hold_margin ne "" && [sta::worst_slack_cmd "min"] < 1e-12 * $hold_margin}]
+if {[sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0 && !$hold_short} {
   puts "ECO: nothing to repair"
   orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
   file copy -force $::env(RESULTS_DIR)/5_eco_in.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
@@ -47,10 +49,40 @@ foreach inst [$block getInsts] {
 # 15% covers the difference between this extraction and sign-off's.
 remove_fillers
 source $::env(PLATFORM_DIR)/fastroute.tcl
-source $::env(WLR_CHANNEL_FLOW)/grt_pre.tcl
+source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
 repair_design -slew_margin 15 -cap_margin 15
+
+# Repair hold where the level asks for it, with the HB delay cells free
+if {$hold_short} {
+  set delay_cells [get_lib_cells */HB*]
+  unset_dont_use $delay_cells
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+  set_dont_use $delay_cells
+}
+
+# Legalize the new cells only
+# Every cell of the routed database stays where it is, and each new cell
+# keeps a site free on both sides, so that no routed pin loses its access
+# (DRT-1231 stopped a run in which neighbours had moved).
+set new_cells {}
+set locked {}
+foreach inst [$block getInsts] {
+  if {![dict exists $places_before [$inst getName]]} {
+    lappend new_cells $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+puts "ECO: [llength $new_cells] new cells"
+if {[llength $new_cells]} {
+  set_placement_padding -instances $new_cells -left 1 -right 1
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement
 
 # Clear the wires of every net whose pins changed or whose cells moved
