@@ -11,3 +11,18 @@
 foreach {layer adjustment} {M2 0.30 M3 0.30 M4 0.20 M5 0.20 M6 0.15 M7 0.10} {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+
+# Free the HB delay cells for the repair at this stage
+# The stock repair bars them (the platform's *xp* pattern), and with BUFx2
+# alone the hold repair on the global-route wires of the first routed run
+# crept from -40.6 to -11.4 ns of total slack in 50 minutes, over 2,900
+# endpoints, most of them scan inputs between differently gated branches.
+if {[info commands ::wlr_stock_repair_timing_helper] eq ""} {
+  rename ::repair_timing_helper ::wlr_stock_repair_timing_helper
+}
+proc ::repair_timing_helper {args} {
+  set delay_cells [get_lib_cells */HB*]
+  unset_dont_use $delay_cells
+  ::wlr_stock_repair_timing_helper -max_buffer_percent 40 {*}$args
+  set_dont_use $delay_cells
+}
