@@ -77,7 +77,7 @@ foreach inst [$block getInsts] {
 }
 puts "ECO: [llength $new_cells] new cells"
 if {[llength $new_cells]} {
-  set_placement_padding -instances $new_cells -left 1 -right 1
+  set_placement_padding -instances [get_cells [lmap inst $new_cells {$inst getName}]] -left 1 -right 1
 }
 detailed_placement
 foreach inst $locked {
