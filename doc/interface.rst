@@ -272,9 +272,12 @@ same media address returns the written data. A line written with operation 2
 is stored as bad: every later read of it returns both beats with
 ``mediaN_rsp_error`` high until it is written again with operation 1.
 
-Credits are counted on each side from zero after reset. When the core reset
-ends, the media controller returns its command credits, at most 64, one a
-cycle. Once initialization is done, the unit returns 8 response credits and,
+Credits are counted on each side from zero after reset. The unit takes
+command credits from the fifth ``clk`` edge after ``rst_n`` rises, because
+each partition leaves reset through the top's reset synchronizer and then its
+own. The media controller returns its command credits, at most 64, one a
+cycle, and the first of them no earlier than that edge. A credit returned
+earlier is lost. Once initialization is done, the unit returns 8 response credits and,
 while it is enabled, 4 dead-line credits. The unit returns a
 response credit for each beat that it has passed on, and a dead-line credit
 for each report that it has taken from its queue, but only while the unit is

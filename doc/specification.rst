@@ -589,7 +589,11 @@ Resets
 ------
 
 Each reset is synchronized in its own domain by ``wlr_reset_sync``, which
-asserts at once and releases on the second edge of its clock. The logic uses
+asserts at once and releases on the second edge of its clock. A partition
+takes the top's synchronized core reset through a synchronizer of its own, so
+its logic leaves reset on the fourth ``clk`` edge after ``rst_n`` rises, and
+it takes media command credits from the fifth (see *Etawah-WLR interface*,
+section "Media ports"). The logic uses
 synchronous reset on the synchronized signal. ``test_mode`` bypasses every
 reset synchronizer. The ``clk``-side half of the register handshake belongs
 to ``reg_rst_n`` and the ``clk``-side half of the BIST start handshake to
