@@ -112,6 +112,23 @@ foreach net [$block getNets] {
     lappend touched $name
   }
 }
+# Clear the nets that the level names as well
+# A fresh session recomputes pin access with the routed wires in place, and
+# the scan enable's own wires left a flip-flop's SE pin of the partition with
+# no access point (DRT-1231), although nothing near it changed.
+if {[info exists ::env(WLR_ECO_CLEAR_NETS)]} {
+  foreach name $::env(WLR_ECO_CLEAR_NETS) {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco.tcl: no net $name to clear"
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    lappend touched $name
+  }
+}
 puts "ECO: [llength $touched] nets to route again"
 global_route -end_incremental
 

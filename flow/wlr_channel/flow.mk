@@ -73,7 +73,7 @@ wlr_channel_eco: wlr_channel_final
 	  mkdir -p $(WLR_CHANNEL_ECO) && \
 	  cp $(WLR_CHANNEL_RESULTS)/6_final.odb $(WLR_CHANNEL_ECO)/5_eco_in.odb && \
 	  cp $(WLR_CHANNEL_RESULTS)/6_final.sdc $(WLR_CHANNEL_ECO)/5_eco_in.sdc && \
-	  $(WLR_CHANNEL_ECO_RUN) RUN_SCRIPT=$(WLR_CHANNEL_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run && \
+	  $(WLR_CHANNEL_ECO_RUN) WLR_ECO_CLEAR_NETS=scan_en RUN_SCRIPT=$(WLR_CHANNEL_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run && \
 	  cp $(WLR_CHANNEL_ECO)/6_1_fill.sdc $(WLR_CHANNEL_ECO)/6_final.sdc && \
 	  $(WLR_CHANNEL_ECO_RUN) do-6_report do-gds; \
 	else \
