@@ -88,7 +88,7 @@ own_test:
 # takes hours and runs outside CI. Sign-off and the checks all run, and the
 # target fails at the end if any of them failed.
 signoff_all:
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) wlr_channel_eco
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) wlr_channel_final
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) wlr_top_views
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) wlr_top_final
 	@cd $(OWN_ROOT); failed=""; \

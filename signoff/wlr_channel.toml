@@ -5,8 +5,8 @@ patience = 2
 
 [files]
 synth = "build/wlr_channel/results/asap7/wlr_channel/base/1_2_yosys.v"
-odb = "build/wlr_channel/results/asap7/wlr_channel/eco/6_final.odb"
-gds = "build/wlr_channel/results/asap7/wlr_channel/eco/6_final.gds"
+odb = "build/wlr_channel/results/asap7/wlr_channel/base/6_final.odb"
+gds = "build/wlr_channel/results/asap7/wlr_channel/base/6_final.gds"
 
 # SRAMs: the kit's views with the project's overwrite models
 [[macro]]
