@@ -286,9 +286,15 @@ module wlr_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "mixed";
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("watchdog=%d", watchdog_cycles));
+    // Move the media's first command credit after a core reset; edge 4 must fail the credit checks
+    void'($value$plusargs("command_credit_edge=%d", command_credit_edge));
     verbose = $test$plusargs("verbose");
     seed_random(seed);
     $display("wlr_tb: test %s, seed %0d, clk period %0.3f ns", test_name, seed, clk_period);
+    if (command_credit_edge != COMMAND_CREDIT_EDGE) begin
+      $display("wlr_tb: media returns command credits from edge %0d after a core reset, the interface's edge is %0d",
+               command_credit_edge, COMMAND_CREDIT_EDGE);
+    end
     test = new;
     test.run(test_name);
     finish_run();

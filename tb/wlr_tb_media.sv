@@ -105,6 +105,7 @@ module wlr_tb_media
     copies_active[CHANNEL] = 0;
     channel_order[CHANNEL].delete();
     first_response_credit[CHANNEL] = -1;
+    first_command_credit_edge[CHANNEL] = -1;
   endfunction
 
   initial clear_state();
@@ -512,20 +513,26 @@ module wlr_tb_media
       if (cmd_valid) take_command();
 
       // Return command credits
-      // A spacing leaves that many cycles without a credit after each one returned.
+      // A spacing leaves that many cycles without a credit after each one returned. A credit driven on edge
+      // cycles_since_reset after rst_n rose is sampled by the unit on the next edge, so the first is driven one
+      // edge before command_credit_edge, the first edge at which the unit takes credits.
       if (credit_wait > 0) begin
         credit_wait--;
-      end else if (!command_credit_hold[CHANNEL]) begin
+      end else if (!command_credit_hold[CHANNEL] && cycles_since_reset + 1 >= command_credit_edge) begin
+        bit returned;
+        returned = 1'b0;
         if (credits_to_return > 0) begin
           credits_to_return--;
-          unit_command_credits++;
-          cmd_credit <= 1'b1;
-          credit_wait = command_credit_spacing[CHANNEL];
+          returned = 1'b1;
         end else if (credit_return_due.size() > 0 && credit_return_due[0] <= cycle) begin
           void'(credit_return_due.pop_front());
+          returned = 1'b1;
+        end
+        if (returned) begin
           unit_command_credits++;
           cmd_credit <= 1'b1;
           credit_wait = command_credit_spacing[CHANNEL];
+          if (first_command_credit_edge[CHANNEL] < 0) first_command_credit_edge[CHANNEL] = int'(cycles_since_reset) + 1;
         end
       end
 

@@ -20,6 +20,7 @@ package wlr_tb_pkg;
   localparam int DEAD_CREDITS = 4;
   localparam int MAX_READS = 64;
   localparam int INIT_CYCLES = 256;
+  localparam int COMMAND_CREDIT_EDGE = 5;
   localparam int MACROS = 27;
 
   // Media areas and operations
@@ -630,6 +631,7 @@ package wlr_tb_pkg;
   logic [27:0] read_hold_address [CHANNELS];
   bit read_hold_line [bit [29:0]];
   int command_credit_spacing [CHANNELS] = '{default: 0};
+  int command_credit_edge = COMMAND_CREDIT_EDGE;
   bit error_inject_valid [CHANNELS] = '{default: 1'b0};
   logic [27:0] error_inject_address [CHANNELS];
   logic [1:0] error_inject_beats [CHANNELS];
@@ -650,6 +652,7 @@ package wlr_tb_pkg;
   int held_dead_credits [CHANNELS] = '{default: 0};
   int reads_in_flight [CHANNELS] = '{default: 0};
   longint first_response_credit [CHANNELS] = '{default: -1};
+  int first_command_credit_edge [CHANNELS] = '{default: -1};
   bit write_half_done [CHANNELS] = '{default: 1'b0};
 
   function automatic void forget_host_data();
@@ -786,7 +789,6 @@ package wlr_tb_pkg;
         "reset_reg":  test_reset_reg();
         "reset_tap":  test_reset_tap();
         "reset_all":  test_reset_all();
-        "credits":    test_credits();
         default: fail($sformatf("unknown test %s", name));
       endcase
     endtask
@@ -1751,8 +1753,8 @@ package wlr_tb_pkg;
     // Allocate a move while the pipeline stands
     // The unit's command credits are used up first, so the write that makes a move due waits at edge 8 with a
     // write to the move's source right behind it. The move is allocated during that stall, so the second write
-    // must be held and land at the line's new slot after the move. The credits that the unit holds are found
-    // first by letting it use up all it has.
+    // must be held and land at the line's new slot after the move. The unit first uses up all it has, which must
+    // be every credit that the media returned.
     task hazard_alloc_in_stall(input int channel, input int region);
       logic [27:0] line;
       logic [27:0] trigger;
@@ -1773,7 +1775,7 @@ package wlr_tb_pkg;
       while (host_queue.size() > 0 || host_offering) cycles(1);
       wait_commands_stop(channel, "move in a stall");
       unused = held_command_credits[channel];
-      if (unused != 0) note($sformatf("hazards: ch%0d stopped with %0d credits returned to it unused", channel, unused));
+      if (unused != 0) fail($sformatf("move in a stall: ch%0d stopped with %0d credits returned to it unused", channel, unused));
       command_credit_hold[channel] = 1'b0;
       drain("move in a stall");
       cycles(20);
@@ -2483,35 +2485,6 @@ package wlr_tb_pkg;
       check_log("retire");
     endtask
 
-    // Command credits returned right after a core reset
-    // The media controller returns its credits from the first edge after rst_n rises, one a cycle. A channel
-    // given a single credit must still issue, and one given 16 must issue 16 commands before it waits for more.
-    task test_credits();
-      int id;
-      command_credits[1] = 1;
-      power_on();
-      enable_unit();
-
-      note("credits: a single command credit on ch1");
-      id = write_line(region_line(1, 3));
-      wait_done(id, "single credit", 500);
-      id = read_line(region_line(1, 4));
-      wait_done(id, "single credit", 500);
-
-      note("credits: every command credit of ch0 used before the channel waits");
-      command_credit_hold[0] = 1'b1;
-      for (int i = 0; i < command_credits[0] + 4; i++) void'(read_line(region_line(0, random_range(0, REGIONS - 1))));
-      while (host_queue.size() > 0 || host_offering) cycles(1);
-      wait_commands_stop(0, "credits");
-      if (held_command_credits[0] != 0) begin
-        fail($sformatf("credits: ch0 stopped issuing with %0d of its %0d command credits unused", held_command_credits[0],
-                       command_credits[0]));
-      end
-      command_credit_hold[0] = 1'b0;
-      check_quiet("credits");
-      command_credits[1] = 16;
-    endtask
-
     // Registers
 
     task test_registers();
@@ -2882,10 +2855,42 @@ package wlr_tb_pkg;
       for (int c = 0; c < CHANNELS; c++) dead_queue[c].delete();
     endfunction
 
+    // Use every command credit returned after a core reset
+    // The media returns its first command credit on the first edge at which the unit takes one. Channel 1 has a
+    // single credit, which must carry all its commands, and channel 0, whose credits are then held, must issue
+    // one command for each of its credits before it waits.
+    task check_credits_used(input string what);
+      int id;
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (first_command_credit_edge[c] != command_credit_edge) begin
+          fail($sformatf("%s: ch%0d media returned its first command credit on edge %0d after rst_n rose, not on edge %0d",
+                         what, c, first_command_credit_edge[c], command_credit_edge));
+        end
+      end
+
+      note($sformatf("%s: ch1 with %0d command credit", what, command_credits[1]));
+      id = write_line(region_line(1, random_range(0, REGIONS - 1)));
+      wait_done(id, {what, ": write on a single credit"}, 500);
+      id = read_line(region_line(1, random_range(0, REGIONS - 1)));
+      wait_done(id, {what, ": read on a single credit"}, 500);
+
+      note($sformatf("%s: ch0 issues a command for each of its %0d credits", what, command_credits[0]));
+      command_credit_hold[0] = 1'b1;
+      for (int i = 0; i < command_credits[0] + 4; i++) void'(read_line(region_line(0, random_range(0, REGIONS - 1))));
+      while (host_queue.size() > 0 || host_offering) cycles(1);
+      wait_commands_stop(0, what);
+      if (held_command_credits[0] != 0) begin
+        fail($sformatf("%s: ch0 stopped issuing with %0d of its %0d command credits unused", what,
+                       held_command_credits[0], command_credits[0]));
+      end
+      command_credit_hold[0] = 1'b0;
+    endtask
+
     task test_reset_core();
       logic [31:0] value;
       longint delay_functional [CHANNELS];
       longint delay_test [CHANNELS];
+      int usual_credits;
       int id;
       power_on();
 
@@ -2893,6 +2898,8 @@ package wlr_tb_pkg;
       busy_unit(3000);
       cycles(random_range(300, 900));
       drop_queued_traffic();
+      usual_credits = command_credits[1];
+      command_credits[1] = 1;
       fork
         core_reset(16);
         begin
@@ -2906,7 +2913,13 @@ package wlr_tb_pkg;
       wait_init();
       if (request_done(id)) fail("request taken before the unit was enabled");
       check_reset_registers("after core reset");
+      cpl_stall_max = 0;
+      enable_unit();
+      check_credits_used("core reset in traffic");
       traffic_after_reset("core reset in traffic", 800);
+
+      // Give ch1 its usual credits again, which the media returns after the next core reset
+      command_credits[1] = usual_credits;
 
       note("reset_core: core reset at each cycle of a register access");
       disable_unit();
