@@ -273,7 +273,8 @@ is stored as bad: every later read of it returns both beats with
 ``mediaN_rsp_error`` high until it is written again with operation 1.
 
 Credits are counted on each side from zero after reset. The unit takes
-command credits from the fifth ``clk`` edge after ``rst_n`` rises, because
+command credits from the fifth ``clk`` edge after ``rst_n`` rises (with
+``test_mode`` low, which every functional mode holds), because
 each partition leaves reset through the top's reset synchronizer and then its
 own. The media controller returns its command credits, at most 64, one a
 cycle, and the first of them no earlier than that edge. A credit returned
