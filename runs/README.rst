@@ -141,3 +141,34 @@ extraction. A dash means that the stage did not produce the figure.
      - \-
      - 6,043 of the top's own cells
      - ``wlr_top_route_1.rst``
+   * - ch-route-3
+     - ``wlr_channel``
+     - GDS, 25% slew and 20% load margin at the global-route repair
+     - +4.1 (routed, flow's extraction)
+     - 0
+     - +5.8
+     - 0
+     - 0 router violations after 7 iterations (73 min); sign-off below
+     - 14,195 (57%)
+     - ``wlr_channel_route_2.rst``
+   * - ch-eco-2 to 4
+     - ``wlr_channel``
+     - repair of ch-route-3's 33 slew misses, stopped
+     - \-
+     - \-
+     - \-
+     - \-
+     - detailed route stopped at pin access (``DRT-1231``) in each of three
+       runs, the last with routed cells locked and ``scan_en`` routed again
+     - \-
+     - ``wlr_channel_route_2.rst``
+   * - top-route-1
+     - ``wlr_top``
+     - clock tree, global route (views of ch-route-2)
+     - -40.8 after the tree
+     - -90
+     - +16.3 slow, +2.3 fast after the tree; 2,916 endpoints at global route
+     - 0
+     - \-
+     - \-
+     - ``wlr_top_route_1.rst``

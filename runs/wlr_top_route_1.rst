@@ -1,0 +1,49 @@
+Top, first route
+================
+
+Run of the top flow at commit ``f1e8ffc`` and later hooks (RTL of
+``385d617``), on eight threads, with the partition's views written one corner
+a session from the routed partition of ch-route-2. It was stopped once during
+the global route's hold repair and started again with the HB delay cells free
+for that repair; placement and the clock tree came out the same both times.
+
+Placement and scan
+------------------
+
+The top's own flops are scan twins (9,250 on ``clk``, 85 on ``reg_clk``; the
+TAP's and the reset synchronizers' flops stay plain). Each partition chain
+continues through a segment of about 86 top flops, and the top's own four
+chains take the rest::
+
+  Scan chains: 48 chains of 1369 to 1375 flops, the shortest 99.6% of the
+  longest, 52 lockup latches at the top
+
+Clock tree
+----------
+
+::
+
+  Clock: clk slow 9250 registers, arrival 620.1 to 785.6 ps, mean 665.2 ps, spread 165.5 ps
+  Clock: clk fast 9250 registers, arrival 374.1 to 459.8 ps, mean 405.5 ps, spread 85.7 ps
+  CTS: after repair, slow setup WNS -40.8 ps TNS -90 ps, hold WNS 16.3 ps TNS 0 ps
+  CTS: after repair, fast setup WNS 144.8 ps TNS 0 ps, hold WNS 2.3 ps TNS 0 ps
+
+The partitions' clock pins are reached at 401 to 424 ps (slow), and their
+registers lie 98 to 122 ps before and up to 35 ps after the top's mean.
+
+Global route
+------------
+
+Global routing had no overflow (M2 30%, M3 22%, M4 35%, M5 20%, M6 32%, M7
+9% of the derated tracks). On its wires, setup repair left the worst
+endpoint at -17.6 ps, and hold repair found 2,916 endpoints short, worst
+-166 ps and -40.6 ns in total. Most are scan inputs between flops on
+differently gated branches (a ``u_response`` slot gate's leaf at 382 ps
+against a beat gate's leaf at 571 ps at the fast corner), and media inputs
+into the partitions, whose registers are clocked after the top's mean. With
+BUFx2 alone the repair crept to -11.4 ns in 50 minutes and left the worst
+endpoint at -154.5 ps, so the run was stopped; with the HB delay cells free
+for this repair, the worst fell to -73 ps within a few minutes.
+
+The rest of this run (detailed route, final report, GDS and sign-off) is
+recorded below once it has run.
