@@ -101,5 +101,6 @@ registers = ["u_move_engine.g_buffer*.u_collar.expected*", "u_spare_table.g_bank
   "u_move_engine.beats*", "u_move_engine.lookup_todo*", "u_move_engine.copy_first*",
   "u_move_engine.stash_word_second*", "u_move_engine.move_region*", "u_hazard.linger*", "u_hazard.s7_slot*",
   "u_media.tag_owner*", "u_media.top_credits*", "u_media.stash_read_pointer*", "u_media.beats_passed*",
-  "u_media.drain_first*", "u_spare_table.s6_slot_address*", "move_source*", "s7_region*"]
-reason = "Yosys merges registers that always hold equal values (the collars' expected words, copies of IDs and counters kept per entry, pipeline copies of the region and slot), so the routed netlist has no register under these names; what they feed is compared over the random runs, and the final netlist is proved equal to the synthesized one"
+  "u_media.drain_first*", "u_spare_table.s6_slot_address*", "move_source*", "s7_region*",
+  "u_retire.alternative_bank*"]
+reason = "Yosys merges registers that always hold equal values (the collars' expected words, copies of IDs and counters kept per entry, pipeline copies of the region and slot) and recodes the relocation's two-bit bank choice one-hot, so the routed netlist has no register under these names; what they feed is compared over the random runs, and the final netlist is proved equal to the synthesized one"
