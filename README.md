@@ -18,7 +18,9 @@ among them routing, DRC, LVS, the grid, IR drop, power, equivalence with its
 synthesized netlist, the bench on both netlists, coverage, mutants, clocks
 and hold in all four modes. It fails setup by 1.6 ps on one scan output in
 the three 1.0 GHz modes and leaves open 7 slew misses at the slow corner (33
-at the fast one) and the comparison with the RTL. The top is synthesized,
+at the fast one). Its comparison with the RTL passes in a run of its own,
+with 4 of 45,607 points resting on 20,000 random cycles, once registers that
+synthesis merged or recoded are listed. The top is synthesized,
 placed with all 48 scan chains balanced across both levels, and has its
 clock tree; its detailed route, GDS and sign-off run are in progress and not
 in this commit's figures. `signoff/pending` lists every open check with its
@@ -72,11 +74,6 @@ Open:
   wlr_channel_eco`, `flow/eco.tcl`) fixes the slew, but the router then stops
   at pin access (`DRT-1231`) on a flip-flop that the repair did not touch, so
   the partition's hand-off is its base route.
-- The comparison of the routed partition with the RTL (`rtl`): a two-bit
-  register that synthesis recodes one-hot has no partner, and the spare
-  banks' address inputs that it feeds are not proved. The final netlist is
-  proved equal to the synthesized one, and the bench passes on both
-  netlists.
 - Flat timing across both levels and the summed IR drop, which need the
   routed top.
 - The partition is about twice the plan's estimated size, and the top's
