@@ -89,9 +89,10 @@ Open:
 - The bench build and its 12 runs take about 53 s in the sign-off check
   (runs alone about 12 s), over the 40 s aim; most of it is the Verilator
   build.
-- CI takes longer than the 20-minute aim (bench checks beside the partition
-  flow through placement, the views, the top's synthesis and two early
-  runs).
+- CI took 23 minutes on commit `8560747` (run from a fresh clone with an
+  empty home directory), over the 20-minute aim; the mutant check, at
+  10 minutes, runs beside the partition flow through placement, the views,
+  the top's synthesis and the two early runs.
 
 ## Building and testing
 
