@@ -47,3 +47,19 @@ for this repair, the worst fell to -73 ps within a few minutes.
 
 The rest of this run (detailed route, final report, GDS and sign-off) is
 recorded below once it has run.
+
+With the HB cells free, the hold repair at global route ran 47 minutes and
+inserted 607 hold buffers, and stopped with the worst endpoint at
+-48.7 ps, on the media inputs into the partitions::
+
+  final |  34 |  607 |  0 | +0.3% | -48.739 | -1131.739 | u_channel0/media_rsp_valid
+  [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+The media inputs have 0 ps of minimum outside delay at the top plus a port
+buffer, while the partition's own constraints assume 50 ps outside, so its
+input registers carry no hold margin of their own. The fix is the
+partition's: a minimum input delay of 0 ps, so that its own flow pads the
+inputs. It needs a new partition run and is not made here.
+
+Detailed routing started at 11:37 on eight threads and took 33 minutes for
+its first iteration (21,054 violations at 90% of it), peaking at 25 GB.
