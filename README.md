@@ -22,8 +22,10 @@ at the fast one). Its comparison with the RTL passes in a run of its own,
 with 4 of 45,607 points resting on 20,000 random cycles, once registers that
 synthesis merged or recoded are listed. The top is synthesized,
 placed with all 48 scan chains balanced across both levels, and has its
-clock tree; its detailed route, GDS and sign-off run are in progress and not
-in this commit's figures. `signoff/pending` lists every open check with its
+clock tree and global route (no overflow, hold repaired to -48.7 ps on the
+media inputs into the partitions); its detailed route was still running at
+this commit, so its GDS and sign-off run are not in this commit's
+figures. `signoff/pending` lists every open check with its
 figure and reason.
 
 ## Targets and results
@@ -65,10 +67,14 @@ the project's own checks, written and seen to fail on bad inputs (see
 
 Open:
 
-- The top's routing, GDS, hand-off views and `signoff run` in every mode.
-  After its clock tree the top's setup WNS was -40.8 ps at the slow corner,
-  and its global route needed about 2,900 hold repairs, most on scan inputs
-  between differently gated clock branches.
+- The top's detailed route, GDS, hand-off views and `signoff run` in every
+  mode. After its clock tree the top's setup WNS was -40.8 ps at the slow
+  corner, and its global route needed about 2,900 hold repairs, most on scan
+  inputs between differently gated clock branches; 607 hold buffers left the
+  worst at -48.7 ps on the media inputs into the partitions, whose
+  constraints assume 50 ps of minimum outside delay against the top's 0 ps
+  (`runs/wlr_top_route_1.rst`). The fix is a minimum input delay of 0 ps in
+  the partition's constraints and a new partition run.
 - The partition's slew misses (7 at SS, 33 at FF) and its 1.6 ps miss on
   `scan_out[10]`. A repair stage on the routed database (`make
   wlr_channel_eco`, `flow/eco.tcl`) fixes the slew, but the router then stops
