@@ -63,3 +63,20 @@ inputs. It needs a new partition run and is not made here.
 
 Detailed routing started at 11:37 on eight threads and took 33 minutes for
 its first iteration (21,054 violations at 90% of it), peaking at 25 GB.
+
+The first iteration ended at 30,128 violations (the partition's first ended
+at 21,704 to 22,003), mostly on M2 to M4 and peaking at 29.6 GB::
+
+  Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+  CutSpcTbl            0      0      0      0    675      0    634      0    251      0     84      0
+  EOL                  0    645      0    403      0    806      0     62      0     14      0      0
+  Metal Spacing      204    498      0   1794      0   1524      0    512      0    105      0      5
+  Short                0   2057    126   1382     46   2049     91    574     85    975     18     46
+  eolKeepOut           0   3214      0   1226      0   3870      0    440      0     51      0      0
+
+Global routing had used 30% of M2 and 35% of M4 against 9% of M7. The
+second iteration was at 40% with 22,954 violations when this record was
+written. The run was then still going and had written no routed database,
+so the top's routed timing, GDS and sign-off are not in this record. Derating
+M2 and M4 further at global route, as for the partition, is the first thing
+to try if the route does not converge.
