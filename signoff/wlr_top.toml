@@ -59,3 +59,56 @@ reason = "scan twins and chains are added by the flow after synthesis; the RTL t
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches, open while their clock is low, at each chain's end and wherever a chain changes clock, so the next flop or the tester takes the bit on a later rising edge"
+
+# Clock-domain crossings of the top's own logic. The partitions' crossings
+# are judged in the partition's own run.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.stages"]
+modes = ["func", "mbist"]
+reason = "asynchronous core reset, asserted at once and released through the core reset synchronizer in clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_port_reset_sync.stages", "u_port_handshake_reset_sync.stages"]
+modes = ["func", "mbist"]
+reason = "asynchronous register-port reset, released through one synchronizer in reg_clk and one in clk for the handshake's clk side"
+
+[[crossing]]
+scheme = "reset"
+from = ["trst_n"]
+to = ["u_tap_reset_sync.stages", "u_tap_handshake_reset_sync.stages"]
+modes = ["func", "mbist"]
+reason = "asynchronous TAP reset, released through one synchronizer in tck and one in clk for the BIST handshake's clk side"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.port_req", "u_reg_port.core_ack"]
+reason = "four-phase request and acknowledge of the register port between reg_clk and clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.port_write", "u_reg_port.port_addr", "u_reg_port.port_wdata"]
+reason = "access fields held in reg_clk while the request is up; clk takes them on the issue that follows the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.core_rdata"]
+reason = "read data held in clk while the acknowledge is up; reg_clk takes it when the synchronized acknowledge arrives"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.start_req", "u_bist.start_ack"]
+reason = "four-phase BIST start request and acknowledge between tck and clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.bist_select"]
+reason = "signature select, written through the TAP before the signature is read and held while it is"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bist.done", "u_bist.refused", "u_bist.fail", "u_bist.signature"]
+reason = "BIST results into tck, read through the TAP: done, refused and the fail bits are held from the end of a run until the next start, and the signature register follows the selected engine's result, steady once the run has ended and while the select is held"
