@@ -102,9 +102,16 @@ wlr_top_cts: wlr_top_place
 wlr_top_grt: wlr_top_cts
 	$(WLR_TOP_ORFS) grt
 
-# Detailed route and fill cells (30 to 40 minutes)
+# Detailed route and fill cells, on 12 threads. Before it, drt_pre.tcl cuts
+# the band's M5 straps back from the partitions' edge pins. The router stops
+# after WLR_TOP_ROUTE_ITERATIONS passes, so that a route that no longer
+# converges ends with its violations reported rather than running on: the
+# first top route took 2 hours to its eighth pass and stood at 665 there.
+WLR_TOP_ROUTE_CORES ?= 12
+WLR_TOP_ROUTE_ITERATIONS ?= 12
 wlr_top_route: wlr_top_grt
-	$(WLR_TOP_ORFS) route
+	$(WLR_TOP_ORFS) NUM_CORES=$(WLR_TOP_ROUTE_CORES) PRE_DETAIL_ROUTE_TCL=$(WLR_TOP_MK_DIR)/drt_pre.tcl \
+	  DETAILED_ROUTE_END_ITERATION=$(WLR_TOP_ROUTE_ITERATIONS) route
 
 # Metal fill, extraction, final report and the GDS with the partitions'
 # own GDS merged
