@@ -130,9 +130,13 @@ set_output_delay {*}$outside -max 600 $top_outputs
 set_output_delay {*}$outside -min 0 $top_outputs
 
 # Media interface: the specification's 500 ps at the die edge, plus 50 ps for
-# the top's port buffer and the short drop to the abutting south edge.
+# the top's port buffer and the short drop to the abutting south edge. The
+# die edge gives no hold margin, and the top's port buffer and wire gave less
+# than 50 ps (the top's hold repair at global route left -48.7 ps on
+# media_rsp_valid with 50 ps assumed here), so the partition pads its own
+# media inputs from 0 ps.
 set_input_delay {*}$outside -max 550 $media_inputs
-set_input_delay {*}$outside -min 50 $media_inputs
+set_input_delay {*}$outside -min 0 $media_inputs
 set_output_delay {*}$outside -max 550 $media_outputs
 set_output_delay {*}$outside -min 0 $media_outputs
 

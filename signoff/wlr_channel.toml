@@ -56,7 +56,7 @@ output_ns = [0.0, 0.6]
 
 [[timing.port]]
 name = ["media_*"]
-input_ns = [0.05, 0.55]
+input_ns = [0.0, 0.55]
 output_ns = [0.0, 0.55]
 
 # Scan ports in shift mode, at 100 MHz

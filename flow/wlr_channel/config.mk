@@ -74,9 +74,11 @@ export WLR_SCAN_CHAINS = 11
 # Stop on an open supply pin, an illegal macro or an unconstrained point
 export POST_DETAIL_PLACE_TCL = $(WLR_CHANNEL_FLOW)/place_checks.tcl
 
-# Repair at both corners, with some hold margin left for sign-off
+# Repair at both corners, with some margin left for sign-off. On the third
+# routed partition the flow's timer read +4.1 ps of setup where sign-off read
+# -1.6 ps (scan_out[10]), so setup keeps 10 ps too.
 export HOLD_SLACK_MARGIN = 15
-export SETUP_SLACK_MARGIN = 0
+export SETUP_SLACK_MARGIN = 10
 
 # Clock tree
 # The stock repair after the tree keeps the port budgets of the ideal clock,

@@ -15,5 +15,12 @@ foreach {layer adjustment} {M2 0.50 M3 0.45 M4 0.30 M5 0.20 M6 0.15} {
 # slow corner (worst 385 ps, mostly scan inputs on long chain wires), all
 # under the limit at global route. A margin here leaves room for the detailed
 # route's longer wires.
-set ::env(SLEW_MARGIN) 25
+#
+# The third routed partition, repaired so, still had 7 pins at 321 ps at the
+# slow corner and 33 up to 338 ps at the fast one. The six worst, traced, sit
+# on one net of 112 loads that a placement buffer (BUFx10) drives across the
+# block. A fanout limit here, for the flow only, splits such nets, and the
+# slew margin grows to 30%.
+set ::env(SLEW_MARGIN) 30
 set ::env(CAP_MARGIN) 20
+set_max_fanout 40 [current_design]
