@@ -80,3 +80,36 @@ written. The run was then still going and had written no routed database,
 so the top's routed timing, GDS and sign-off are not in this record. Derating
 M2 and M4 further at global route, as for the partition, is the first thing
 to try if the route does not converge.
+
+Detailed route, second start (top-route-2)
+------------------------------------------
+
+The route was started again from the same global-route database at 13:01 on
+eight threads (commit ``6f9c849``), after the first start was cut short by
+the end of a working session. The router's passes came out as before and
+then stopped falling::
+
+  pass        0       1      2     3    4    5    6    7
+  violations  30,128  7,647  5,258 958  710  685  678  665
+
+Its report after the fifth pass placed all of them on one line along the
+partitions' north edges, 0.12 to 0.13 um north of them, mostly on M5
+(shorts, spacing and end-of-line against VDD and VSS)::
+
+  Viol/Layer          M3     M4     M5
+  Metal Spacing        0      5    184
+  Short               23     23    258
+  eolKeepOut           0      0    172
+
+The partitions' north pins are on M5 and reach their edge (y 127.44 um at
+the top). The band's M5 straps, 2.16 um apart and 0.12 um wide, begin at the
+first M6 strap, at y 127.564 um, and where one stands over a pin (for
+example the VDD strap at x 32.304 to 32.424 um over ``rsp_data[47]`` of
+``u_channel0`` at x 32.400 to 32.424 um) the pin has no way out. The run was
+stopped after the eighth pass (about two hours in, no routed database
+written). ``flow/wlr_top/drt_pre.tcl`` now cuts each strap within 72 nm of
+such a pin back to the next M6 strap of its net, with its vias and landing
+patches, before the router starts; on the global-route database it cut 376
+straps and left no partition pin with a strap above it. The route was then
+started a third time (top-route-3), on twelve threads and with at most 12
+passes.

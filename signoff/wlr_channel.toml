@@ -3,10 +3,15 @@ include = "signoff/wlr_channel.limits.toml"
 design = "designs/wlr_channel.json"
 patience = 2
 
+# The flow variant signed off: base is the hand-off; another variant's run is
+# judged with -D variant=NAME
+[vars]
+variant = "base"
+
 [files]
-synth = "build/wlr_channel/results/asap7/wlr_channel/base/1_2_yosys.v"
-odb = "build/wlr_channel/results/asap7/wlr_channel/base/6_final.odb"
-gds = "build/wlr_channel/results/asap7/wlr_channel/base/6_final.gds"
+synth = "build/wlr_channel/results/asap7/wlr_channel/$variant/1_2_yosys.v"
+odb = "build/wlr_channel/results/asap7/wlr_channel/$variant/6_final.odb"
+gds = "build/wlr_channel/results/asap7/wlr_channel/$variant/6_final.gds"
 
 # SRAMs: the kit's views with the project's overwrite models
 [[macro]]

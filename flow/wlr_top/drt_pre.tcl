@@ -50,7 +50,8 @@ if {[llength $pins] == 0} {
 }
 
 # Straps and vias of the two supplies
-# Only vias up to M5 and from M5 to M6 are part of an M5 strap
+# Only vias from M2 up to M5 and from M5 to M6 are part of an M5 strap. The
+# rails' M1 to M2 via arrays run the whole row and stay.
 proc wlr_via_bottom {shape} {
   set via [$shape getTechVia]
   if {$via eq "NULL"} {
@@ -66,7 +67,8 @@ proc wlr_strap_shapes {net} {
   foreach swire [$net getSWires] {
     foreach shape [$swire getWires] {
       if {[$shape isVia]} {
-        if {[wlr_via_bottom $shape] <= $m5_level} {
+        set bottom [wlr_via_bottom $shape]
+        if {$bottom >= 2 && $bottom <= $m5_level} {
           lappend vias $shape
         }
       } else {
@@ -141,7 +143,7 @@ foreach net_name {VDD VSS} {
     set swire [$shape getSWire]
     set kept_vias {}
     foreach via $vias {
-      if {[$via xMax] > $x0 && [$via xMin] < $x1 && [$via yMin] < $gone_y1 && [$via yMax] > $gone_y0 \
+      if {[$via xMin] >= $x0 - $clearance && [$via xMax] <= $x1 + $clearance && [$via yMin] < $gone_y1 && [$via yMax] > $gone_y0 \
           && !([$via yMin] >= $new_y0 && $hit eq "north") && !([$via yMax] <= $new_y1 && $hit eq "south")} {
         odb::dbSBox_destroy $via
       } else {
