@@ -156,15 +156,24 @@ if {$mode eq "flow"} {
 # Outside shift the clocks run at their functional rates, so a scan path
 # that changes clock through a lockup latch would be timed as if clk and
 # reg_clk were related at 1 and 4 ns. SDFH's hold check on SI has no
-# condition, so it stays on with scan_en held low. Such a
-# path carries data only in shift, where both clocks run at 100 MHz and the
-# shift mode times it. The latches exist only once the top's chains are
-# stitched after global placement.
+# condition, so it stays on with scan_en held low. Such a path carries data
+# only in shift, where both clocks run at 100 MHz and the shift mode times
+# it. Elsewhere it is bounded like the other crossings, by one clk period of
+# pure path delay from the latch or through it to the next flop's SI, and
+# its hold is not timed. (False paths here left the crossings unbounded, and
+# the one from reg_clk matched no path, since those paths start at the
+# latch.) The latches exist only once the top's chains are stitched after
+# global placement; those at the chains' ends drive scan_out and are left to
+# the port budgets.
 if {$mode ne "shift"} {
   set lockup_outputs [get_pins -quiet scan_lockup_*/Q]
   if {[llength $lockup_outputs]} {
-    set_false_path -from [get_clocks clk] -through $lockup_outputs -to [get_clocks reg_clk]
-    set_false_path -from [get_clocks reg_clk] -through $lockup_outputs -to [get_clocks clk]
+    set crossing_si [get_pins -quiet -of_objects [get_nets -of_objects $lockup_outputs] -filter "direction == input"]
+    if {[llength $crossing_si]} {
+      set_max_delay $clk_period -ignore_clock_latency -from [get_cells scan_lockup_*] -to $crossing_si
+      set_max_delay $clk_period -ignore_clock_latency -through $lockup_outputs -to $crossing_si
+      set_false_path -hold -to $crossing_si
+    }
   }
 }
 

@@ -172,3 +172,35 @@ extraction. A dash means that the stage did not produce the figure.
      - \-
      - \-
      - ``wlr_top_route_1.rst``
+   * - top-route-2
+     - ``wlr_top``
+     - detailed route from top-route-1's global route, stopped
+     - \-
+     - \-
+     - \-
+     - \-
+     - 665 after the eighth pass, all at the partitions' north pins under
+       the band's M5 straps; no routed database
+     - \-
+     - ``wlr_top_route_1.rst``
+   * - top-route-3
+     - ``wlr_top``
+     - GDS; M5 straps cut back from partition pins, rail vias put back
+     - -217.5 (routed, flow's extraction; sign-off the same)
+     - -10,955
+     - -1.6 slow, -35.5 fast (sign-off -30.6 at FF)
+     - 0
+     - 0 router violations after 7 passes (72 min on 12 threads); sign-off
+       DRC clean in its sampled windows
+     - 111,675 with the partitions (61%)
+     - ``wlr_top_route_3.rst``, ``signoff_wlr_top.txt``
+   * - ch-route-4
+     - ``wlr_channel``
+     - global route (variant ``r4``); detailed route running at this commit
+     - +10.9 (global route)
+     - 0
+     - +15.0 after hold repair (498 buffers)
+     - 0
+     - \-
+     - 14,305 (57%)
+     - this table

@@ -12,43 +12,63 @@ BIST of its 27 SRAM macros and an IEEE 1149.1 TAP.
 
 ![Routed channel partition of run ch-route-3, cells coloured by unit: request queue (brown) around the north half, mapping pipeline (pink), hazard checker (purple) and gap-move engine (cyan) in the middle, spare-table banks (dark, centre), line buffers (dark, south corners) and media interface (olive) along the south edge](runs/wlr_channel_route.png)
 
-**Status: not signed off.** The channel partition is routed to GDS with no
-router violations. `signoff run` on it (run ch-route-3) passes 24 checks,
-among them routing, DRC, LVS, the grid, IR drop, power, equivalence with its
-synthesized netlist, the bench on both netlists, coverage, mutants, clocks
-and hold in all four modes. It fails setup by 1.6 ps on one scan output in
-the three 1.0 GHz modes and leaves open 7 slew misses at the slow corner (33
-at the fast one). Its comparison with the RTL passes in a run of its own,
-with 4 of 45,607 points resting on 20,000 random cycles, once registers that
-synthesis merged or recoded are listed. The top is synthesized,
-placed with all 48 scan chains balanced across both levels, and has its
-clock tree and global route (no overflow, hold repaired to -48.7 ps on the
-media inputs into the partitions); its detailed route was still running at
-this commit, so its GDS and sign-off run are not in this commit's
-figures. `signoff/pending` lists every open check with its
-figure and reason.
+![Routed top of run top-route-3: the four partitions (dark) in a row on the south strip, the centre column between the second and third with its SRAMs (dark), the randomizer (yellow-green) at the column's foot, the request bus (olive) and response path in the column and along the north band](runs/wlr_top_route.png)
+
+**Status: not signed off.** Both levels are routed to GDS with no router
+violations, and `signoff run` has been run on each in all four modes.
+
+- The channel partition (run ch-route-3, at commit `16a4fe8`) passes 24
+  checks, among them routing, DRC, LVS, the grid, IR drop, power,
+  equivalence, the bench on both netlists, coverage, mutants, clocks and
+  hold in all four modes. It fails setup by 1.6 ps on one scan output in the
+  three 1.0 GHz modes and leaves 7 slew misses at the slow corner (33 at the
+  fast one). Its comparison with the RTL passes in a run of its own.
+- The top (run top-route-3, whose sign-off ran at commit `941ef07` with the
+  constraints and pending list of that commit) passes lock, design, bench,
+  coverage, mutants, size, structure, equivalence, the comparison with the
+  RTL, gate-level simulation, placement, macros, the grid, routing,
+  antennas, DRC, LVS, power, parasitics, corners, goals and the constraint
+  audit. Its
+  whole run ended FAIL, mostly because the pending list still named 17
+  checks that now pass, DRC among them (the list is mended in this commit). Open
+  at the top: setup -217.5 ps and hold -30.6 ps, 1,240 slew misses at the
+  slow corner, the clock's port-register skew (168 ps against 50), a 68% VDD
+  drop in the band's first rows, the BIST's running flag crossing into
+  `tck` through logic, and two constraint findings on the scan crossings
+  that this commit's constraints address.
+- The project's own checks on the routed top pass scan shift through all 48
+  chains, the four-state reset check and memory BIST from the TAP on the
+  final netlists; they measure flat timing (setup -373 ps, hold -89 ps,
+  with 6,992 drivers left without parasitics), the summed IR drop (VSS
+  2.42% against 2.40%) and the clock across levels (the partitions'
+  registers 70 to 147 ps after the top's), which fail.
+
+`signoff/pending` lists every open check with its figure and reason.
 
 ## Targets and results
 
 Figures come from the runs named in each row, on the RTL frozen at commit
-`385d617`. The bench, coverage and mutant figures are from `signoff run
---only lock,design,bench,coverage,mutants` (top) and the partition's own
-mutant draw, on the bench of commit `39685e2`; the layout figures are from
-the runs recorded in `runs/`, whose table names each one.
+`385d617`. The bench, coverage and mutant figures of the top are from its
+whole sign-off run on top-route-3; the partition's are from its run on
+ch-route-3; the layout figures are from the runs recorded in `runs/`, whose
+table names each one. The own checks ran on the sign-off outputs of
+top-route-3 and ch-route-3 (`make own_checks` targets, one by one).
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | Throughput, uniform writes with gap moves | at least 1.0 request a cycle | 1.00 | bench `+test=workload` |
 | Host request to media command | at most 14 cycles | 11 | bench `+test=latency` |
-| Setup at SS, 5% OCV, 30 ps uncertainty | no negative slack | partition -1.6 ps on `scan_out[10]` in func, capture and mbist, every other endpoint met (sign-off, ch-route-3); top -40.8 ps after its clock tree, not routed | `runs/signoff_wlr_channel.txt`, `runs/wlr_top_route_1.rst` |
-| Hold at SS and FF, 8 ps uncertainty | no negative slack | partition +6.7 ps (sign-off, all modes, ch-route-3); top not routed | `runs/signoff_wlr_channel.txt` |
-| Slew | the kit's 320 ps | partition 7 pins over at SS (worst 321.4 ps) and 33 at FF (337.6 ps) on ch-route-3, from 55 at SS on ch-route-2 | `runs/signoff_wlr_channel.txt` |
-| Routing, DRC, LVS | clean | partition clean (sign-off, ch-route-3); top not routed | `runs/signoff_wlr_channel.txt` |
-| SLVT share | at most 28% of cells, each level | partition 8.1% routed, top 4.6% placed | `make own_levels` |
-| Scan | at most 48 chains within 5% | 48 chains of 1,369 to 1,375 flops (partition chains continue through top segments), 52 lockup latches at the top | top flow, `make own_scan_shift` on the placed top |
-| Memory BIST | all 27 macros pass from the TAP within 50,000 cycles on the final netlist | passes on the placed top with the routed partition, done 7,200 cycles after the request | `make own_netlist_bist` |
-| Static IR drop | 3% at 1.25 times the heaviest draw (top 1.8%, partition 0.6%) | partition within its 0.6% (sign-off, 44.1 mW on the workload); top not measured | `runs/signoff_wlr_channel.txt` |
-| Size | about 22,000 cells a partition, 104,000 placed | partition 47,638 cells synthesized (`REGIONS` 8), top about 36,600 placed cells of its own | `runs/wlr_channel_route_2.rst` |
+| Setup at SS, 5% OCV, 30 ps uncertainty | no negative slack | partition -1.6 ps on `scan_out[10]` in func, capture and mbist (ch-route-3); top -217.5 ps in func, capture and mbist, 266 endpoints on the request bus into the far partitions (top-route-3); flat across both levels -373 ps | `runs/signoff_wlr_channel.txt`, `runs/signoff_wlr_top.txt`, `make own_flat_timing` |
+| Hold at SS and FF, 8 ps uncertainty | no negative slack | partition +6.7 ps (ch-route-3); top -30.6 ps at FF, 85 endpoints (top-route-3); flat -89 ps | same |
+| Slew | the kit's 320 ps | partition 7 pins over at SS (321.4 ps) and 33 at FF (337.6 ps); top 1,240 pins over at SS (662 ps) | same |
+| Routing, DRC, LVS | clean | partition clean; top routing and LVS clean, DRC clean in the 384 of 1,920 windows that the deck ran on | same |
+| Static IR drop | 3% at 1.25 times the heaviest draw (top 1.8%, partition 0.6%) | partition within its 0.6%; top VDD 68% in the band's first rows, VSS 2.08%; summed at the partitions VSS 2.42% against 2.40% | same, `make own_ir` |
+| SLVT share | at most 28% of cells, each level | partition 8.0%, top 4.8% (routed) | `make own_levels` |
+| Clock across levels | the partitions' registers within 50 ps of the top's | 70 to 147 ps after the top's mean | `make own_levels` |
+| Scan | at most 48 chains within 5% | 48 chains of 1,371 to 1,378 elements (partition chains continue through top segments), 52 lockup latches at the top; shift simulation passes through all 48 on the final netlists | `make own_scan_shift`, `make own_levels` |
+| Memory BIST | all 27 macros pass from the TAP within 50,000 cycles on the final netlist | passes on the routed top, done 7,200 cycles after the request | `make own_netlist_bist` |
+| Four-state reset | no control output unknown after reset | passes on the routed top (1,390 cycles) | `make own_xcheck` |
+| Size | about 22,000 cells a partition, 104,000 placed | partition 47,638 cells synthesized (`REGIONS` 8), 55,060 routed; top 47,307 routed cells of its own | `runs/wlr_channel_route_2.rst`, `make own_levels` |
 | Spare-table capacity | stated from the project's own simulation | median 778 random retirements to the first refused install | `model/spare_capacity.py` |
 | Coverage | 90% of lines and branches | 98.9% of lines, 98.6% of branches | signoff coverage |
 | Mutants | 26 of 30 and 14 of 20 in control logic | top 27 of 30 and 16 of 20; partition 26 of 30 and 17 of 20 | signoff mutants |
@@ -60,33 +80,49 @@ reference model and the Murphi models of the ordering rules; the full RTL of
 both levels, frozen at `385d617` (`REGIONS` 8, the count nearest the size
 estimate); the self-checking top-level testbench, whose 12 runs pass on the
 RTL with 98.9% line and 98.6% branch coverage and catch the mutant bars at
-both levels; per-mode constraints of both levels; the partition through GDS;
-the top through its clock tree; scan of both levels (48 chains within 0.5%);
-the project's own checks, written and seen to fail on bad inputs (see
-`doc/own_checks.rst`).
+both levels; per-mode constraints of both levels; both levels through GDS
+with no router violations; scan of both levels (48 chains within 0.5%); the
+project's own checks, written, seen to fail on bad inputs (see
+`doc/own_checks.rst`) and run on the routed top.
 
 Open:
 
-- The top's detailed route, GDS, hand-off views and `signoff run` in every
-  mode. After its clock tree the top's setup WNS was -40.8 ps at the slow
-  corner, and its global route needed about 2,900 hold repairs, most on scan
-  inputs between differently gated clock branches; 607 hold buffers left the
-  worst at -48.7 ps on the media inputs into the partitions, whose
-  constraints assume 50 ps of minimum outside delay against the top's 0 ps
-  (`runs/wlr_top_route_1.rst`). The fix is a minimum input delay of 0 ps in
-  the partition's constraints and a new partition run.
-- The partition's slew misses (7 at SS, 33 at FF) and its 1.6 ps miss on
-  `scan_out[10]`. A repair stage on the routed database (`make
-  wlr_channel_eco`, `flow/eco.tcl`) fixes the slew, but the router then stops
-  at pin access (`DRT-1231`) on a flip-flop that the repair did not touch, so
-  the partition's hand-off is its base route.
-- Flat timing across both levels and the summed IR drop, which need the
-  routed top.
+- The top's timing and electrical misses (`runs/wlr_top_route_3.rst`). The
+  routed wires into the partitions' north pins are far slower than global
+  route's estimate (258 ps and a 789 ps slew on the last wire of the worst
+  path), which gives most of the setup and slew misses; the repair stage on
+  the routed top (`make wlr_top_eco`) has not been run. The clock reaches
+  the partitions' registers 70 to 147 ps after the top's (cause not
+  traced).
+- The top's supply grid. The partitions' north pins are on M5 under the
+  band's M5 straps, so the router could not reach them (665 violations that
+  no longer fell); `flow/wlr_top/drt_pre.tcl` cuts those straps back before
+  detailed routing, which let the route finish clean but left the band's
+  first rows with a 68% VDD drop. The next top build needs the pins placed
+  clear of the strap columns instead.
+- A design fault found by `crossings`: the BIST's running flag, a decode of
+  its two-bit state, enters the TAP's synchronizer through logic and can
+  glitch on the step from RUN to SETTLE. The fix is a register on the flag,
+  an RTL change for the next top build.
+- The partition's slew misses and its 1.6 ps miss on `scan_out[10]`, and
+  the top's hold on the media inputs into `u_channel0`. Run ch-route-4
+  (commit `12f3348`: media inputs padded from 0 ps, 10 ps of setup margin,
+  a flow-only fanout limit of 40 and a 30% slew margin at global route) is
+  through global route (setup +10.9 ps, hold repaired, no overflow); its
+  detailed route was stopped once when memory ran out beside the top's
+  sign-off and was running again at this commit. It is judged with
+  `signoff run signoff/wlr_channel.toml -D variant=r4`.
+- The scan crossings through the top's four mid-chain lockup latches had
+  false paths and so no bound (`constrained`), and one of them matched no
+  path (`exceptions`); the constraints now bound them by one `clk` period
+  outside shift. __CONSTRAINEDRERUN__
+- Flat timing left 6,992 drivers without parasitics; the cause was not
+  traced, so its figures are estimates.
 - The partition is about twice the plan's estimated size, and the top's
   outline is 960.8 by 196.0 um against the plan's 875 by 175 um.
 - After a core reset, a partition takes media command credits only from the
   fifth `clk` edge after `rst_n` rises (found by a bench case). The RTL is
-  frozen, so the interface now states it as a rule for the media controller.
+  frozen, so the interface states it as a rule for the media controller.
 - Surviving mutants with their reasons: four at the partition (an
   idle-refusal path the top always refuses first, two in in-flight entries
   that 8 regions never reach, one flag always rewritten before it is read),
@@ -96,9 +132,7 @@ Open:
   (runs alone about 12 s), over the 40 s aim; most of it is the Verilator
   build.
 - CI took 23 minutes on commit `8560747` (run from a fresh clone with an
-  empty home directory), over the 20-minute aim; the mutant check, at
-  10 minutes, runs beside the partition flow through placement, the views,
-  the top's synthesis and the two early runs.
+  empty home directory), over the 20-minute aim.
 
 ## Building and testing
 
@@ -124,8 +158,8 @@ levels. It fails if either fails. Other targets:
 | `make model` | the Murphi models with rumur (outside CI, about 15 minutes) |
 
 The flows run on pinned thread counts (partition synthesis and placement 4,
-partition routing 8, top 8), since results repeat exactly only at a fixed
-count. `build/` holds every generated file and is never committed.
+partition routing 8, top 8 and its detailed route 12), since results repeat
+exactly only at a fixed count. `build/` holds every generated file and is never committed.
 
 ## Tools
 
