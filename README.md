@@ -28,14 +28,13 @@ violations, and `signoff run` has been run on each in all four modes.
   coverage, mutants, size, structure, equivalence, the comparison with the
   RTL, gate-level simulation, placement, macros, the grid, routing,
   antennas, DRC, LVS, power, parasitics, corners, goals and the constraint
-  audit. Its
-  whole run ended FAIL, mostly because the pending list still named 17
-  checks that now pass, DRC among them (the list is mended in this commit). Open
-  at the top: setup -217.5 ps and hold -30.6 ps, 1,240 slew misses at the
-  slow corner, the clock's port-register skew (168 ps against 50), a 68% VDD
-  drop in the band's first rows, the BIST's running flag crossing into
-  `tck` through logic, and two constraint findings on the scan crossings
-  that this commit's constraints address.
+  audit. Its whole run ended FAIL, mostly because the pending list still
+  named 17 checks that now pass (the list is mended in this commit). Open at
+  the top: setup -217.5 ps and hold -30.6 ps, 1,240 slew misses at the slow
+  corner, the clock's port-register skew (168 ps against 50), a 68% VDD drop
+  in the band's first rows, the BIST's running flag crossing into `tck`
+  through logic, and the scan crossings through lockup latches, which
+  `constrained` finds unbounded (the unmatched exception is mended).
 - The project's own checks on the routed top pass scan shift through all 48
   chains, the four-state reset check and memory BIST from the TAP on the
   final netlists; they measure flat timing (setup -373 ps, hold -89 ps,
@@ -115,7 +114,9 @@ Open:
 - The scan crossings through the top's four mid-chain lockup latches had
   false paths and so no bound (`constrained`), and one of them matched no
   path (`exceptions`); the constraints now bound them by one `clk` period
-  outside shift. __CONSTRAINEDRERUN__
+  outside shift. A run of `constrained`, `exceptions` and `sdc` alone on
+  top-route-3 with these constraints passes `exceptions` and `sdc`, while
+  `constrained` still reports the crossings unbounded; why was not traced.
 - Flat timing left 6,992 drivers without parasitics; the cause was not
   traced, so its figures are estimates.
 - The partition is about twice the plan's estimated size, and the top's
@@ -131,8 +132,6 @@ Open:
 - The bench build and its 12 runs take about 53 s in the sign-off check
   (runs alone about 12 s), over the 40 s aim; most of it is the Verilator
   build.
-- CI took 23 minutes on commit `8560747` (run from a fresh clone with an
-  empty home directory), over the 20-minute aim.
 
 ## Building and testing
 
@@ -156,6 +155,9 @@ levels. It fails if either fails. Other targets:
 | `make wlr_top_handoff` | GDS, LEF, Liberty, netlist, SPEF, per-mode SDC and scan chain descriptions of both levels into `build/handoff/` |
 | `make own_checks` | the own checks on the sign-off outputs of both levels (see `doc/own_checks.rst`) |
 | `make model` | the Murphi models with rumur (outside CI, about 15 minutes) |
+
+CI passed in 19 minutes on commit `29dde02`, run from a fresh clone with an
+empty home directory.
 
 The flows run on pinned thread counts (partition synthesis and placement 4,
 partition routing 8, top 8 and its detailed route 12), since results repeat
