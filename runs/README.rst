@@ -196,11 +196,15 @@ extraction. A dash means that the stage did not produce the figure.
      - ``wlr_top_route_3.rst``, ``signoff_wlr_top.txt``
    * - ch-route-4
      - ``wlr_channel``
-     - global route (variant ``r4``); detailed route running at this commit
-     - +10.9 (global route)
+     - GDS (variant ``r4``): media inputs padded from 0 ps, 10 ps setup
+       margin, flow-only fanout limit 40, 30% slew margin at global route
+     - +10.9 at global route, +2.1 routed (flow); sign-off meets setup and
+       hold in all four modes
      - 0
-     - +15.0 after hold repair (498 buffers)
+     - +15.0 after hold repair at global route (498 buffers)
      - 0
-     - \-
-     - 14,305 (57%)
-     - this table
+     - 0 router violations after 7 passes; sign-off DRC clean; 988 slew
+       misses at SS (worst 379 ps on scan-enable pins), one clock pin at
+       61.6 ps against 60 at TT
+     - 14,305 (57%) at global route
+     - ``signoff_wlr_channel_r4.txt``

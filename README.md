@@ -105,12 +105,15 @@ Open:
   an RTL change for the next top build.
 - The partition's slew misses and its 1.6 ps miss on `scan_out[10]`, and
   the top's hold on the media inputs into `u_channel0`. Run ch-route-4
-  (commit `12f3348`: media inputs padded from 0 ps, 10 ps of setup margin,
-  a flow-only fanout limit of 40 and a 30% slew margin at global route) is
-  through global route (setup +10.9 ps, hold repaired, no overflow); its
-  detailed route was stopped once when memory ran out beside the top's
-  sign-off and was running again at this commit. It is judged with
-  `signoff run signoff/wlr_channel.toml -D variant=r4`.
+  (variant `r4`, commit `12f3348`: media inputs padded from 0 ps, 10 ps of
+  setup margin, a flow-only fanout limit of 40 and a 30% slew margin at
+  global route) routed clean, and its whole sign-off run (`signoff run
+  signoff/wlr_channel.toml -D variant=r4`, `runs/signoff_wlr_channel_r4.txt`)
+  meets setup and hold in all four modes, but has 988 slew misses at the
+  slow corner (worst 379 ps, on scan-enable pins) and one clock pin at
+  61.6 ps against 60 ps at TT, so it ends FAIL and the hand-off stays
+  ch-route-3. The fanout limit is the first suspect for the scan-enable
+  slew; not traced.
 - The scan crossings through the top's four mid-chain lockup latches had
   false paths and so no bound (`constrained`), and one of them matched no
   path (`exceptions`); the constraints now bound them by one `clk` period
