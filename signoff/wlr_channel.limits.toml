@@ -33,3 +33,9 @@ uncertainty_ns = [0.008, 0.030]
 name = ["*"]
 modes = ["func", "shift", "capture", "mbist"]
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at RTL freeze: measured cell and macro area at 53% starting
+# utilization, 25,589 um2
+[[goal]]
+figure = "die_area_um2"
+max = 25600

@@ -99,3 +99,9 @@ min = 1.0
 [[goal]]
 figure = "bench_request_to_command_cycles"
 max = 14
+
+# Outline at RTL freeze: four partitions, two channels, the centre column
+# and the north band, 960.8 x 196.0 um
+[[goal]]
+figure = "die_area_um2"
+max = 188400
