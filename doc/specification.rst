@@ -701,86 +701,329 @@ and its 32-bit MISR compacts every word that it reads.
 Floorplan
 ---------
 
-Every size in this section is an estimate until synthesis. After the first
-synthesis the outline is computed again from the measured area at 53%.
+The floorplan was planned from estimates and then sized again from the
+synthesized netlists, because the unit came out about twice the estimated
+size. This section gives both levels as built. The partition is that of its
+hand-off run ch-eco-1, which keeps the floorplan of run ch-route-4. The top
+is that of run top-route-4, and its measured figures are in the section
+"Top as built".
+
+Size
+~~~~
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Estimate
+     - Plan
+     - Measured
+     - Run
+   * - Partition cells
+     - About 22,000
+     - 47,638 synthesized
+     - ch-route-2
+   * - Partition flip-flops
+     - About 11,300
+     - 14,115
+     - ch-route-2
+   * - Partition cell area
+     - About 5,900 um2 of flip-flops and logic
+     - 9,715 um2 routed
+     - ch-eco-1
+   * - Top's own cells
+     - About 16,000
+     - 24,685 synthesized
+     - top-route-4
+   * - Whole unit
+     - About 104,000 placed
+     - 215,237 synthesized (four partitions and the top)
+     - ch-route-2, top-route-4
+
+The partition's flip-flops alone exceed the plan's count. The ingress queue
+keeps 16 lines of 512 bits with their addresses and tags, and the 64-entry
+read tag table and the 16-entry in-flight table are flip-flops too. The first
+complete partition RTL gave 54,000 cells in a trial synthesis. Its cell
+report held 4,831 OAI22 and 3,165 NAND2 cells, the mux trees that read the
+queue, the region registers and the in-flight table by a binary index.
+These reads were rewritten as one-hot AND-OR selects, which brought the
+trial count to 38,500 cells (run ch-synth-1). The flow's own synthesis gives
+about 11,000 cells more than the trial, ABC's buffers among them.
+``REGIONS`` was set to 8, the count that comes nearest the estimate, and a
+trial synthesis with 8 regions gave 6% fewer cells than with 16. No
+breakdown of the top's own count is recorded. Nothing was cut or padded to
+meet the estimate, so both outlines follow the measured area.
+
+Partition
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Plan
+     - As built
      - Derivation
-   * - Partition macros
+   * - Macros
+     - 4,517 um2
      - 4,517 um2
      - Two ``fakeram7_64x256`` of 33.25 x 46.8 um and four
-       ``fakeram7_256x32`` of 8.36 x 42.0 um.
-   * - Partition flip-flops
-     - 4,100 um2
-     - About 11,300 scan flip-flops of 0.365 um2 (``SDFHx1``). The queue
-       holds 8,192 of them.
-   * - Partition logic and margin
-     - 1,800 um2
-     - Logic, hold buffers and growth in repair.
-   * - Partition outline
+       ``fakeram7_256x32`` of 8.36 x 42.0 um
+   * - Core
+     - 19,620 um2
+     - 204.768 x 121.5 um (24,879 um2)
+     - Cells after the scan swap and macros at 53%, with the planned height
+       to width of 0.593. The width is rounded up to 0.432 um and the height
+       to the 0.27 um row.
+   * - Outline
      - 182 x 108 um
-     - 10,400 um2 at 53% needs 19,620 um2.
+     - 206.928 x 123.66 um (25,589 um2)
+     - The core and 1.08 um (four rows) at each side for the access to the
+       edge pins. The abstract gives the same size.
+   * - Utilization
+     - 53% at the start
+     - 57% after global route (run ch-route-4)
+     - Hold and repair buffers
+   * - Line buffers
+     - South corners
+     - Lower left corners at (1.080, 2.160) um mirrored (MY) and
+       (172.584, 2.160) um unmirrored
+     - Flush with the core, with their pins facing the media interface
+   * - Spare-table banks
+     - Beside the mapping pipeline
+     - A row of four, all mirrored (MY), lower edge at y 41.04 um, from
+       x 54.864 to 101.294 um
+     - West of the core's middle, two halos apart, with their pins facing
+       east toward the pipeline
+
+Inside the partition the data flows from north to south. The ingress queue
+fills the north half, the mapping pipeline, spare table and hazard checker
+sit around the banks, and the media interface lies along the south edge
+between the line buffers. Rows are cut 2.16 um round every macro, and an
+8 um soft blockage along each macro's pin edge leaves room for the routes
+into its pins and for the hold buffers that every SRAM input needs.
+
+All 1,635 signal pins are on M5. The 591 media pins are on the south edge
+and the other 1,044 on the north edge. The data runs north to south in 256
+slices, so slice ``j`` of the request, response and media data buses stands
+at about the same x on both edges. Signals route on M2 to M6, and the clock
+from M4 up. The supply pins are the M6 straps.
+
+Top
+~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Plan
+     - As built
+     - Derivation
+   * - Channels between partitions 0 and 1, and 2 and 3
+     - 12 um
+     - 10.8 um
+     - The partition's width and the specification's 12 um, rounded down
+       to the 1.728 um placement grid, give a pitch of 217.728 um.
+   * - South strip under the partitions
+     -
+     - 3.78 um
+     - The core's 0.54 um inset, four rows of media port buffers (591 a
+       partition at 50%) and the 2.16 um row halo
    * - Centre column
-     - 110 um wide
-     - The top's own 16,000 cells at the partition's mean of 0.267 um2 a
-       cell, plus 1,756 um2 of SRAM, are 6,030 um2. At 53% they need
-       11,380 um2, which is 105 um at the partitions' height.
+     - 110 um
+     - 97.656 um, x from 426.384 to 524.040 um
+     - The wider of two widths. The host pins need 87.4 um at 80% of the
+       column, and the top's cells at 50% with the SRAMs and their halos
+       need more. That gives 96.768 um on the 1.728 um grid, and placement
+       moved the east pair 0.024 um onto the routing tracks.
    * - North band
-     - 61 um high
-     - See below.
-   * - Top outline
+     - 61 um
+     - 66.69 um
+     - 1,456 wires cross each side of the column, at 60% of the M4 and M6
+       tracks (36.5 a um), rounded up to the row
+   * - Outline
      - 875 x 175 um
-     - Four partitions, two 12 um channels and the centre column are 862 um
-       wide. A partition and the band are 169 um high. The rest is for edge
-       keep-outs.
+     - 950.400 x 194.130 um (184,500 um2)
+     - Width: two 1.728 um edges, four partitions, two channels and the
+       column, rounded up to 1.728 um. Height: the strip, the partition and
+       the band.
+   * - Core
+     -
+     - 949.536 x 193.05 um
+     - 0.432 um inset at each side and 0.54 um at top and bottom, so that
+       no rail or strap leaves the die
+   * - Bump sites
+     - 17 x 3
+     - 19 x 3
+     - A 50 um pitch centred on the die
 
 From west to east along the south edge you find partitions 0 and 1, the
-centre column, and partitions 2 and 3, with 12 um channels between
-partitions 0 and 1 and between partitions 2 and 3. Each partition's media
-port is on its south edge, which abuts the die's south edge, so its 591
-media pins run straight down. The host port's 1,093 pins take the south
-edge under the centre column on M5 and M7, because at two M5 tracks
-(96 nm) they would fill 95% of its 110 um. The top's logic and its three
-SRAMs fill the centre column, with the host registers at the bottom and the
-request driver at the top.
+centre column, and partitions 2 and 3. The partitions stand on the south
+strip at y 3.78 um. The west pair is unmirrored and the east pair mirrored
+(MY), because the partition's top-side pins lean east and so lean toward
+the column from both sides. Each partition keeps its media port on its
+south edge, and every media pin of the die stands straight under the
+partition's pin of that name, on the same layer, with its port buffer in the
+strip between them.
 
-The north band runs along the whole north edge. It carries the request bus
-west and east and the partitions' buses back, and each partition has its
-top-side pins on its north edge. The register port, TAP, scan, clock and
-reset pins are on the north edge over the centre column, where the clock
-root sits. In 61 um the band has 1,271 M4 tracks and 953 M6 tracks. A
-first count gave about 1,330 wires at the busiest cut, just west or east of the
-centre, which is 60% of those tracks and 80% of what global routing offers
-there after its 25% adjustment. Counted from the partition ports, the cut
-holds about 1,470 wires. These are the request bus of 549 wires common to
-the partitions, 70 common configuration, control and test wires, and 425 wires for each of two
-partitions (responses, completions, spare IDs, records, configuration read
-data, status, BIST results and scan). That is 66% of the tracks and 88% of
-the global routing capacity. The first floorplan keeps 61 um. If the first
-global route of the top shows overflow in the band, the band grows to about
-67 um, which brings 1,470 wires back to 60% of the tracks, and the top to
-about 875 x 181 um.
+The host port's 1,093 pins take the south edge under the column. They
+alternate between M5 and M7 on a 0.064 um slot and span 70 um of the
+column's 97.7 um, where M5 alone would have filled 95% of the planned
+110 um. The top's logic and its three SRAMs fill the column. The two
+free-list SRAMs sit in its upper corners with their pins facing each other,
+and the retirement log sits under the east one. The randomizer and the host
+registers lie at the column's foot, and the request bus driver is held at
+the band's centre during global placement.
 
-Inside a partition the data flows from north to south. The ingress queue is
-under the north edge, the mapping pipeline in the middle and the media
-interface over the south edge. The two line buffers sit in the south
-corners with their pins facing the media interface, and the four spare-table
-banks sit together beside the mapping pipeline with their pins facing it.
+The north band carries the request bus west and east and the partitions'
+buses back, and each partition has its top-side pins on its north edge. The
+plan counted about 1,330 wires at the busiest cut and a 61 um band. The
+generator counts 1,456 from the netlist and sizes the band for them at 60%
+of the tracks, which is the growth to about 67 um that the plan foresaw. The
+global route of run top-route-4 had no overflow and used 24% of all tracks,
+with M4 the fullest at 34%. The register port, TAP, scan, clock and reset
+pins are on the north edge over the column.
 
-Partitions route on M1 to M6 and have their supply pins on M6. The top
-routes signals on M1 to M7, and M8 and M9 carry power.
+The top routes signals on M2 to M7 and only on M7 over the partitions,
+whose abstract blocks M1 to M6 over their outline. M8 and M9 carry power.
+
+Clock tree
+----------
+
+The port budgets of each level count from the mean clock arrival at its
+port registers, so each tree is judged by how far those registers spread
+about that mean. Sign-off limits the spread to 50 ps at each level, and the
+project's own check holds the partitions' registers to 50 ps of the top's
+mean.
+
+Partition tree
+~~~~~~~~~~~~~~
+
+The partition has one clock, ``clk``, on its north edge. Its tree is built
+from BUFx12 (LVT) with clock wires estimated on M5. The four spare-table
+banks are taken off ``clk`` before the tree and each is hung afterwards on
+the nearest leaf net of the register tree, so that the tree builder does not
+balance them on a separate macro tree. Each line buffer is clocked through
+its own clock gate, which is moved beside the macro's clock pin before the
+tree, because the gate's output is a single unbuffered net.
+
+The stock repair after the tree is skipped. The step instead reorders the
+scan chains by clock leaf, reads the constraints again with the tree built,
+so that every port budget counts from the registers' mean arrival, and
+repairs setup and hold at both corners. The ECO of run ch-eco-1 moved one
+register clock pin from a leaf buffer 83 um away to one 9 um away, and the
+worst register clock-pin slew at the typical corner fell from 61.6 to
+54.0 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Result
+     - Run
+   * - Register clock arrival at the slow corner
+     - 281 to 368 ps, mean 333 ps
+     - ch-route-2
+   * - SRAM clock arrival at the slow corner
+     - 326 to 340 ps
+     - ch-route-2
+   * - Insertion delay on the ``clk`` pin in the timing views, slow corner
+     - About 331 ps
+     - ch-route-4 (record of top-route-4)
+   * - Worst register clock-pin slew at the typical corner
+     - 54.0 ps against 60 ps
+     - ch-eco-1
+   * - Port-register spread and clock-pin slew in sign-off
+     - Pass in every mode and corner
+     - ch-eco-1
+
+The arrivals of ch-route-4 and ch-eco-1 themselves are not in a run record.
+The figures of ch-route-2 come from the same RTL and floorplan with an
+earlier route.
+
+Top tree
+~~~~~~~~
+
+The partitions stay on ``clk`` as hard macros. Their timing views carry the
+insertion delay to their own registers on the clock pin, and the tree
+builder puts every partition clock pin and every clock gate on a macro tree,
+builds it with that delay taken as extra wire, and then delays the register
+tree and the gated trees by buffers at their roots toward the partitions'
+pin arrival plus their insertion delay. The tree uses BUFx12 (LVT), with
+clock wires estimated on M5 and routed from M4 up.
+
+The clock tree step of the top runs these hooks in this order:
+
+#. ``cts_pre.tcl`` takes the three SRAMs' clock pins off ``clk``.
+#. ``clock_balance.tcl``, before the tree, splits each clock gate whose
+   registers span more than 100 um into one gate for every 70 um of span,
+   places each gate at the centre of its registers, and limits the macro
+   tree's clusters to two sinks within 80 um.
+#. The tree builder builds the tree.
+#. ``cts_post.tcl`` hangs each SRAM on the nearest leaf of the register
+   tree and moves every leaf buffer that lies more than 20 um from the
+   centre of its registers to that centre.
+#. It reorders the scan chains by clock leaf and reads the constraints
+   again with the tree built.
+#. It puts clock buffers ahead of each gated tree that came out more than
+   10 ps earlier than the mean of all ``clk`` registers, one at a time,
+   until the tree is within 10 ps.
+#. ``clock_balance.tcl``, after the tree, moves each chain's end lockup
+   latch up its branch, by at most six buffers, to the net whose falling
+   arrival is nearest the mean rising arrival, with at most eight latches a
+   net.
+#. Setup and hold are repaired at both corners, with the HB delay cells
+   free for this repair only.
+
+The end latches need their own move because they open on the falling edge,
+which the tree carries 50 to 90 ps later than the rising edge at the slow
+corner.
+
+Run top-route-4 was built before ``clock_balance.tcl`` was part of the step,
+so its tree has neither the gate clones, the short macro-tree clusters nor
+the moved end latches. Its figures, in the section "Top as built", miss the
+limit of 50 ps at the port registers, and the next route of the top is the
+first with the whole step. The ``reg_clk`` and ``tck`` trees are the tree
+builder's own, and their arrivals are not measured in a run record.
 
 Power plan
 ----------
 
-The top's grid on M8 and M9 is fed from bumps at a 50 um pitch over the
-whole outline, which gives 17 x 3 bump sites on 875 x 175 um. The grid drops
-to each partition's M6 supply pins, and each partition's own grid reaches
-its cell rails on M1 and M2.
+The top's grid on M8 and M9 is fed from bumps on a 50 um pitch over the
+whole outline, 19 x 3 sites on 950.400 x 194.130 um. Its M7 straps drop to
+each partition's M6 supply pins, and each partition's own grid reaches its
+cell rails on M1 and M2. The grid below is that of run top-route-4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Layer
+     - Straps
+   * - Partition
+     - M1, M2
+     - Rails along the rows
+   * - Partition
+     - M5, M6
+     - 0.12 um and 0.288 um on a 5.4 um pitch. The M6 straps are the
+       partition's supply pins, and every SRAM gets a VDD and a VSS M5 strap
+       over its M4 supply pins.
+   * - Top
+     - M1, M2
+     - Rails along the rows
+   * - Top
+     - M5, M6
+     - 0.12 um on 2.16 um and 0.288 um on 4.32 um, under the top's own cells
+   * - Top
+     - M7
+     - 0.544 um pairs on 10.8 um over the whole die, crossing the
+       partitions' M6 pins
+   * - Top
+     - M8
+     - 1.6 um pairs on 12.5 um, one under each bump row
+   * - Top
+     - M9
+     - 1.6 um pairs on 25 um, one at each bump column and one halfway
+       between. These are the top's supply pins.
 
 The specification allows a static IR drop of 3% per rail at 1.25 times the
 heaviest draw. Because a static drop scales with current, that is 2.4% at
@@ -791,12 +1034,101 @@ partition's grid carries only its own current over one strap pitch.
 
 The heaviest draw is full-rate writes with a gap move in flight in every
 channel. At the reset interval a channel starts a move only every 400
-cycles, so the power workload shortens ``GAP_INTERVAL`` until each channel
-keeps a move in flight. A move lasts about 15 cycles plus the media read
-latency, so an interval near a quarter of that duration is needed, and the
-workload prints the move occupancy that it reached. The SRAM power is taken
-as 4 mW for each 64x256, 3 mW for each 256x64 and 2 mW for each 256x32 at
-1 GHz, which is 16 mW a partition and 8 mW at the top (estimates).
+cycles, so the power workload sets ``GAP_INTERVAL`` to 8, which kept a move
+in flight in 84% to 88% of the cycles of each channel (run ch-eco-1). The
+SRAM power is taken as 4 mW for each 64x256, 3 mW for each 256x64 and 2 mW
+for each 256x32 at 1 GHz, which is 16 mW a partition and 8 mW at the top
+(estimates). At that activity a partition draws 44.49 mW, and its drop is
+within its 0.6% on both rails (run ch-eco-1). The top's drop and the sum of
+both levels are in the section "Top as built".
+
+The partitions' north pins are on M5 and reach their edge, so before
+detailed routing the top cuts back every M5 strap of the band that comes
+within 72 nm of such a pin, across the partitions' 2.16 um row halo only.
+The cut in run top-route-3 ran on to the next M6 strap and left four rows of
+cells along every partition edge without a feed, which gave a 68% drop
+there.
+
+Top as built
+------------
+
+Every figure of the top that a later build changes stands in this table, and
+each comes from the run named in its row. The partition's figures above do
+not change with the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Result
+     - Limit
+     - Run
+   * - Build
+     - RTL of ``a9ea0ef``. Floorplan and placement at ``146803c``, clock
+       tree to GDS at ``065e4ac``, without ``clock_balance.tcl``. Flow
+       timing with the views of ch-route-4, sign-off with the views and GDS
+       of ch-eco-1.
+     -
+     - top-route-4
+   * - Top's own cells, synthesized
+     - 24,685
+     -
+     - top-route-4, sign-off
+   * - Design area, utilization
+     - 111,942 um2 with the partitions, 61%
+     -
+     - top-route-4
+   * - Global route
+     - No overflow, 24% of all tracks, M4 the fullest at 34%
+     -
+     - top-route-4
+   * - Detailed route
+     - No violations after 10 passes
+     -
+     - top-route-4
+   * - Clock tree step, after repair, slow / fast
+     - Setup -37.5 / +113.8 ps, hold +15.2 / -37.6 ps, 5,976 hold buffers
+     -
+     - top-route-4
+   * - Mean ``clk`` arrival at the port registers, SS / TT / FF
+     - 785.5 / 593.4 / 486.0 ps
+     -
+     - top-route-4, sign-off
+   * - Spread of the ``clk`` port registers about their mean, SS / TT / FF
+     - 295 / 256 / 233 ps (latest ``scan_lockup_42`` at 1,081 ps at SS)
+     - 50 ps
+     - top-route-4, sign-off
+   * - Partition registers against the top's mean
+     - -53.4 to +61.4 ps at slow, +58.8 to +102.6 ps at fast
+     - 50 ps
+     - top-route-4 with ch-eco-1, own check
+   * - Register clock-pin slew at TT
+     - 244 ps, 24 pins over
+     - 60 ps
+     - top-route-4, sign-off
+   * - ``reg_clk`` and ``tck`` arrival at their registers
+     - Not measured
+     -
+     -
+   * - Setup at SS, hierarchical / flat
+     - -104.1 ps (47 endpoints) / -159.3 ps
+     - 0
+     - top-route-4, sign-off and own check
+   * - Hold at FF, hierarchical / flat
+     - -95.5 ps (819 endpoints) / -74.1 ps
+     - 0
+     - top-route-4, sign-off and own check
+   * - Static drop of the top
+     - VDD 1.99% at ``u_channel3``, VSS 2.10% at ``u_channel0``
+     - 1.8%
+     - top-route-4, sign-off
+   * - Static drop of both levels summed
+     - VSS 2.44% at ``u_channel0``, VDD at most 2.33% at ``u_channel3``
+     - 2.4%
+     - top-route-4 with ch-eco-1, own check
+
+The drops, and the slack of every path through an SRAM, rest on the
+typical-only SRAM models and are estimates.
 
 Targets
 -------
@@ -845,13 +1177,8 @@ Liberty models have a single corner with a flat 218 ps access.
      - About 22,000 cells a partition, 16,000 at the top, 104,000 placed
      - Synthesis
 
-The unit is about twice the size estimate. With ``REGIONS`` set to 8, the
-region count that comes nearest the estimate, the flow's synthesis gives
-47,638 cells a partition (14,115 of them flip-flops, 16 ingress lines of
-512 bits among them) against about 22,000, and the top places about 36,600
-cells of its own against 16,000. A trial synthesis with 16 regions gave
-2,300 cells more a partition. Nothing was cut or padded to meet the
-estimate, so the outlines follow the measured sizes.
+The unit is about twice the size estimate. The measured size and its
+reasons are given in the section "Size".
 
 RTL freeze
 ~~~~~~~~~~
