@@ -191,6 +191,20 @@ if {$mode ne "shift"} {
   }
 }
 
+# Scan data between the levels outside shift. The kit's SI setup check has
+# no scan_en condition, so a chain wire between a partition and a top flop
+# was timed at 1 GHz (27.5 ps short at TT on u_channel0/scan_out[9]). Every
+# flop at either end of such a wire has its SE on scan_en, which every mode
+# but shift holds low, so SI is never captured there. Its setup is not
+# timed outside shift. Its hold is, since shift needs the same hold met. The
+# proof that each such flop's SE follows scan_en is make own_scan_exception.
+# Both exceptions stay within clk, so the lockup crossings keep their bounds.
+# The chains are stitched after global placement, as the latches show.
+if {$mode ne "shift" && [llength [get_pins -quiet scan_lockup_*/Q]]} {
+  set_false_path -setup -through [get_pins {u_channel*/scan_out[*]}] -to [get_clocks clk]
+  set_false_path -setup -from [get_clocks clk] -to [get_pins {u_channel*/scan_in[*]}]
+}
+
 # Resets. Each is asynchronous and enters through its domain's reset
 # synchronizer, whose assertion must reach both stages within one cycle of
 # that domain, so the bound is one period of pure path delay. In shift the

@@ -26,7 +26,7 @@ OWN_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
 OWN_LEFS = $(foreach flavour,L R SL,$(OWN_LEF_DIR)/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
   $(OWN_LEF_DIR)/fakeram7_64x256.lef $(OWN_LEF_DIR)/fakeram7_256x32.lef $(OWN_LEF_DIR)/fakeram_256x64.lef
 
-OWN_CHECKS = own_flat_timing own_scan_shift own_xcheck own_netlist_bist own_levels own_ir
+OWN_CHECKS = own_flat_timing own_scan_shift own_xcheck own_netlist_bist own_levels own_ir own_scan_exception
 
 .PHONY: own_checks $(OWN_CHECKS) own_test signoff_all
 
@@ -66,6 +66,12 @@ own_levels:
 	$(PYTHON) $(OWN_ROOT)/scripts/own_levels.py --top-netlist $(OWN_TOP_NETLIST) \
 	  --partition-netlist $(OWN_CHANNEL_NETLIST) --partition-def $(OWN_CHANNEL_DEF) --lef $(OWN_LEFS) \
 	  --chains $(OWN_TOP_CHAINS) $(OWN_PARTITION_CHAINS) --flat-timing $(OWN_BUILD)/flat_timing/flat_timing.json
+
+# Proof that the scan data between the levels is not captured outside shift
+OWN_SEQ_LIBS = $(foreach flavour,LVT RVT SLVT,$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_$(flavour)_SS_nldm_220123.lib)
+own_scan_exception:
+	$(PYTHON) $(OWN_ROOT)/scripts/own_scan_exception.py --top-netlist $(OWN_TOP_NETLIST) \
+	  --channel-netlist $(OWN_CHANNEL_NETLIST) $(addprefix --liberty ,$(OWN_SEQ_LIBS))
 
 own_ir:
 	$(PYTHON) $(OWN_ROOT)/scripts/own_ir.py --top-run $(OWN_TOP_RUN) --partition-run $(OWN_CHANNEL_RUN)
