@@ -185,7 +185,7 @@ Clocks
      - Relation
    * - ``clk``
      - 1.0 ns, 10 ns in scan shift
-     - Shared with the transaction layer and the media controllers
+     - Common to the block, the transaction layer and the media controllers
    * - ``reg_clk``
      - 4.0 ns, 10 ns in scan shift
      - Asynchronous to ``clk``
@@ -319,7 +319,7 @@ net.
 
 The specification allows a static drop of 3% per rail at 1.25 times the
 heaviest draw, which is 2.4% at the heaviest draw. The drops of the two
-levels add, so the limit is shared out as 1.8% for the top and 0.6% for each
+levels add, so the limit is split as 1.8% for the top and 0.6% for each
 partition. The heaviest draw is full-rate writes with a gap move in flight
 in every channel. The power workload of the testbench holds it with
 ``GAP_INTERVAL`` set to 8, which kept a move in flight in 84% to 88% of the

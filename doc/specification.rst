@@ -843,9 +843,9 @@ Top
    * - Outline
      - 875 x 175 um
      - 950.400 x 194.130 um (184,500 um2)
-     - Width: two 1.728 um edges, four partitions, two channels and the
-       column, rounded up to 1.728 um. Height: the strip, the partition and
-       the band.
+     - The width adds two 1.728 um edges, four partitions, two channels and
+       the column, rounded up to 1.728 um. The height adds the strip, the
+       partition and the band.
    * - Core
      -
      - 949.536 x 193.05 um
@@ -878,10 +878,9 @@ The north band carries the request bus west and east and the partitions'
 buses back, and each partition has its top-side pins on its north edge. The
 plan counted about 1,330 wires at the busiest cut and a 61 um band. The
 generator counts 1,456 from the netlist and sizes the band for them at 60%
-of the tracks, which is the growth to about 67 um that the plan foresaw. The
-global route of run top-route-4 had no overflow and used 24% of all tracks,
-with M4 the fullest at 34%. The register port, TAP, scan, clock and reset
-pins are on the north edge over the column.
+of the tracks, which is the growth to about 67 um that the plan foresaw.
+The register port, TAP, scan, clock and reset pins are on the north edge
+over the column.
 
 The top routes signals on M2 to M7 and only on M7 over the partitions,
 whose abstract blocks M1 to M6 over their outline. M8 and M9 carry power.
@@ -978,12 +977,11 @@ The end latches need their own move because they open on the falling edge,
 which the tree carries 50 to 90 ps later than the rising edge at the slow
 corner.
 
-Run top-route-4 was built before ``clock_balance.tcl`` was part of the step,
-so its tree has neither the gate clones, the short macro-tree clusters nor
-the moved end latches. Its figures, in the section "Top as built", miss the
-limit of 50 ps at the port registers, and the next route of the top is the
-first with the whole step. The ``reg_clk`` and ``tck`` trees are the tree
-builder's own, and their arrivals are not measured in a run record.
+A top built without ``clock_balance.tcl`` has neither the gate clones, the
+short macro-tree clusters nor the moved end latches. The section "Top as
+built" names the build that its figures come from and whether the step held
+the hook. The ``reg_clk`` and ``tck`` trees are the tree builder's own, and
+their arrivals are not measured in a run record.
 
 Power plan
 ----------
