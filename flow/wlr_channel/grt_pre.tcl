@@ -11,16 +11,13 @@ foreach {layer adjustment} {M2 0.50 M3 0.45 M4 0.30 M5 0.20 M6 0.15} {
 }
 
 # Repair slew and load with margin at this stage
-# The first routed partition had 55 pins over the kit's 320 ps slew at the
-# slow corner (worst 385 ps, mostly scan inputs on long chain wires), all
-# under the limit at global route. A margin here leaves room for the detailed
-# route's longer wires.
+# A far load's slew reads low at global route. On ch-route-3 net10457 (112
+# loads behind a placement BUFx10) read 239 ps here and 321 ps after routing,
+# so repair aims 30% under the kit's 320 ps.
 #
-# The third routed partition, repaired so, still had 7 pins at 321 ps at the
-# slow corner and 33 up to 338 ps at the fast one. The six worst, traced, sit
-# on one net of 112 loads that a placement buffer (BUFx10) drives across the
-# block. A fanout limit here, for the flow only, splits such nets, and the
-# slew margin grows to 30%.
+# No fanout limit is set. On ch-route-4 a flow-only limit of 40 split 237 nets
+# behind BUFx2 repeaters, the smallest buffer allowed, and repair_design left
+# them unsized. Each drove up to 40 scan-enable pins, and 3,724 pins read up to
+# 441 ps at the slow corner after this stage.
 set ::env(SLEW_MARGIN) 30
 set ::env(CAP_MARGIN) 20
-set_max_fanout 40 [current_design]
