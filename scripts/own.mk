@@ -28,7 +28,7 @@ OWN_LEFS = $(foreach flavour,L R SL,$(OWN_LEF_DIR)/asap7sc7p5t_28_$(flavour)_1x_
 
 OWN_CHECKS = own_flat_timing own_scan_shift own_xcheck own_netlist_bist own_levels own_ir own_scan_exception
 
-.PHONY: own_checks $(OWN_CHECKS) own_test signoff_all
+.PHONY: own_checks $(OWN_CHECKS) own_netlist_sims own_test signoff_all
 
 # Every mode at the slow and fast corners, both levels' parasitics, one sta
 # session each
@@ -57,9 +57,33 @@ own_xcheck:
 	$(PYTHON) $(OWN_ROOT)/scripts/own_xcheck.py --netlist $(OWN_TOP_NETLIST) --netlist $(OWN_CHANNEL_NETLIST) \
 	  --out $(OWN_BUILD)/xcheck
 
+# A fault-free run, then one more for each macro number in OWN_BIST_FAULTS
+# with a stuck bit in that macro alone ('all' plants each of the 27 in turn)
+OWN_BIST_FAULTS ?= 13
 own_netlist_bist:
 	$(PYTHON) $(OWN_ROOT)/scripts/own_netlist_bist.py --netlist $(OWN_TOP_NETLIST) --netlist $(OWN_CHANNEL_NETLIST) \
-	  --threads $(OWN_THREADS) --out $(OWN_BUILD)/bist
+	  $(foreach macro,$(OWN_BIST_FAULTS),--fault-macro $(macro)) --threads $(OWN_THREADS) --out $(OWN_BUILD)/bist
+
+# The hand-off's netlist simulations on copies of their inputs, kept with
+# checksums in OWN_SIMS, so that a later flow run cannot change them midway
+OWN_SIMS ?= $(OWN_ROOT)/build/own_sims/latest
+own_netlist_sims:
+	@mkdir -p $(OWN_SIMS)/inputs/top $(OWN_SIMS)/inputs/channel
+	cp $(OWN_TOP_NETLIST) $(OWN_SIMS)/inputs/top/final.v
+	cp $(OWN_TOP_CHAINS) $(OWN_SIMS)/inputs/top/scan_chains_cts.txt
+	cp $(OWN_CHANNEL_NETLIST) $(OWN_SIMS)/inputs/channel/final.v
+	cp $(OWN_CHANNEL_CHAINS) $(OWN_SIMS)/inputs/channel/scan_chains_cts.txt
+	cd $(OWN_SIMS)/inputs && sha256sum top/* channel/* > SHA256SUMS
+	@failed=""; \
+	for check in own_netlist_bist own_scan_shift own_xcheck; do \
+	  echo "== $$check"; \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check OWN_BUILD=$(OWN_SIMS) \
+	    OWN_TOP_NETLIST=$(OWN_SIMS)/inputs/top/final.v OWN_TOP_CHAINS=$(OWN_SIMS)/inputs/top/scan_chains_cts.txt \
+	    OWN_CHANNEL_NETLIST=$(OWN_SIMS)/inputs/channel/final.v \
+	    OWN_CHANNEL_CHAINS=$(OWN_SIMS)/inputs/channel/scan_chains_cts.txt || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own_netlist_sims: FAIL:$$failed"; exit 1; fi; \
+	echo "own_netlist_sims: PASS"
 
 # Reads the clock figures of the last flat timing run
 own_levels:

@@ -5,6 +5,7 @@
 module own_bist_tb;
 
 `include "own_top_ports.svh"
+`include "own_bist_fault.svh"
 
   localparam int MACROS = 27;
   localparam int LIMIT_CYCLES = 50000;
@@ -96,7 +97,11 @@ module own_bist_tb;
     logic [31:0] value;
     logic [31:0] status;
     longint started;
+    longint ended;
     longint took;
+    int fault_macro;
+    int failing;
+    bit planted;
     int polls;
     bit unused;
 
@@ -163,39 +168,72 @@ module own_bist_tb;
     $display("own_bist_tb: IDCODE %08h", value);
     if (value !== IDCODE) fail($sformatf("IDCODE reads %08h, %08h expected", value, IDCODE));
 
-    // Start the run and poll until done
+    // Plant the fault, if one is asked for, once the SRAMs are initialized
+    fault_macro = -1;
+    if ($value$plusargs("fault_macro=%d", fault_macro)) begin
+      plant_fault(fault_macro, planted);
+      if (planted) $display("own_bist_tb: fault planted in macro %0d at cycle %0d", fault_macro, cycle);
+      else fail($sformatf("no fault can be planted in macro %0d", fault_macro));
+    end
+
+    // Request the run through the TAP
     tap_read(IR_BIST_START, 1, 32'h1, value);
     started = cycle;
     $display("own_bist_tb: BIST requested at cycle %0d", started);
-    polls = 0;
-    do begin
-      repeat (500) @(negedge clk);
+
+    // Follow STATUS.BIST_ACTIVE on the register port
+    do register_read(12'h002, value);
+    while (value[2] !== 1'b1 && cycle - started < 2000);
+    if (value[2] === 1'b1) begin
+      $display("own_bist_tb: BIST_ACTIVE read 1 at cycle %0d", cycle);
       tap_read(IR_BIST_STATUS, 32, 32'h0, status);
-      polls++;
-    end while (status[1] !== 1'b1 && cycle - started < 2 * LIMIT_CYCLES);
-    took = cycle - started;
-    $display("own_bist_tb: BIST_STATUS %08h read at cycle %0d, %0d cycles after the request", status, cycle, took);
+      $display("own_bist_tb: BIST_STATUS %08h during the run", status);
+      if (status[1:0] !== 2'b01) fail("running and done do not read 1 and 0 during the run");
+      do register_read(12'h002, value);
+      while (value[2] !== 1'b0 && cycle - started < 2 * LIMIT_CYCLES);
+      ended = cycle;
+      $display("own_bist_tb: BIST_ACTIVE read 0 at cycle %0d, %0d cycles after the request", ended, ended - started);
+    end else begin
+      ended = cycle;
+      fail("BIST_ACTIVE never read 1");
+    end
+    took = ended - started;
+
+    // Read the result through the TAP
+    tap_read(IR_BIST_STATUS, 32, 32'h0, status);
+    $display("own_bist_tb: BIST_STATUS %08h read at cycle %0d", status, cycle);
 
     // Judge the run and every macro
     if (status[1] !== 1'b1) fail("done never read 1");
-    if (took > LIMIT_CYCLES) fail($sformatf("done read after %0d cycles, over %0d", took, LIMIT_CYCLES));
+    if (took > LIMIT_CYCLES) fail($sformatf("the run took %0d cycles, over %0d", took, LIMIT_CYCLES));
     if (status[0] !== 1'b0) fail("running still reads 1");
     if (status[2] !== 1'b0) fail("the request was refused");
-    if (status[3] !== 1'b1) fail("all passed reads 0");
+    if (fault_macro < 0 && status[3] !== 1'b1) fail("all passed reads 0");
+    if (fault_macro >= 0 && status[3] !== 1'b0) fail("all passed reads 1 with a fault planted");
+    failing = 0;
     for (int m = 0; m < MACROS; m++) begin
       logic [31:0] signature;
       tap_read(IR_BIST_SELECT, 5, 32'(m), value);
       tap_read(IR_BIST_SIGNATURE, 32, 32'h0, signature);
-      if (status[4 + m] !== 1'b0) begin
-        fail($sformatf("macro %0d failed", m));
-        $display("own_bist_tb: macro %0d: FAIL, signature %08h", m, signature);
-      end else begin
+      if (status[4 + m] === 1'b0) begin
         $display("own_bist_tb: macro %0d: pass, signature %08h", m, signature);
+      end else begin
+        failing++;
+        $display("own_bist_tb: macro %0d: FAIL, signature %08h", m, signature);
       end
+      if (m == fault_macro && status[4 + m] !== 1'b1) fail($sformatf("macro %0d holds the fault and reads %b", m, status[4 + m]));
+      if (m != fault_macro && status[4 + m] !== 1'b0) fail($sformatf("macro %0d reads %b", m, status[4 + m]));
     end
 
-    if (errors == 0) $display("BIST PASS: %0d macros, done read %0d cycles after the request", MACROS, took);
-    else $display("BIST FAIL: %0d errors", errors);
+    if (fault_macro < 0 && errors == 0) begin
+      $display("BIST PASS: %0d macros pass, the run took %0d cycles", MACROS, took);
+    end else if (fault_macro < 0) begin
+      $display("BIST FAIL: %0d errors, %0d macros read fail", errors, failing);
+    end else if (errors == 0) begin
+      $display("BIST FAULT FOUND: macro %0d alone reads fail, %0d pass, the run took %0d cycles", fault_macro, MACROS - failing, took);
+    end else begin
+      $display("BIST FAULT MISSED: %0d errors with a fault in macro %0d, %0d macros read fail", errors, fault_macro, failing);
+    end
     $finish;
   end
 
