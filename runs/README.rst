@@ -233,3 +233,15 @@ extraction. A dash means that the stage did not produce the figure.
        GB)
      - 111,942 with the partitions (61%)
      - ``wlr_top_route_4.rst``, ``signoff_wlr_top.txt``
+   * - ch-grt-s5
+     - ``wlr_channel``
+     - global route of ch-route-4's clock tree database (variant
+       ``s5fix``) without the flow-only fanout limit
+     - +10.8
+     - 0
+     - +14.8 (505 hold buffers)
+     - 0
+     - not routed, 0 pins over 320 ps slew at SS at global route (3,724
+       on ch-route-4)
+     - 14,285 (57%) at global route
+     - ``wlr_channel_grt_s5.rst``
