@@ -257,9 +257,18 @@ module wlr_tb;
     forever #2.0 reg_clk = ~reg_clk;
   end
 
+  // Stretch one low phase of TCK when a test asks
+  // TCK is asynchronous to the other clocks, but the generators keep fixed phases. A test that races the
+  // domains moves TCK's phase this way.
   initial begin
     #0.7;
-    forever #10.0 tck = ~tck;
+    forever begin
+      #10.0 tck = ~tck;
+      if (!tck && tck_stretch_ns > 0.0) begin
+        #(tck_stretch_ns);
+        tck_stretch_ns = 0.0;
+      end
+    end
   end
 
   // Count core cycles

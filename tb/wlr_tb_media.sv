@@ -100,7 +100,10 @@ module wlr_tb_media
     read_sequence = 0;
     sending = 1'b0;
     write_open = 1'b0;
-    for (int t = 0; t < 64; t++) read_busy[t] = 1'b0;
+    for (int t = 0; t < 64; t++) begin
+      if (read_busy[t]) reads_at_line[{2'(CHANNEL), read_address[t]}]--;
+      read_busy[t] = 1'b0;
+    end
     for (int i = 0; i < COPY_SLOTS; i++) copy_used[i] = 1'b0;
     copies_active[CHANNEL] = 0;
     channel_order[CHANNEL].delete();
@@ -209,6 +212,7 @@ module wlr_tb_media
     read_is_copy[tag] = 1'b0;
     read_host_tag[tag] = -1;
     reads_outstanding++;
+    reads_at_line[{2'(CHANNEL), address}]++;
   endfunction
 
   function automatic void host_read_served(host_request_t request, logic [5:0] tag);
@@ -304,6 +308,7 @@ module wlr_tb_media
       write_host_tag = head.tag;
       write_expected = head.data;
       write_address_issued[head.tag] = cmd_addr;
+      write_issue_cycle[head.tag] = cycle;
       return;
     end
     index = match_copy_write(cmd_op, cmd_addr, cmd_data);
@@ -463,6 +468,7 @@ module wlr_tb_media
   function automatic void finish_read(logic [5:0] tag);
     read_busy[tag] = 1'b0;
     reads_outstanding--;
+    reads_at_line[{2'(CHANNEL), read_address[tag]}]--;
     for (int i = 0; i < COPY_SLOTS; i++) begin
       if (copy_used[i] && copy_tag[i] == tag) copy_returned[i] = 1'b1;
     end
@@ -515,10 +521,12 @@ module wlr_tb_media
       // Return command credits
       // A spacing leaves that many cycles without a credit after each one returned. A credit driven on edge
       // cycles_since_reset after rst_n rose is sampled by the unit on the next edge, so the first is driven one
-      // edge before command_credit_edge, the first edge at which the unit takes credits.
+      // edge before command_credit_edge, the first edge at which the unit takes credits. While credits are held,
+      // command_credit_pass still lets that many through.
       if (credit_wait > 0) begin
         credit_wait--;
-      end else if (!command_credit_hold[CHANNEL] && cycles_since_reset + 1 >= command_credit_edge) begin
+      end else if ((!command_credit_hold[CHANNEL] || command_credit_pass[CHANNEL] > 0)
+                   && cycles_since_reset + 1 >= command_credit_edge) begin
         bit returned;
         returned = 1'b0;
         if (credits_to_return > 0) begin
@@ -529,6 +537,7 @@ module wlr_tb_media
           returned = 1'b1;
         end
         if (returned) begin
+          if (command_credit_hold[CHANNEL]) command_credit_pass[CHANNEL]--;
           unit_command_credits++;
           cmd_credit <= 1'b1;
           credit_wait = command_credit_spacing[CHANNEL];
@@ -555,6 +564,7 @@ module wlr_tb_media
           rsp_beat <= 1'b0;
           rsp_data <= read_line[tag][255:0];
           rsp_error <= read_error_beats[tag][0];
+          if (read_host_tag[tag] >= 0) read_return_cycle[read_host_tag[tag]] = cycle;
           response_credits--;
           sending = 1'b1;
           sending_tag = 6'(tag);

@@ -255,6 +255,7 @@ package wlr_tb_pkg;
   logic clk = 1'b0;
   logic reg_clk = 1'b0;
   logic tck = 1'b0;
+  real tck_stretch_ns = 0.0;
   logic rst_n = 1'b0;
   logic reg_rst_n = 1'b0;
   logic trst_n = 1'b0;
@@ -562,6 +563,8 @@ package wlr_tb_pkg;
   logic [511:0] read_data [256];
   bit write_issued [256];
   logic [27:0] write_address_issued [256];
+  longint write_issue_cycle [256];
+  longint read_return_cycle [256];
 
   // Host requests and their outcomes
   typedef struct packed {
@@ -624,12 +627,14 @@ package wlr_tb_pkg;
   // Media test controls
   int command_credits [CHANNELS] = '{default: 16};
   bit command_credit_hold [CHANNELS] = '{default: 1'b0};
+  int command_credit_pass [CHANNELS] = '{default: 0};
   int read_latency_min [CHANNELS] = '{default: 3};
   int read_latency_max [CHANNELS] = '{default: 12};
   bit read_hold_valid [CHANNELS] = '{default: 1'b0};
   bit read_hold_all [CHANNELS] = '{default: 1'b0};
   logic [27:0] read_hold_address [CHANNELS];
   bit read_hold_line [bit [29:0]];
+  int reads_at_line [bit [29:0]];
   int command_credit_spacing [CHANNELS] = '{default: 0};
   int command_credit_edge = COMMAND_CREDIT_EDGE;
   bit error_inject_valid [CHANNELS] = '{default: 1'b0};
@@ -1387,6 +1392,71 @@ package wlr_tb_pkg;
       end
     endtask
 
+    // Compare the channels
+    // The four partitions are one design behind a top that treats them alike, so with nothing else in flight
+    // every channel must pass a read's beats to the host, and let go of a write held on a move, in the same
+    // number of cycles. A fault in one partition's response path or entry release then shows as one channel
+    // that differs. The held write cannot issue sooner than 11 cycles after the copy's last write beat, because
+    // the entry lives 5 more advancing cycles and the write is then mapped again from edge 4, 6 edges before its
+    // command.
+    task latency_channels_alike();
+      longint response [CHANNELS][2];
+      longint replay [CHANNELS];
+      note("latency: read response and release of a held write in every channel");
+      disable_unit();
+      wait_idle("channels alike");
+      set_gap_interval(4);
+      enable_unit();
+
+      // Time a read's beats from the media to the host
+      for (int round = 0; round < 2; round++) begin
+        for (int c = 0; c < CHANNELS; c++) begin
+          int id;
+          id = read_line(region_line(c, random_range(0, REGIONS - 1)));
+          wait_done(id, "response time");
+          response[c][round] = result_finished[id] - read_return_cycle[result_tag[id]];
+          drain("response time");
+          cycles(10);
+        end
+      end
+
+      // Time a held write from the commit of its line's move
+      for (int c = 0; c < CHANNELS; c++) begin
+        logic [27:0] line;
+        int region;
+        int id;
+        region = random_range(0, REGIONS - 1);
+        line = host_at_slot(c, move_source(c, region));
+        read_hold_address[c] = translate_slot(c, move_source(c, region));
+        read_hold_valid[c] = 1'b1;
+        start_move(c, region, line);
+        id = write_line(line);
+        cycles(40);
+        if (request_done(id)) fail($sformatf("channels alike: write to a line under its move was not held, ch%0d", c));
+        read_hold_valid[c] = 1'b0;
+        wait_done(id, "held write");
+        replay[c] = write_issue_cycle[result_tag[id]] - commit_cycle[c];
+        drain("held write");
+        cycles(10);
+      end
+
+      for (int c = 0; c < CHANNELS; c++) begin
+        note($sformatf("latency: ch%0d read beats to host %0d and %0d cycles, held write issued %0d cycles after the commit",
+                       c, response[c][0], response[c][1], replay[c]));
+        for (int round = 0; round < 2; round++) begin
+          if (response[c][round] != response[0][0]) begin
+            fail($sformatf("latency: ch%0d passes read beats to the host in %0d cycles, ch0 in %0d", c,
+                           response[c][round], response[0][0]));
+          end
+        end
+        if (replay[c] != replay[0]) begin
+          fail($sformatf("latency: ch%0d issues a held write %0d cycles after the commit, ch0 after %0d", c, replay[c],
+                         replay[0]));
+        end
+        if (replay[c] < 11) fail($sformatf("latency: ch%0d issued a held write %0d cycles after the commit", c, replay[c]));
+      end
+    endtask
+
     task test_latency();
       int worst = 0;
 
@@ -1414,6 +1484,7 @@ package wlr_tb_pkg;
       $display("FIGURE request_to_command_cycles %0d", worst);
       if (worst > 14) fail($sformatf("latency %0d cycles exceeds the bound of 14", worst));
       if (worst < 3) fail($sformatf("latency %0d cycles is below the three port stages", worst));
+      latency_channels_alike();
       check_quiet("latency");
     endtask
 
@@ -1476,6 +1547,21 @@ package wlr_tb_pkg;
       if (reads_in_flight[1] != 60) fail($sformatf("mixed: %0d reads outstanding on ch1, expected 60", reads_in_flight[1]));
       read_hold_all[1] = 1'b0;
       drain("mixed reads outstanding");
+
+      // Use every read tag of one channel
+      // With 72 reads sent and none answered, exactly 64 must reach the media and the other 8 wait for a tag.
+      // The media model fails a read beyond 64 or one that reuses an outstanding tag.
+      note($sformatf("mixed: %0d reads held by the media on ch0, more than its read tags", MAX_READS + 8));
+      read_hold_all[0] = 1'b1;
+      for (int i = 0; i < MAX_READS + 8; i++) void'(read_line(region_line(0, random_range(0, REGIONS - 1))));
+      while (host_queue.size() > 0 || host_offering) cycles(1);
+      cycles(100);
+      if (reads_in_flight[0] != MAX_READS || channel_order[0].size() != 8) begin
+        fail($sformatf("mixed: %0d reads outstanding on ch0 and %0d waiting, expected %0d and 8", reads_in_flight[0],
+                       channel_order[0].size(), MAX_READS));
+      end
+      read_hold_all[0] = 1'b0;
+      drain("all read tags");
 
       note("mixed: new keys and interval");
       disable_unit();
@@ -1923,6 +2009,260 @@ package wlr_tb_pkg;
       drain("held moves");
     endtask
 
+    // Copies in every in-flight entry
+
+    // Wait until a channel has issued every request sent to it
+    task wait_issued(input int channel, input string what, input int limit = 2000);
+      int waited = 0;
+      while (host_queue.size() > 0 || host_offering || channel_order[channel].size() != 0) begin
+        cycles(1);
+        waited++;
+        if (waited > limit) begin
+          fail($sformatf("%s: ch%0d left %0d requests unissued", what, channel, channel_order[channel].size()));
+          return;
+        end
+      end
+    endtask
+
+    // Wait until the media holds a read of a line
+    task wait_read_at(input logic [29:0] key, input string what);
+      int waited = 0;
+      while (!reads_at_line.exists(key) || reads_at_line[key] == 0) begin
+        cycles(1);
+        waited++;
+        if (waited > 1000) begin
+          fail($sformatf("%s: no read of %07h on ch%0d", what, key[27:0], key[29:28]));
+          return;
+        end
+      end
+    endtask
+
+    // Use up the command credits that the unit holds
+    // The media then holds every credit back, and the test hands them out through command_credit_pass.
+    task credits_to_zero(input int channel, input string what);
+      int held;
+      command_credit_hold[channel] = 1'b1;
+      command_credit_pass[channel] = 0;
+      cycles(4);
+      held = held_command_credits[channel];
+      for (int i = 0; i < held; i++) void'(read_line(region_line(channel, random_range(0, REGIONS - 1))));
+      wait_issued(channel, what);
+      if (held_command_credits[channel] != 0) begin
+        fail($sformatf("%s: ch%0d kept %0d command credits after using %0d", what, channel,
+                       held_command_credits[channel], held));
+      end
+    endtask
+
+    // Write a region up to its next move
+    // While credits are held, the writes are handed exactly the credits that they need, and extra more for the copy.
+    task ladder_trigger(input int channel, input int region, input logic [27:0] avoid, input int extra, input string what);
+      int interval = effective_interval(gap_interval);
+      int writes = (interval - 1 - region_count[channel][region] + interval) % interval + 1;
+      if (command_credit_hold[channel]) command_credit_pass[channel] += 2 * writes + extra;
+      for (int i = 0; i < writes; i++) begin
+        logic [27:0] address;
+        do address = region_line(channel, region);
+        while (address == avoid);
+        void'(write_line(address));
+      end
+      wait_issued(channel, what);
+    endtask
+
+    // Stand the pipeline behind a write without a credit
+    // The write at the head waits at edge 9 and the fillers behind it, so the write to the copied line waits in
+    // the mapping stages with the mapping from before the commit.
+    task ladder_stall(input int channel, input int region, input logic [27:0] line, input int fillers,
+                      output int head_id, output int write_id, input string what);
+      logic [27:0] address;
+      for (int i = 0; i <= fillers; i++) begin
+        int id;
+        do address = region_line(channel, region);
+        while (address == line);
+        id = write_line(address);
+        if (i == 0) head_id = id;
+      end
+      write_id = host_push(1'b1, line, fresh_line(line));
+      do address = region_line(channel, region);
+      while (address == line);
+      void'(write_line(address));
+      while (host_queue.size() > 0 || host_offering) cycles(1);
+      cycles(30);
+      if (request_done(head_id) || channel_order[channel].size() != fillers + 3) begin
+        fail($sformatf("%s: ch%0d issued %0d of %0d writes with no command credit", what, channel,
+                       fillers + 3 - channel_order[channel].size(), fillers + 3));
+      end
+    endtask
+
+    // Commit a copy while the pipeline stands
+    // Its source beats are let through and two credits handed out, which the copy's write beats must take ahead
+    // of the waiting host write. Credits then stay held for twice the entry's five advances in cycles, so an entry
+    // released by cycles and not by advances lets the waiting write through with the old mapping.
+    task ladder_commit(input int channel, input int region, input bit retirement, input logic [29:0] key,
+                       input int head_id, input int write_id, input int waiting, input string what);
+      int done_before;
+      int waited = 0;
+      done_before = retirement ? retirements_done[channel] : moves_done[channel][region];
+      read_hold_line.delete(key);
+      cycles(30);
+      command_credit_pass[channel] = 2;
+      while ((retirement ? retirements_done[channel] : moves_done[channel][region]) == done_before && waited < 300) begin
+        cycles(1);
+        waited++;
+      end
+      if (waited >= 300) fail($sformatf("%s: copy on ch%0d did not finish on two credits", what, channel));
+      cycles(10);
+      if (request_done(head_id) || channel_order[channel].size() != waiting) begin
+        fail($sformatf("%s: a host write on ch%0d took a credit ahead of the copy's beats", what, channel));
+      end
+      command_credit_hold[channel] = 1'b0;
+      wait_done(write_id, what);
+      wait_issued(channel, what);
+    endtask
+
+    // Run one move through the stall and commit
+    task ladder_move(input int channel, input int region, input int fillers, ref logic [27:0] lines [$]);
+      logic [27:0] line;
+      logic [29:0] key;
+      int head_id;
+      int write_id;
+      string what;
+      what = $sformatf("ladder move of region %0d", region);
+      line = host_at_slot(channel, move_source(channel, region));
+      key = {2'(channel), translate_slot(channel, move_source(channel, region))};
+      lines.push_back(line);
+      read_hold_line[key] = 1'b1;
+      ladder_trigger(channel, region, line, 1, what);
+      wait_read_at(key, what);
+      ladder_stall(channel, region, line, fillers, head_id, write_id, what);
+      ladder_commit(channel, region, 1'b0, key, head_id, write_id, fillers + 3, what);
+    endtask
+
+    // Start a region's next move and keep its source read
+    task ladder_hold(input int channel, input int region, ref logic [29:0] keys [$], ref logic [27:0] lines [$]);
+      logic [27:0] line;
+      logic [29:0] key;
+      line = host_at_slot(channel, move_source(channel, region));
+      key = {2'(channel), translate_slot(channel, move_source(channel, region))};
+      lines.push_back(line);
+      keys.push_back(key);
+      read_hold_line[key] = 1'b1;
+      ladder_trigger(channel, region, line, 0, "ladder hold");
+      wait_read_at(key, "ladder hold");
+    endtask
+
+    // Fill the in-flight table of one channel
+    // Moves of regions 0 to 6 take entries 0 to 6 in turn, each committing while the pipeline stands behind a
+    // write with no command credit and then held again, so that the next copy takes the next entry. A
+    // retirement takes entry 7 the same way. With a second retirement held in entry 7, the move of region 7,
+    // whose source slot is retired, takes entry 8 and is translated, but gets no credit to read. Entry 7 is
+    // then released and taken by a third retirement, whose lookup comes after entry 8's, before entry 8
+    // reads the spare line. Eight regions allow one move each and a partition one retirement, so entries 9
+    // to 15 stay free.
+    task copies_every_entry(input int channel);
+      localparam int MOVE_REGIONS = REGIONS - 1;
+      logic [29:0] keys [$];
+      logic [27:0] lines [$];
+      logic [26:0] retired;
+      logic [26:0] first_slot;
+      logic [26:0] second_slot;
+      logic [26:0] third_slot;
+      logic [27:0] line;
+      logic [29:0] key;
+      logic [29:0] spare_key;
+      int head_id;
+      int write_id;
+      int done_before;
+      int waited;
+
+      note($sformatf("copies: every in-flight entry, moves and retirements committing in a stall, ch%0d", channel));
+      disable_unit();
+      wait_idle("every entry");
+      set_gap_interval(8);
+      for (int r = 0; r < REGIONS; r++) begin
+        ind_write(TARGET_COUNT, channel, r, 32'd0);
+        region_count[channel][r] = 0;
+      end
+      enable_unit();
+
+      // Retire the source slot of region 7's next move
+      retired = move_source(channel, MOVE_REGIONS);
+      void'(write_line(host_at_slot(channel, retired)));
+      drain("every entry");
+      dead_queue[channel].push_back(slot_media(retired));
+      wait_retired(channel, "every entry");
+      drain("every entry");
+
+      // Fill entries 0 to 6 with moves
+      for (int r = 0; r < MOVE_REGIONS; r++) begin
+        credits_to_zero(channel, "every entry");
+        ladder_move(channel, r, 1 + r % 4, lines);
+        ladder_hold(channel, r, keys, lines);
+      end
+
+      // Put a retirement in entry 7
+      credits_to_zero(channel, "every entry");
+      first_slot = slot_address(MOVE_REGIONS, random32() % LINES);
+      line = host_at_slot(channel, first_slot);
+      key = {2'(channel), slot_media(first_slot)};
+      lines.push_back(line);
+      read_hold_line[key] = 1'b1;
+      command_credit_pass[channel] = 1;
+      dead_queue[channel].push_back(slot_media(first_slot));
+      wait_read_at(key, "ladder retirement");
+      ladder_stall(channel, MOVE_REGIONS, line, 2, head_id, write_id, "ladder retirement");
+      ladder_commit(channel, MOVE_REGIONS, 1'b1, key, head_id, write_id, 5, "ladder retirement");
+
+      // Hold a second retirement in entry 7 and queue a third
+      second_slot = slot_address(MOVE_REGIONS - 1, random32() % LINES);
+      third_slot = slot_address(MOVE_REGIONS - 2, random32() % LINES);
+      lines.push_back(host_at_slot(channel, second_slot));
+      lines.push_back(host_at_slot(channel, third_slot));
+      keys.push_back({2'(channel), slot_media(third_slot)});
+      read_hold_line[{2'(channel), slot_media(second_slot)}] = 1'b1;
+      read_hold_line[{2'(channel), slot_media(third_slot)}] = 1'b1;
+      dead_queue[channel].push_back(slot_media(second_slot));
+      wait_read_at({2'(channel), slot_media(second_slot)}, "second retirement");
+      dead_queue[channel].push_back(slot_media(third_slot));
+      cycles(40);
+
+      // Give entry 8 to region 7's move, translated but without a credit to read
+      credits_to_zero(channel, "every entry");
+      line = host_at_slot(channel, move_source(channel, MOVE_REGIONS));
+      spare_key = {2'(channel), translate_slot(channel, move_source(channel, MOVE_REGIONS))};
+      if (spare_key[27:26] != AREA_SPARE) fail("every entry: region 7's move source is not retired");
+      lines.push_back(line);
+      read_hold_line[spare_key] = 1'b1;
+      ladder_trigger(channel, MOVE_REGIONS, line, 0, "entry 8");
+      cycles(60);
+
+      // Turn entry 7 over to the third retirement
+      done_before = retirements_done[channel];
+      read_hold_line.delete({2'(channel), slot_media(second_slot)});
+      cycles(40);
+      command_credit_pass[channel] = 2;
+      waited = 0;
+      while (retirements_done[channel] == done_before && waited < 300) begin
+        cycles(1);
+        waited++;
+      end
+      if (waited >= 300) fail("every entry: second retirement did not finish on two credits");
+      cycles(300);
+      command_credit_pass[channel] = 2;
+      wait_read_at({2'(channel), slot_media(third_slot)}, "third retirement");
+      wait_read_at(spare_key, "entry 8");
+
+      // Commit entry 8 in a stall
+      ladder_stall(channel, MOVE_REGIONS, line, 3, head_id, write_id, "entry 8");
+      ladder_commit(channel, MOVE_REGIONS, 1'b0, spare_key, head_id, write_id, 6, "entry 8");
+
+      // Let everything finish and read the copied lines
+      foreach (keys[i]) read_hold_line.delete(keys[i]);
+      command_credit_hold[channel] = 1'b0;
+      drain("every entry");
+      foreach (lines[i]) void'(read_line(lines[i]));
+      drain("every entry");
+    endtask
+
     task test_copies();
       logic [27:0] line_a;
       logic [27:0] line_b;
@@ -2068,6 +2408,7 @@ package wlr_tb_pkg;
       if (!result_error[id]) fail("read of a line retired with an error returned no error");
 
       copies_held_moves(1);
+      copies_every_entry(0);
 
       check_quiet("copies");
       check_log("copies");
@@ -2487,6 +2828,91 @@ package wlr_tb_pkg;
 
     // Registers
 
+    // Race an idle-only write with a BIST start
+    // The TAP asks for a run while a write of GAP_INTERVAL, or of a region's start through IND_DATA, is on its
+    // way. The run is accepted, since the unit is idle, and the write is either done before the run or refused
+    // after it starts, so the state changes exactly when ERROR.REFUSED stays clear. A core reset then ends the run.
+    task race_trial(input int target, input int offset, output bit changed);
+      logic [31:0] old_value;
+      logic [31:0] new_value;
+      logic [31:0] value;
+      logic [31:0] error;
+      logic [31:0] status;
+      logic [31:0] mask;
+      string what;
+      what = $sformatf("%s written %0d ns into a BIST request", (target == 0) ? "GAP_INTERVAL" : "region start", offset);
+      mask = (target == 0) ? 32'hFFFF : START_MASK;
+      if (target == 0) begin
+        old_value = 32'(gap_interval);
+        new_value = 32'(random_range(200, 60000));
+      end else begin
+        int region = random_range(0, REGIONS - 1);
+        write_register(REG_IND_SELECT, ind_address(TARGET_START, 0, region));
+        old_value = 32'(region_start[0][region]);
+        new_value = 32'(OFFSET_BITS'(random32()));
+      end
+
+      // Start both from a falling edge of TCK
+      @(negedge tck);
+      fork
+        bist_request();
+        begin
+          #(offset * 1ns);
+          write_register(target == 0 ? REG_GAP_INTERVAL : REG_IND_DATA, new_value);
+        end
+      join
+
+      // Check that the write was done or refused, not both or neither
+      read_register(REG_STATUS, status);
+      read_register(target == 0 ? REG_GAP_INTERVAL : REG_IND_DATA, value);
+      read_register(REG_ERROR, error);
+      if (!status[STATUS_BIST_ACTIVE]) fail($sformatf("%s: the BIST run was not accepted", what));
+      changed = (value & mask) == (new_value & mask);
+      if (!changed && (value & mask) != (old_value & mask)) begin
+        fail($sformatf("%s: reads %0h, neither the old %0h nor the new %0h", what, value & mask, old_value, new_value));
+      end
+      if (changed == error[ERROR_REFUSED]) begin
+        fail($sformatf("%s: the write %s and ERROR reads %02h", what, changed ? "took effect" : "changed nothing",
+                       error[5:0]));
+      end
+      if ((error[5:0] & ~6'(1 << ERROR_REFUSED)) != 0) fail($sformatf("%s: ERROR reads %02h", what, error[5:0]));
+      core_reset(16);
+      wait_init();
+    endtask
+
+    // Sweep the write across the start of the run
+    // Offsets 4 ns apart, one reg_clk cycle, find the first write that is refused. The last offset before it is
+    // then tried with the TAP's phase moved 1, 2 and 3 ns, which puts the write in each clk cycle between the two.
+    task registers_race_bist(input int first_offset, input int last_offset);
+      note("registers: idle-only writes racing a BIST start");
+      for (int target = 0; target < 2; target++) begin
+        int refused_at = -1;
+        int done_count = 0;
+        int refused_count = 0;
+        for (int offset = first_offset; offset <= last_offset; offset += 4) begin
+          bit changed;
+          race_trial(target, offset, changed);
+          if (changed) done_count++;
+          else refused_count++;
+          if (!changed && refused_at < 0) refused_at = offset;
+        end
+        if (done_count == 0 || refused_at < 0) begin
+          fail($sformatf("registers: %0d writes done and %0d refused, so the sweep missed the BIST start",
+                         done_count, refused_count));
+        end else begin
+          for (int phase = 1; phase < 4; phase++) begin
+            bit changed;
+            tck_stretch_ns = 1.0;
+            race_trial(target, refused_at - 4, changed);
+            if (changed) done_count++;
+            else refused_count++;
+          end
+        end
+        note($sformatf("registers: %s written %0d times before the run and refused %0d times, first refused at %0d ns",
+                       (target == 0) ? "GAP_INTERVAL" : "region start", done_count, refused_count, refused_at));
+      end
+    endtask
+
     task test_registers();
       logic [11:0] unlisted [10] = '{12'h005, 12'h007, 12'h00B, 12'h00F, 12'h013, 12'h01F, 12'h022, 12'h100,
                                     12'h800, 12'hFFF};
@@ -2699,6 +3125,7 @@ package wlr_tb_pkg;
       end
       disable_unit();
       check_quiet("registers");
+      registers_race_bist(296, 352);
     endtask
 
     // Memory BIST
