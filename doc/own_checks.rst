@@ -55,6 +55,27 @@ not passed sign-off yet.
      - ``build/own``, where every check writes its logs
    * - ``OWN_THREADS``
      - 3, for Verilator
+   * - ``OWN_BIST_FAULTS``
+     - 13, the macros that get a planted fault, one run each (``all`` for
+       every macro)
+   * - ``OWN_SIMS``
+     - ``build/own_sims/latest``, where ``own_netlist_sims`` keeps its
+       copies and logs
+
+The hand-off needs the three netlist simulations (BIST, scan shift and the
+four-state check) to pass on the final netlists. ``own_netlist_sims`` copies
+both netlists and both chain descriptions into ``$(OWN_SIMS)/inputs`` with
+their checksums, so that a flow run that writes its results meanwhile cannot
+change them, and then runs ``own_netlist_bist``, ``own_scan_shift`` and
+``own_xcheck`` on the copies. It goes on after a failure and fails at the
+end if any of them failed. To repeat the runs on a new top, you name its
+files and a folder:
+
+.. code-block:: sh
+
+   make own_netlist_sims OWN_SIMS=build/own_sims/top-route-5 \
+     OWN_TOP_NETLIST=build/wlr_top/results/asap7/wlr_top/base/6_final.v \
+     OWN_TOP_CHAINS=build/wlr_top/results/asap7/wlr_top/base/scan_chains_cts.txt
 
 The simulations take their cell models from the kit's typical Liberty of all
 three threshold flavours, which Yosys converts to Verilog. Liberty leaves out
@@ -86,8 +107,10 @@ The checks
      - None unknown
      - ``xcheck/``
    * - ``own_netlist_bist``
-     - Memory BIST started and read back through the TAP
-     - All 27 macros pass within 50,000 ``clk`` cycles
+     - Memory BIST started and read back through the TAP, then again with
+       a stuck bit planted in one macro
+     - All 27 macros pass within 50,000 ``clk`` cycles, and the planted
+       fault reads back as its macro's fail bit alone
      - ``bist/``
    * - ``own_levels``
      - SLVT share, partition utilization, chain count and balance, clock
@@ -176,8 +199,10 @@ the 100 MHz shift clock with ``test_mode`` and ``scan_en`` high and the resets
 inactive, for the longest chain's length plus 256 cycles. ``clk`` and
 ``reg_clk`` are pulsed together, and ``scan_out`` is sampled late in the low
 phase of the clock. Each chain must give out each bit exactly as many cycles
-later as it has flops, inverted when it holds an odd number of inverting
-stages. A lockup latch at the end of a chain holds its bit through the high
+later as its chain description counts flops, inverted when the traced chain
+holds an odd number of inverting stages. The expected delay comes from the
+description and not from the trace, so that the simulation alone fails a
+description that miscounts a chain. A lockup latch at the end of a chain holds its bit through the high
 phase and adds no cycle. For a failing chain, the script prints the delay and
 polarity at which the output does match the input, if any.
 
@@ -222,16 +247,54 @@ alone.
 Netlist BIST
 ~~~~~~~~~~~~
 
-``own_netlist_bist.py`` counts the 27 SRAM macros in the linked netlist and
-simulates it in Verilator with ``own_bist_tb.sv``. After the resets and
-initialization it reads ``STATUS`` through the register port until the unit
-is idle, reads ``IDCODE``, requests a run with ``BIST_START`` and reads
-``BIST_STATUS`` every 500 cycles. The run passes when ``done`` reads 1 within
-50,000 ``clk`` cycles of the Update-DR of the request, with ``running`` and
-``refused`` at 0, ``all passed`` at 1 and none of the 27 fail bits set. The
-script then reads each macro's signature through ``BIST_SELECT`` and
-``BIST_SIGNATURE`` and prints it with the macro's verdict. The cycle count
-includes up to one polling interval of about 1,500 cycles.
+``own_netlist_bist.py`` counts the 27 SRAM macros in the linked netlist,
+numbers them from their instance names as the interface does, and simulates
+the netlist in Verilator with ``own_bist_tb.sv``. After the resets and
+initialization the testbench reads ``STATUS`` through the register port until
+the unit is idle, reads ``IDCODE`` and requests a run with ``BIST_START``. It
+then reads ``STATUS`` until ``BIST_ACTIVE`` is 1, reads ``BIST_STATUS`` once
+through the TAP, where ``running`` must read 1 and ``done`` 0, and reads
+``STATUS`` again until ``BIST_ACTIVE`` is 0. The controller clears
+``BIST_ACTIVE`` in the cycle in which it sets ``done``, after the SRAMs are
+initialized again, so the run's length is counted from the end of the TAP
+shift that requests it to the first ``STATUS`` read with ``BIST_ACTIVE`` at
+0. That end comes one TCK cycle (20 ``clk`` cycles) after Update-DR, and a
+register read takes at most about 30 cycles, so the figure is within about
+30 cycles of the true length.
+
+The run passes when that length is at most 50,000 ``clk`` cycles and
+``BIST_STATUS``, read through the TAP afterwards, shows ``done`` at 1,
+``running`` and ``refused`` at 0, ``all passed`` at 1 and none of the 27 fail
+bits set. The testbench then reads each macro's signature through
+``BIST_SELECT`` and ``BIST_SIGNATURE``, and the script prints it with the
+macro's number, instance and verdict.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro number
+     - Instance
+   * - ``6N+k``, ``k`` 0 and 1
+     - ``u_channelN/u_move_engine.g_buffer[k].u_buffer.u_macro``
+   * - ``6N+2+k``, ``k`` 0 to 3
+     - ``u_channelN/u_spare_table.g_bank[k].u_bank.u_macro``
+   * - ``24+k``, ``k`` 0 and 1
+     - ``u_spare_pool.g_sram[k].u_sram.u_macro``
+   * - 26
+     - ``u_retirement_log.u_sram.u_macro``
+
+For each macro number given with ``--fault-macro`` the same build runs once
+more with ``+fault_macro=N``. The testbench then forces the net on
+``rd_out[5]`` of that macro alone to 1, just before it requests the run, so
+the stuck bit sits in the read path of one instance and the overwrite models
+in ``sim/models`` stay as they are. Such a run passes when the macro's fail
+bit alone reads 1, ``all passed`` reads 0, the run ends within the limit,
+and the macro's signature alone differs from the fault-free run's.
+``--fault-bit`` and ``--fault-value`` choose another bit or value. The script
+writes the forces of all 27 macros into ``own_bist_fault.svh`` in its output
+folder, and the fault-free run uses the same build with no force applied.
+It cannot run when a macro's name does not fit the numbering, or when the
+chosen bit is tied or drives nothing.
 
 Level targets
 ~~~~~~~~~~~~~
@@ -306,8 +369,11 @@ Limits of the checks
   shift timing, which ``signoff`` judges in the ``shift`` mode.
 - The four-state check covers one reset sequence and a short run of traffic
   with no media responses and no dead-line reports.
-- The BIST run starts from one reset, and the signatures are printed but not
-  compared with expected values.
+- The BIST run starts from one reset. The signatures are compared only
+  between the fault-free and the planted-fault runs, never with expected
+  values worked out apart from the design.
+- A planted fault holds a read data bit of the macro. A fault inside the
+  array, such as a coupling fault, is not planted.
 - Flat timing uses the platform's single set of parasitics as each level
   wrote them, with no coupling across the boundary.
 - The clock bar across levels is the project's reading of sign-off's port
