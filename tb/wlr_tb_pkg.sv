@@ -1412,6 +1412,7 @@ package wlr_tb_pkg;
       for (int round = 0; round < 2; round++) begin
         for (int c = 0; c < CHANNELS; c++) begin
           int id;
+          if (errors != 0) return;
           id = read_line(region_line(c, random_range(0, REGIONS - 1)));
           wait_done(id, "response time");
           response[c][round] = result_finished[id] - read_return_cycle[result_tag[id]];
@@ -1425,6 +1426,7 @@ package wlr_tb_pkg;
         logic [27:0] line;
         int region;
         int id;
+        if (errors != 0) return;
         region = random_range(0, REGIONS - 1);
         line = host_at_slot(c, move_source(c, region));
         read_hold_address[c] = translate_slot(c, move_source(c, region));
@@ -2193,13 +2195,16 @@ package wlr_tb_pkg;
       drain("every entry");
 
       // Fill entries 0 to 6 with moves
+      // A failed step stops the case, since every later step waits on it.
       for (int r = 0; r < MOVE_REGIONS; r++) begin
+        if (errors != 0) return;
         credits_to_zero(channel, "every entry");
         ladder_move(channel, r, 1 + r % 4, lines);
         ladder_hold(channel, r, keys, lines);
       end
 
       // Put a retirement in entry 7
+      if (errors != 0) return;
       credits_to_zero(channel, "every entry");
       first_slot = slot_address(MOVE_REGIONS, random32() % LINES);
       line = host_at_slot(channel, first_slot);
@@ -2226,6 +2231,7 @@ package wlr_tb_pkg;
       cycles(40);
 
       // Give entry 8 to region 7's move, translated but without a credit to read
+      if (errors != 0) return;
       credits_to_zero(channel, "every entry");
       line = host_at_slot(channel, move_source(channel, MOVE_REGIONS));
       spare_key = {2'(channel), translate_slot(channel, move_source(channel, MOVE_REGIONS))};
@@ -2252,6 +2258,7 @@ package wlr_tb_pkg;
       wait_read_at(spare_key, "entry 8");
 
       // Commit entry 8 in a stall
+      if (errors != 0) return;
       ladder_stall(channel, MOVE_REGIONS, line, 3, head_id, write_id, "entry 8");
       ladder_commit(channel, MOVE_REGIONS, 1'b0, spare_key, head_id, write_id, 6, "entry 8");
 
@@ -2891,6 +2898,7 @@ package wlr_tb_pkg;
         int refused_count = 0;
         for (int offset = first_offset; offset <= last_offset; offset += 4) begin
           bit changed;
+          if (errors != 0) return;
           race_trial(target, offset, changed);
           if (changed) done_count++;
           else refused_count++;
