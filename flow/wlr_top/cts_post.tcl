@@ -4,8 +4,11 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
 # Hang the SRAMs on the register tree
-# Each SRAM's clock pin joins the leaf net of the register tree whose buffer
-# is nearest, so the SRAM is clocked with the flops around it.
+# Each SRAM's clock pin gets a buffer of its own beside the register tree's
+# nearest leaf buffer, on that buffer's input, so the SRAM is clocked with
+# the flops around it. Its pin loads a net with 25 fF, as much as 50 flops,
+# and hung straight on a leaf net in the fourth routed top it slowed every
+# register there.
 set leaves {}
 foreach net [$block getNets] {
   if {![string match *clk_regs [$net getName]]} continue
@@ -25,6 +28,7 @@ foreach net [$block getNets] {
 if {[llength $leaves] == 0} {
   error "cts_post.tcl: no leaf net of the register tree found"
 }
+set sram_buffers 0
 foreach name $::wlr_sram_clock_pins {
   set iterm [$block findITerm $name]
   set box [$iterm getBBox]
@@ -39,10 +43,28 @@ foreach name $::wlr_sram_clock_pins {
       set best_distance $distance
     }
   }
-  $iterm connect $best
-  puts [format "CTS: %s on %s, %.1f um from its buffer" $name [$best getName] \
+  set leaf_driver ""
+  foreach pin [$best getITerms] {
+    if {[$pin isOutputSignal]} {
+      set leaf_driver [$pin getInst]
+    }
+  }
+  incr sram_buffers
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]] \
+    "clkbuf_sram_$sram_buffers"]
+  set net [odb::dbNet_create $block "clkbuf_sram_net_$sram_buffers"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$leaf_driver findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  $buffer setLocation {*}[$leaf_driver getLocation]
+  $buffer setPlacementStatus PLACED
+  puts [format "CTS: %s beside %s, %.1f um from its buffer" $name [$best getName] \
     [expr {$best_distance / double($dbu)}]]
 }
+
+# Move far registers to a near leaf
+source $::env(WLR_TOP_FLOW)/clock_sinks.tcl
 
 # Move far leaf buffers to their registers
 # The tck tree (about 200 registers over the band) came out with its last
@@ -161,6 +183,124 @@ dict for {gate values} $arrivals {
     $gate $start $mean $target [expr {$count - 1}]]
 }
 puts "CTS: $added buffers ahead of early clock gates"
+if {$added > 0} {
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# Delay the partitions that came out early
+# A partition's registers sit at its clk pin's arrival plus its own tree,
+# which its view gives as the earliest and latest register. The tree
+# builder balances the pins at the slow corner against the view's latest
+# register, and on the fifth top's tree the partitions' mean registers came
+# out 36 to 71 ps ahead of the top's at slow and 28 ps ahead to 14 ps behind
+# at fast, which the media input budgets count from. A clock buffer goes in
+# ahead of a partition's clk pin, one at a time, while the mean of its offsets
+# at the two corners is more than 15 ps early.
+source $::env(WLR_TOP_FLOW)/clock_report.tcl
+proc partition_offset {name means} {
+  sta::worst_slack_cmd max
+  set times [::clock_arrival::at_vertex [lindex [[get_pins $name/clk] vertices] 0] rise]
+  set offsets {}
+  foreach corner {slow fast} {
+    lassign [view_insertion $corner] low high
+    lappend offsets [expr {1e12 * [dict get $times clk $corner] + ($low + $high) / 2.0 - [dict get $means clk $corner]}]
+  }
+  return $offsets
+}
+set added 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "wlr_channel"} continue
+  set name [$inst getName]
+  set start [partition_offset $name $means]
+  set offsets $start
+  lassign [[$inst findITerm clk] getAvgXY] found x y
+  set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 3.0}]]
+  for {set count 0} {$count < 4 && [tcl::mathop::+ {*}$offsets] / 2.0 < -15.0} {incr count} {
+    incr added
+    insert_buffer -buffer_cell $tree_buffer -load_pins [get_pins $name/clk] -location $location \
+      -buffer_name "partition_clock_delay_$added" -net_name "partition_clock_delay_net_$added"
+    estimate_parasitics -placement
+    set offsets [partition_offset $name $means]
+  }
+  puts [format "CTS: %s registers %+.1f ps at slow and %+.1f ps at fast from the top's, %+.1f and %+.1f after %d buffers" \
+    $name {*}$start {*}$offsets $count]
+}
+puts "CTS: $added buffers ahead of early partitions"
+if {$added > 0} {
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# Delay the early leaves
+# On the fifth top's tree the clk registers spread 124 ps at slow, from 51
+# ps ahead of their mean to 73 ps behind it, and 4,592 endpoints missed hold
+# before repair, most of them scan inputs fed from an early leaf. Each leaf
+# buffer whose registers sit on average more than 25 ps ahead of the mean at
+# slow and fast gets one clock buffer ahead of it for every further 25 ps,
+# at most two, placed beside it. A net that also feeds a buffer or a
+# partition is a branch and keeps its timing.
+set leaf_sums {}
+set corner_sums {slow 0.0 fast 0.0}
+set count 0
+dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  incr count
+  dict for {corner seconds} $corners {
+    dict set corner_sums $corner [expr {[dict get $corner_sums $corner] + 1e12 * $seconds}]
+  }
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+  set branch 0
+  foreach iterm [$net getITerms] {
+    set load [$iterm getInst]
+    set load_master [$load getMaster]
+    if {[$iterm isInputSignal] && ![string match clkload* [$load getName]] &&
+        ([$load_master isBlock] || ![$load_master isSequential] || [string match ICG* [$load_master getName]])} {
+      set branch 1
+    }
+  }
+  if {$branch} continue
+  dict lappend leaf_sums [$driver getName] [list [expr {1e12 * [dict get $corners slow]}] [expr {1e12 * [dict get $corners fast]}]]
+}
+set mean_slow [expr {[dict get $corner_sums slow] / $count}]
+set mean_fast [expr {[dict get $corner_sums fast] / $count}]
+set added 0
+set leaves 0
+dict for {name arrivals} $leaf_sums {
+  set offset 0.0
+  foreach pair $arrivals {
+    lassign $pair slow fast
+    set offset [expr {$offset + ($slow - $mean_slow + $fast - $mean_fast) / 2.0}]
+  }
+  set offset [expr {$offset / [llength $arrivals]}]
+  set buffers [expr {min(2, int(-$offset / 25.0))}]
+  if {$buffers < 1} continue
+  incr leaves
+  set leaf [$block findInst $name]
+  lassign [$leaf getLocation] x y
+  set master [[ord::get_db] findMaster $tree_buffer]
+  for {set index 0} {$index < $buffers} {incr index} {
+    incr added
+    set input [$leaf findITerm A]
+    set buffer [odb::dbInst_create $block $master "clkleaf_delay_$added"]
+    set net [odb::dbNet_create $block "clkleaf_delay_net_$added"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [$input getNet]
+    $input disconnect
+    $input connect $net
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+  }
+}
+puts [format "CTS: %d buffers ahead of %d early leaves (means %.1f ps slow, %.1f ps fast)" \
+  $added $leaves $mean_slow $mean_fast]
 if {$added > 0} {
   detailed_placement
   estimate_parasitics -placement

@@ -70,7 +70,7 @@ wlr_top_plan: wlr_top_synth
 # The flow tracks only the first hook file and not its settings, so a
 # change to any hook, to the settings or to the plan makes the floorplan and
 # placement stale here
-WLR_TOP_HOOKS = $(WLR_TOP_PLAN)/plan.tcl $(addprefix $(WLR_TOP_MK_DIR)/,config.mk scan_swap.tcl scan_domains.tcl floorplan.tcl macros.tcl pins.tcl pdn.tcl request_driver.tcl global_place_post.tcl port_buffers.tcl scan_stitch.tcl place_checks.tcl)
+WLR_TOP_HOOKS = $(WLR_TOP_PLAN)/plan.tcl $(addprefix $(WLR_TOP_MK_DIR)/,config.mk scan_swap.tcl scan_domains.tcl floorplan.tcl macros.tcl pins.tcl pdn.tcl request_driver.tcl global_place_post.tcl port_buffers.tcl bus_repeaters.tcl scan_stitch.tcl place_checks.tcl)
 
 wlr_top_floorplan: wlr_top_plan
 	@for hook in $(WLR_TOP_HOOKS); do \
@@ -131,6 +131,7 @@ wlr_top_eco: wlr_top_final
 	  cp $(WLR_TOP_RESULTS)/6_final.sdc $(WLR_TOP_ECO)/5_eco_in.sdc && \
 	  $(WLR_TOP_ORFS) FLOW_VARIANT=eco WLR_ECO_HOLD_MARGIN=10 RUN_SCRIPT=$(WLR_TOP_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run && \
 	  cp $(WLR_TOP_ECO)/6_1_fill.sdc $(WLR_TOP_ECO)/6_final.sdc && \
+	  cp $(WLR_TOP_RESULTS)/scan_chains.txt $(WLR_TOP_RESULTS)/scan_chains_cts.txt $(WLR_TOP_ECO)/ && \
 	  $(WLR_TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds; \
 	else \
 	  echo "wlr_top_eco: $(WLR_TOP_ECO)/6_final.gds is up to date"; \
@@ -160,6 +161,7 @@ wlr_top_band: wlr_top_place
 # descriptions. The partition's views must have been written from its routed
 # database, and every file must be there at the end.
 WLR_HANDOFF ?= $(WLR_TOP_ROOT)/build/handoff
+WLR_HANDOFF_TOP ?= $(if $(wildcard $(WLR_TOP_ECO)/6_final.odb),$(WLR_TOP_ECO),$(WLR_TOP_RESULTS))
 WLR_HANDOFF_MODES = func shift capture mbist
 WLR_HANDOFF_CORNERS = slow fast typical
 WLR_HANDOFF_RUN = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
@@ -183,13 +185,13 @@ wlr_top_handoff: wlr_top_final
 	cp $(WLR_PARTITION_RESULTS)/scan_chains_cts.txt $(WLR_HANDOFF)/wlr_channel/scan_chains.txt
 	cp $(WLR_TOP_VIEWS)/wlr_channel.lef $(foreach corner,$(WLR_HANDOFF_CORNERS),$(WLR_TOP_VIEWS)/wlr_channel_$(corner).lib) \
 	  $(WLR_HANDOFF)/wlr_channel/
-	cp $(WLR_TOP_RESULTS)/6_final.gds $(WLR_HANDOFF)/wlr_top/wlr_top.gds
-	cp $(WLR_TOP_RESULTS)/6_final.v $(WLR_HANDOFF)/wlr_top/wlr_top.v
-	cp $(WLR_TOP_RESULTS)/6_final.spef $(WLR_HANDOFF)/wlr_top/wlr_top.spef
-	cp $(WLR_TOP_RESULTS)/scan_chains_cts.txt $(WLR_HANDOFF)/wlr_top/scan_chains.txt
+	cp $(WLR_HANDOFF_TOP)/6_final.gds $(WLR_HANDOFF)/wlr_top/wlr_top.gds
+	cp $(WLR_HANDOFF_TOP)/6_final.v $(WLR_HANDOFF)/wlr_top/wlr_top.v
+	cp $(WLR_HANDOFF_TOP)/6_final.spef $(WLR_HANDOFF)/wlr_top/wlr_top.spef
+	cp $(WLR_HANDOFF_TOP)/scan_chains_cts.txt $(WLR_HANDOFF)/wlr_top/scan_chains.txt
 	for corner in $(WLR_HANDOFF_CORNERS); do \
 	  $(WLR_TOP_ORFS) run RUN_SCRIPT=$(WLR_TOP_MK_DIR)/views.tcl RUN_LOG_NAME_STEM=handoff_views_$$corner \
-	    WLR_VIEW_CORNER=$$corner WLR_VIEW_DB=$(WLR_TOP_RESULTS)/6_final.odb WLR_VIEW_DIR=$(WLR_HANDOFF)/wlr_top || exit 1; \
+	    WLR_VIEW_CORNER=$$corner WLR_VIEW_DB=$(WLR_HANDOFF_TOP)/6_final.odb WLR_VIEW_DIR=$(WLR_HANDOFF)/wlr_top || exit 1; \
 	done
 	for mode in $(WLR_HANDOFF_MODES); do \
 	  $(WLR_HANDOFF_RUN) DESIGN_CONFIG=$(WLR_TOP_ROOT)/flow/wlr_channel/config.mk RUN_LOG_NAME_STEM=handoff_sdc_$$mode \
@@ -198,8 +200,8 @@ wlr_top_handoff: wlr_top_final
 	    WLR_HANDOFF_SDC=$(WLR_HANDOFF)/wlr_channel/wlr_channel_$$mode.sdc run || exit 1; \
 	  $(WLR_HANDOFF_RUN) DESIGN_CONFIG=$(WLR_TOP_MK_DIR)/config.mk RUN_LOG_NAME_STEM=handoff_sdc_$$mode \
 	    WLR_TOP_VIEWS=$(WLR_TOP_VIEWS) WLR_TOP_PLAN=$(WLR_TOP_PLAN) \
-	    WLR_HANDOFF_MODE=$$mode WLR_HANDOFF_DB=$(WLR_TOP_RESULTS)/6_final.odb \
-	    WLR_HANDOFF_SPEF=$(WLR_TOP_RESULTS)/6_final.spef \
+	    WLR_HANDOFF_MODE=$$mode WLR_HANDOFF_DB=$(WLR_HANDOFF_TOP)/6_final.odb \
+	    WLR_HANDOFF_SPEF=$(WLR_HANDOFF_TOP)/6_final.spef \
 	    WLR_HANDOFF_SDC=$(WLR_HANDOFF)/wlr_top/wlr_top_$$mode.sdc run || exit 1; \
 	done
 	@missing=0; for file in $(WLR_HANDOFF_FILES); do \

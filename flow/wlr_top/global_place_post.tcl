@@ -13,4 +13,6 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "global_place_post: $released request driver cells free to move"
 
+source $::env(WLR_TOP_FLOW)/bus_repeaters.tcl
+
 source $::env(WLR_TOP_FLOW)/scan_stitch.tcl

@@ -48,9 +48,16 @@ add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
-# Partitions: their M6 supply pins meet the M7 straps that pass over them
+# Partitions: their M6 supply pins meet dense M7 straps over them
+# The partitions route no M7 and few top nets cross them, so M7 over a
+# partition carries a VDD and VSS pair every 2.7 um, four times the core
+# grid's density, at the deck's widest strap. With the core grid's straps
+# alone the static drop peaked at the partitions' supply pins, where every
+# amp passed through the V6 cuts of a pin crossing every 10.8 um.
 define_pdn_grid -macro -name partition -cells wlr_channel -voltage_domains CORE -halo {0 0 0 0}
+add_pdn_stripe -grid partition -layer M7 -width 0.544 -spacing 0.806 -pitch 2.7 -offset 0.7
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid partition -layers {M7 M8}
 
 # SRAMs: their M4 supply pins meet the M5 straps that pass over them
 define_pdn_grid -macro -name sram -cells {fakeram_256x64 fakeram7_256x32} -voltage_domains CORE \
