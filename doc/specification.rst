@@ -297,7 +297,11 @@ R1 Allocation
    address or spare ID, and its kind. An entry is not allocated while a
    live entry has the same source or destination slot. Copies therefore
    never wait on each other, and the moves of one region are serialized.
-   Each entry owns one line of the two line buffers.
+   Each entry owns one line of the two line buffers. A copy takes the
+   lowest free entry. A region has at most one move live and a partition
+   one retirement, so with 8 regions at most 9 entries are live at once
+   (entries 0 to 8), and entries 9 to 15 are never used. In general the
+   bound is the number of regions plus one.
 
 R2 Translation
    Right after allocation, the copy's source and destination slots are
@@ -351,7 +355,8 @@ R7 Dead-line reports
    credit is returned for each report taken from it. A report that has left
    the queue is carried to its outcome even if ``CTRL.ENABLE`` is cleared
    meanwhile. Only one retirement is handled at a time, so the next report is
-   looked up once the previous one has committed or ended without a copy.
+   looked up once the previous one's in-flight entry has been released, or
+   once it has ended without a copy.
    A report in the spare area sets ``ERROR.SPARE_DEAD``, is logged and is
    dropped. Any other report is converted to a slot address (``{region,
    slot}`` in the data area, ``{region, N}`` in the gap area) and looked up
