@@ -245,3 +245,14 @@ extraction. A dash means that the stage did not produce the figure.
        on ch-route-4)
      - 14,285 (57%) at global route
      - ``wlr_channel_grt_s5.rst``
+   * - ch-route-5
+     - ``wlr_channel``
+     - GDS of ch-grt-s5 (variant ``s5fix``)
+     - -4.6 (sign-off, SS)
+     - -14
+     - +7.8 (sign-off, FF)
+     - 0
+     - 0 router violations after 7 passes (84 min on 6 threads, 26.6
+       GB); sign-off: 0 slew misses, clocks pass, 4 setup endpoints miss
+     - 14,285 (57%)
+     - ``wlr_channel_grt_s5.rst``

@@ -147,23 +147,46 @@ The counts over 224 and 200 ps were taken with the limit tightened by
 3,724 on ch-route-4, as the step's own report does, so a zero from it is a
 real zero.
 
-Open points
------------
+Detailed route (ch-route-5)
+---------------------------
 
-No detailed route was made, so the routed slew is not known. Global route
-reads far loads low (by 35% on ``net10457``), and 1,948 pins sit between 200
-and 224 ps here, so a few misses after routing are still possible. The ECO
-sizes whatever remains, and its clock-pin move (61.6 ps on ch-route-4) is
-unrelated to this change. To see the effect on the routed database, the
-``base`` variant must be routed again with this hook, which takes more than
-an hour and up to 28 GB, then signed off. Until then ``base`` still holds
-ch-route-4 and the hand-off stays ``eco``.
+The variant was then routed and finished from this global route (the hook's
+reworded comment left its commands unchanged, so ``5_1_grt`` was kept): 7
+router passes to 0 violations, 84 minutes on 6 threads, 26.6 GB at its
+peak. Sign-off of the slack, electrical and clocks groups on it
+(``signoff run signoff/wlr_channel.toml -D variant=s5fix --only
+slack,electrical,clocks``)::
 
-To repeat the run, copy the ``base`` results up to ``4_cts.sdc`` into the
-variant's results folder in stage order and give them fresh, increasing
-timestamps (``clock_period.txt`` and ``mem.json`` before the synthesis
-files). Otherwise ORFS finds the checkout's sources newer and synthesizes
-again. Check with ``make -n`` on the ORFS ``grt`` target that only
-``do-5_1_grt`` remains. The hook's comment was reworded after the run, with
-the same commands, so ``flow.mk`` now finds ``s5fix/5_1_grt.odb`` older than
-the hook and runs the step again on its next call.
+  PASS  electrical   25 of 25 items passed
+  FAIL  slack        81 of 84 items passed
+        fail setup/func/SS: -0.004573 ns (at least 0), u_media.response_select[39]$_SDFF_PN0_/QN
+             to u_media.rsp_data[190]$_DFF_P_/D; 4 of 28984 endpoints miss, by 0.01393 ns in all
+  PASS  clocks       20 of 20 items passed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - ch-route-4 (base flow with the limit)
+     - ch-route-5 (base flow without it)
+   * - Pins over 320 ps slew at SS
+     - 988
+     - 0
+   * - Setup at SS (func, capture, mbist)
+     - +2.1 ps
+     - -4.6 ps, 4 endpoints
+   * - Hold at FF
+     - +6.9 ps
+     - +7.8 ps
+   * - Port-register skew
+     - not in its record
+     - 48.0 ps
+   * - Worst register clock-pin slew at TT
+     - 61.6 ps
+     - 57.9 ps
+
+The base flow now leaves no slew miss, and what the ECO would still have to
+do is the four setup endpoints of 4.6 ps, which its threshold swaps keep
+routing for. The ECO was not run on this variant, and the hand-off stays
+ch-eco-1, whose views the top uses. The repeat of ``make wlr_channel_eco``
+from an empty build has not been made.
