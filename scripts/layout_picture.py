@@ -42,12 +42,33 @@ def unit_of(name, depth):
     return ".".join(units[:depth]) if units else "(top glue)"
 
 
+# Instance kinds by name, for a picture of the tree and the repair cells.
+# The first match wins; the rest is logic.
+KINDS = [
+    ("clock tree", "#d62728", ("clkbuf_", "clkload", "delaybuf_", "clkleaf_delay_", "partition_clock_delay_",
+                               "clkgate_delay_")),
+    ("hold buffers", "#2ca02c", ("hold",)),
+    ("request bus repeaters", "#1f77b4", ("bus_repeater_",)),
+    ("repair buffers", "#ff7f0e", ("place", "wire", "rebuffer", "split", "input", "output")),
+]
+
+
+def kind_of(name, master):
+    if master.startswith("ICG"):
+        return "clock tree"
+    for kind, _, prefixes in KINDS:
+        if name.startswith(prefixes):
+            return kind
+    return "logic"
+
+
 def main():
     parser = argparse.ArgumentParser(description="Draw a placed database as a PNG, cells coloured by unit.")
     parser.add_argument("--odb", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--width", type=int, default=1000)
     parser.add_argument("--depth", type=int, default=1, help="levels of u_ names that make a unit")
+    parser.add_argument("--kinds", action="store_true", help="colour the clock tree, hold buffers and repeaters")
     args = parser.parse_args()
 
     # Read instance boxes from the database
@@ -68,8 +89,17 @@ def main():
     top = layout.create_cell("picture")
     units = {}
     layer_number = {}
+    if args.kinds:
+        for key in ["logic"] + [kind for kind, _, _ in reversed(KINDS)]:
+            layer_number[key] = len(units) + 1
+            units[key] = layout.layer(layer_number[key], 0)
     for name, master, is_block, x0, y0, x1, y1 in data["insts"]:
-        key = "macros" if is_block else unit_of(name, args.depth)
+        if is_block:
+            key = "macros"
+        elif args.kinds:
+            key = kind_of(name, master)
+        else:
+            key = unit_of(name, args.depth)
         if key not in units:
             layer_number[key] = len(units) + 1
             units[key] = layout.layer(layer_number[key], 0)
@@ -91,7 +121,13 @@ def main():
     for position, (key, layer) in enumerate(sorted(units.items(), key=lambda item: item[1])):
         props = lay.LayerPropertiesNode()
         props.source = f"{layer_number[key]}/0"
-        colour = "#202020" if key == "macros" else COLOURS[position % len(COLOURS)]
+        kind_colours = {kind: colour for kind, colour, _ in KINDS}
+        if key == "macros":
+            colour = "#202020"
+        elif args.kinds:
+            colour = kind_colours.get(key, "#d0d0d0")
+        else:
+            colour = COLOURS[position % len(COLOURS)]
         props.fill_color = int(colour[1:], 16)
         props.frame_color = int(colour[1:], 16)
         props.dither_pattern = 0
