@@ -233,6 +233,20 @@ extraction. A dash means that the stage did not produce the figure.
        GB)
      - 111,942 with the partitions (61%)
      - ``wlr_top_route_4.rst``, ``signoff_wlr_top.txt``
+   * - top-route-5
+     - ``wlr_top``
+     - GDS: request bus chains, dense M7 over the partitions, partitions
+       and early leaves delayed after the tree, SRAMs on own buffers,
+       clock balance hook
+     - -71.7 (routed, flow's extraction)
+     - -2,005
+     - +3.7 slow, -34.6 fast
+     - 0
+     - 0 router violations after 12 passes (102 min on 12 threads, 36.7
+       GB); 582 hold buffers at the clock tree stage (5,976 in
+       top-route-4)
+     - 112,438 with the partitions (61%)
+     - ``wlr_top_route_5.rst``, ``signoff_wlr_top.txt``
    * - ch-grt-s5
      - ``wlr_channel``
      - global route of ch-route-4's clock tree database (variant
