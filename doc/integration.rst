@@ -9,9 +9,9 @@ it must provide and what it receives. The ports and registers are described
 in *Etawah-WLR interface* and the behaviour in *Etawah-WLR specification*.
 
 The partition is signed off in its hand-off run ch-eco-1. The top is routed
-to GDS but not signed off, and its open figures are in the section
-"Measured figures of the top". The top will be routed again, and only that
-table and the build named in it change when it is.
+to GDS (run top-route-5) but not signed off, and its open figures are in
+the section "Measured figures of the top". Only that table and the build
+named in it change when the top is built again.
 
 Placement and orientation
 -------------------------
@@ -369,9 +369,12 @@ pins, where V6 arrays join them. The timing views, one for each of the slow,
 fast and typical corners, are written from the routed partition with its
 extracted wires, one corner a session. They carry the partition's clock
 insertion delay on its ``clk`` pin, and the top's tree builder balances its
-own registers against it. The views of run ch-route-4 gave about 331 ps at
-the slow corner (run top-route-4). The views of ch-eco-1, from which the
-top was signed off, are not in a run record.
+own registers against it. The views of ch-eco-1, from which the top is
+built and signed off, give 237 to 359 ps at the slow corner and 147 to 230
+ps at the fast one, from the earliest to the latest register (``make
+wlr_top_views``). After the tree is built, the top's flow delays each
+partition's ``clk`` pin by whole clock buffers until the midpoint of that
+range sits near the mean of the top's own registers.
 
 The top's sign-off times each partition by these views and not flat. The
 project's own flat analysis links the partitions' netlists in their place,
@@ -539,59 +542,61 @@ partition's outline do.
      - Limit
      - Run
    * - Build
-     - RTL of ``a9ea0ef``. Floorplan and placement at ``146803c``, clock
-       tree to GDS at ``065e4ac``. Flow timing with the views of ch-route-4,
-       sign-off with the views and GDS of ch-eco-1.
+     - RTL of ``a9ea0ef``, flow of ``fe2fd39``, views and GDS of ch-eco-1
+       for flow and sign-off alike
      -
-     - top-route-4
+     - top-route-5
    * - Mean ``clk`` arrival at the port registers, SS / TT / FF
-     - 785.5 / 593.4 / 486.0 ps
+     - 835.4 / 625.6 / 508.0 ps
      -
-     - top-route-4, sign-off
-   * - Spread of the ``clk`` port registers about their mean, SS / TT / FF
-     - 295 / 256 / 233 ps (latest ``scan_lockup_42`` at 1,081 ps at SS)
+     - top-route-5, sign-off
+   * - Largest distance of a ``clk`` port register from that mean, SS /
+       TT / FF
+     - 60.1 / 60.4 / 61.7 ps (359, 9 and 9 of 1,196 port registers over)
      - 50 ps
-     - top-route-4, sign-off
+     - top-route-5, sign-off
    * - Partition registers against the top's mean
-     - -53.4 to +61.4 ps at slow, +58.8 to +102.6 ps at fast
+     - -34.4 to +9.5 ps at slow, -9.2 to +28.8 ps at fast
      - 50 ps
-     - top-route-4 with ch-eco-1, own check
+     - top-route-5 with ch-eco-1, own check
    * - Register clock-pin slew at TT
-     - 244 ps, 24 pins over
+     - 135 ps, 40 pins over
      - 60 ps
-     - top-route-4, sign-off
+     - top-route-5, sign-off
    * - ``reg_clk`` and ``tck`` arrival at their registers
      - Not measured
      -
      -
    * - Setup at SS
-     - -104.1 ps, 47 endpoints (request bus into ``u_channel3``). Flat
-       -159.3 ps.
+     - -71.7 ps, 104 endpoints (request bus into ``u_channel3``)
      - 0
-     - top-route-4, sign-off and own check
+     - top-route-5, sign-off
    * - Hold at FF
-     - -95.5 ps, 819 endpoints (media inputs into ``u_channel3``). Flat
-       -74.1 ps.
+     - -30.7 ps, 29 endpoints (media inputs into ``u_channel3``)
      - 0
-     - top-route-4, sign-off and own check
+     - top-route-5, sign-off
+   * - Setup at slow and hold at fast, flat across both levels
+     - -90.2 ps and -41.4 ps (shift), -35.2 ps (func)
+     - 0
+     - top-route-5 with ch-eco-1, own check
    * - Pins over the 320 ps slew limit at SS
-     - 97, worst 491 ps
+     - 38, worst 491 ps
      - None
-     - top-route-4, sign-off
+     - top-route-5, sign-off
    * - Static drop of the top
-     - VDD 1.99% (14 mV) at ``u_channel3``, VSS 2.10% (14.7 mV) at
-       ``u_channel0``
+     - Within its limit, worst 1.10% (7.7 mV) on VDD at ``u_channel3``
      - 1.8%
-     - top-route-4, sign-off
+     - top-route-5, sign-off
    * - Static drop of both levels summed
-     - VSS 2.44% at ``u_channel0``, VDD at most 2.33% at ``u_channel3``
+     - At most 1.44% (VDD at ``u_channel3``), VSS at most 1.36% at
+       ``u_channel0``
      - 2.4%
-     - top-route-4 with ch-eco-1, own check
+     - top-route-5 with ch-eco-1, own check
    * - Routing and LVS
      - No router violations, LVS passes
      -
-     - top-route-4, sign-off
+     - top-route-5, sign-off
    * - DRC
-     - Not run on this layout
+     - Not judged: its run on top-route-5 had not finished
      -
      -

@@ -710,7 +710,7 @@ The floorplan was planned from estimates and then sized again from the
 synthesized netlists, because the unit came out about twice the estimated
 size. This section gives both levels as built. The partition is that of its
 hand-off run ch-eco-1, which keeps the floorplan of run ch-route-4. The top
-is that of run top-route-4, and its measured figures are in the section
+is that of run top-route-5, and its measured figures are in the section
 "Top as built".
 
 Size
@@ -738,11 +738,11 @@ Size
    * - Top's own cells
      - About 16,000
      - 24,685 synthesized
-     - top-route-4
+     - top-route-5
    * - Whole unit
      - About 104,000 placed
      - 215,237 synthesized (four partitions and the top)
-     - ch-route-2, top-route-4
+     - ch-route-2, top-route-5
 
 The partition's flip-flops alone exceed the plan's count. The ingress queue
 keeps 16 lines of 512 bits with their addresses and tags, and the 64-entry
@@ -963,14 +963,24 @@ The clock tree step of the top runs these hooks in this order:
    places each gate at the centre of its registers, and limits the macro
    tree's clusters to two sinks within 80 um.
 #. The tree builder builds the tree.
-#. ``cts_post.tcl`` hangs each SRAM on the nearest leaf of the register
-   tree and moves every leaf buffer that lies more than 20 um from the
-   centre of its registers to that centre.
+#. ``cts_post.tcl`` gives each SRAM a clock buffer of its own beside the
+   nearest leaf buffer of the register tree, on that buffer's input.
+#. ``clock_sinks.tcl`` moves every register more than 40 um from its clock
+   buffer to the nearest leaf of its own tree, when that leaf is at most
+   half as far.
+#. ``cts_post.tcl`` moves every leaf buffer that lies more than 20 um from
+   the centre of its registers to that centre.
 #. It reorders the scan chains by clock leaf and reads the constraints
    again with the tree built.
 #. It puts clock buffers ahead of each gated tree that came out more than
    10 ps earlier than the mean of all ``clk`` registers, one at a time,
    until the tree is within 10 ps.
+#. It puts clock buffers ahead of each partition's ``clk`` pin, one at a
+   time, while the partition's registers (the midpoint of its view's
+   earliest and latest) sit on average over slow and fast more than 15 ps
+   ahead of the top's mean.
+#. It puts one or two clock buffers ahead of each leaf buffer whose
+   registers sit on average more than 25 ps ahead of the mean.
 #. ``clock_balance.tcl``, after the tree, moves each chain's end lockup
    latch up its branch, by at most six buffers, to the net whose falling
    arrival is nearest the mean rising arrival, with at most eight latches a
@@ -982,10 +992,7 @@ The end latches need their own move because they open on the falling edge,
 which the tree carries 50 to 90 ps later than the rising edge at the slow
 corner.
 
-A top built without ``clock_balance.tcl`` has neither the gate clones, the
-short macro-tree clusters nor the moved end latches. The section "Top as
-built" names the build that its figures come from and whether the step held
-the hook. The ``reg_clk`` and ``tck`` trees are the tree builder's own, and
+The section "Top as built" names the build that its figures come from. The ``reg_clk`` and ``tck`` trees are the tree builder's own, and
 their arrivals are not measured in a run record.
 
 Power plan
@@ -994,7 +1001,7 @@ Power plan
 The top's grid on M8 and M9 is fed from bumps on a 50 um pitch over the
 whole outline, 19 x 3 sites on 950.400 x 194.130 um. Its M7 straps drop to
 each partition's M6 supply pins, and each partition's own grid reaches its
-cell rails on M1 and M2. The grid below is that of run top-route-4.
+cell rails on M1 and M2. The grid below is that of run top-route-5.
 
 .. list-table::
    :header-rows: 1
@@ -1018,8 +1025,8 @@ cell rails on M1 and M2. The grid below is that of run top-route-4.
      - 0.12 um on 2.16 um and 0.288 um on 4.32 um, under the top's own cells
    * - Top
      - M7
-     - 0.544 um pairs on 10.8 um over the whole die, crossing the
-       partitions' M6 pins
+     - 0.544 um pairs on 10.8 um over the top's own area, and on 2.7 um
+       over the partitions, where they cross the partitions' M6 pins
    * - Top
      - M8
      - 1.6 um pairs on 12.5 um, one under each bump row
@@ -1067,68 +1074,67 @@ not change with the top.
      - Limit
      - Run
    * - Build
-     - RTL of ``a9ea0ef``. Floorplan and placement at ``146803c``, clock
-       tree to GDS at ``065e4ac``, without ``clock_balance.tcl``. Flow
-       timing with the views of ch-route-4, sign-off with the views and GDS
-       of ch-eco-1.
+     - RTL of ``a9ea0ef``, flow of ``fe2fd39``, views and GDS of ch-eco-1
+       for flow and sign-off alike
      -
-     - top-route-4
+     - top-route-5
    * - Top's own cells, synthesized
      - 24,685
      -
-     - top-route-4, sign-off
+     - top-route-5, sign-off
    * - Design area, utilization
-     - 111,942 um2 with the partitions, 61%
+     - 112,438 um2 with the partitions, 61%
      -
-     - top-route-4
+     - top-route-5
    * - Global route
-     - No overflow, 24% of all tracks, M4 the fullest at 34%
+     - No overflow, 25.9% of all tracks, M4 the fullest at 33.0%
      -
-     - top-route-4
+     - top-route-5
    * - Detailed route
-     - No violations after 10 passes
+     - No violations after 12 passes
      -
-     - top-route-4
+     - top-route-5
    * - Clock tree step, after repair, slow / fast
-     - Setup -37.5 / +113.8 ps, hold +15.2 / -37.6 ps, 5,976 hold buffers
+     - Setup -14.9 / +202.7 ps, hold +16.0 / -2.9 ps, 582 hold buffers
      -
-     - top-route-4
+     - top-route-5
    * - Mean ``clk`` arrival at the port registers, SS / TT / FF
-     - 785.5 / 593.4 / 486.0 ps
+     - 835.4 / 625.6 / 508.0 ps
      -
-     - top-route-4, sign-off
-   * - Spread of the ``clk`` port registers about their mean, SS / TT / FF
-     - 295 / 256 / 233 ps (latest ``scan_lockup_42`` at 1,081 ps at SS)
+     - top-route-5, sign-off
+   * - Largest distance of a ``clk`` port register from that mean, SS /
+       TT / FF
+     - 60.1 / 60.4 / 61.7 ps
      - 50 ps
-     - top-route-4, sign-off
+     - top-route-5, sign-off
    * - Partition registers against the top's mean
-     - -53.4 to +61.4 ps at slow, +58.8 to +102.6 ps at fast
+     - -34.4 to +9.5 ps at slow, -9.2 to +28.8 ps at fast
      - 50 ps
-     - top-route-4 with ch-eco-1, own check
+     - top-route-5 with ch-eco-1, own check
    * - Register clock-pin slew at TT
-     - 244 ps, 24 pins over
+     - 135 ps, 40 pins over
      - 60 ps
-     - top-route-4, sign-off
+     - top-route-5, sign-off
    * - ``reg_clk`` and ``tck`` arrival at their registers
      - Not measured
      -
      -
-   * - Setup at SS, hierarchical / flat
-     - -104.1 ps (47 endpoints) / -159.3 ps
+   * - Setup at SS
+     - -71.7 ps (104 endpoints)
      - 0
-     - top-route-4, sign-off and own check
-   * - Hold at FF, hierarchical / flat
-     - -95.5 ps (819 endpoints) / -74.1 ps
+     - top-route-5, sign-off
+   * - Hold at FF
+     - -30.7 ps (29 endpoints)
      - 0
-     - top-route-4, sign-off and own check
+     - top-route-5, sign-off
    * - Static drop of the top
-     - VDD 1.99% at ``u_channel3``, VSS 2.10% at ``u_channel0``
+     - Within its limit, worst 1.10% on VDD at ``u_channel3``
      - 1.8%
-     - top-route-4, sign-off
+     - top-route-5, sign-off
    * - Static drop of both levels summed
-     - VSS 2.44% at ``u_channel0``, VDD at most 2.33% at ``u_channel3``
+     - At most 1.44% (VDD at ``u_channel3``)
      - 2.4%
-     - top-route-4 with ch-eco-1, own check
+     - top-route-5 with ch-eco-1, own check
 
 The drops, and the slack of every path through an SRAM, rest on the
 typical-only SRAM models and are estimates.

@@ -201,3 +201,48 @@ The flow's own drop analysis read 0.49% on VDD and 0.40% on VSS (0.60% and
    * - Router passes to 0 violations
      - 10
      - 12
+
+Sign-off
+--------
+
+See ``runs/signoff_wlr_top.txt``: every check but mutants, drc and record,
+with drc in a run of its own. Against top-route-4:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - top-route-4
+     - top-route-5
+   * - Setup at SS
+     - -104.1 ps, 47 endpoints
+     - -71.7 ps, 104 endpoints (-2.05 ns in all)
+   * - Setup at TT
+     - -27.5 ps on a scan input
+     - met
+   * - Hold at FF
+     - -95.5 ps, 819 endpoints
+     - -30.7 ps, 29 endpoints
+   * - Slew misses at SS, TT, FF
+     - 97, 38, 31
+     - 38, 1, 6
+   * - Port-register skew at SS
+     - 295 ps
+     - 60.1 ps (61.7 ps at FF)
+   * - Clock-pin slew at TT
+     - 244 ps on 24 pins
+     - 135 ps on 40 pins
+   * - Static IR, top's share
+     - 1.99% VDD, 2.10% VSS against 1.8%
+     - within 1.8% (worst 1.10%, 7.7 mV)
+   * - Summed IR at the partitions (``make own_ir``)
+     - 2.44% against 2.40%
+     - 1.44% (VDD at ``u_channel3``)
+
+The worst setup path is ``u_request_bus.req_data[265]`` into
+``u_channel3``, on the chain to the far partition from the late request bus
+tree. The hold misses are all the media inputs into ``u_channel3``. The
+slew misses sit on the registers of ``u_response.g_channel[3]``, whose beat
+gate's clock-pin slew of 135 ps at TT is also the worst clock pin. Their
+cause has not been traced yet. The repair stage on the routed top was not
+run.

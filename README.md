@@ -10,120 +10,99 @@ hardened in ASAP7 at 1.0 GHz in two levels: the channel partition
 `wlr_channel`, placed four times, and the top `wlr_top`, with scan, memory
 BIST of its 27 SRAM macros and an IEEE 1149.1 TAP.
 
-![Routed channel partition of run ch-route-3, cells coloured by unit: request queue (brown) around the north half, mapping pipeline (pink), hazard checker (purple) and gap-move engine (cyan) in the middle, spare-table banks (dark, centre), line buffers (dark, south corners) and media interface (olive) along the south edge](runs/wlr_channel_route.png)
+![Routed top of run top-route-5, cells coloured by kind: the four partitions and three SRAMs (dark), the clock tree (red) in the centre column and along the north band with its taps down to each partition, the request bus repeaters (blue) along the band's bottom rows above the partitions' north-edge pins, hold buffers (green), repair buffers (orange) and logic (grey)](runs/wlr_top_route.png)
 
-![Routed top of run top-route-4: the four partitions (dark) in a row on the south strip, the centre column between the second and third with its SRAMs (dark), the randomizer (yellow-green) at the column's foot, the request bus (olive) and response path in the column and along the north band](runs/wlr_top_route.png)
+**Status: the channel partition is signed off; the top is not.** Figures
+below come from the runs named in each row. The top's were made on commit
+`26a7fcc`, whose flow files are those of `fe2fd39`.
 
-**Status: the channel partition is signed off; the top is not.** Both levels
-are routed to GDS with no router violations.
-
-- The channel partition's hand-off is run ch-eco-1 (flow variant `eco`): run
-  ch-route-4 repaired on its routed database by `make wlr_channel_eco`
-  (fanout buffers sized up, one clock pin moved, every net routed again, two
-  threshold swaps). Its whole `signoff run` gives SIGNOFF PASS with 27
-  checks passed (`runs/signoff_wlr_channel.txt`).
-- The top (run top-route-4, RTL of `a9ea0ef`, judged with the partition's
-  ch-eco-1 views and GDS) passes lock, design, bench, coverage, gate-level
-  simulation, size, structure, equivalence, the comparison with the RTL,
-  crossings, placement, macros, the grid, routing, LVS, power, parasitics,
-  corners, constrained, exceptions, sdc, goals and levels. Open: setup
-  -104.1 ps at SS (47 endpoints, request bus into `u_channel3`), hold
-  -95.5 ps at FF (819 endpoints, worst on the media inputs into
-  `u_channel3`), 97 slew misses at SS, port-register skew 295 ps against
-  50, clock slew 244 ps at TT on 24 pins, and static IR of 1.99% on VDD and
-  2.10% on VSS against 1.8%. DRC was not run on this layout, and the top has
-  no whole run with `--record` yet (`runs/signoff_wlr_top.txt`).
-- The own checks on top-route-4 pass scan shift through all 48 chains (and
-  the partition's 11 alone), the four-state reset check and memory BIST
-  from the TAP, all with the ch-route-4 partition netlist, which the ECO
-  changed only in buffer sizes, thresholds and one clock pin. Flat timing
-  (setup -159.3 ps, hold -74.1 ps, every loaded driver annotated), the
-  summed IR (VSS 2.44% against 2.40%) and the clock across levels (-53 to
-  +103 ps against 50) fail, on ch-eco-1.
-
-`signoff/pending` lists every open check with its figure and reason.
+- The channel partition's hand-off is run ch-eco-1 (flow variant `eco`),
+  whose whole `signoff run` gives SIGNOFF PASS with 27 checks passed
+  (`runs/signoff_wlr_channel.txt`).
+- The top is run top-route-5 (RTL of `a9ea0ef`, judged with the partition's
+  ch-eco-1 views and GDS). Its sign-off run (every check but mutants, DRC and record) passes 23 checks, LVS, routing, crossings, constrained, exceptions and levels among them, and IR, whose one failure there was a stale pending row since removed; it leaves open setup -71.7 ps at SS on the request bus into `u_channel3`, hold -30.7 ps at FF on the media inputs into `u_channel3`, 38 slew misses at SS, port-register skew of about 60 ps against 50 and clock-pin slew of 135 ps at TT on 40 pins (`runs/signoff_wlr_top.txt`, `runs/wlr_top_route_5.rst`).
+- `signoff/pending` lists every open check with its figure and reason.
 
 ## Targets and results
 
-Figures come from the runs named in each row, on the RTL frozen at commit
-`a9ea0ef`. The top's figures are from its sign-off run on top-route-4 and
-the partition's from its whole run on ch-eco-1; the layout figures are from
-the runs recorded in `runs/`, whose table names each one. The own checks ran
-on the sign-off outputs of top-route-4 and ch-eco-1 (`make own_checks`
-targets, one by one), scan shift, reset and BIST with the ch-route-4
-partition netlist.
+The RTL is frozen at commit `a9ea0ef`. The top's figures are from its
+sign-off run on top-route-5 (`runs/signoff_wlr_top.txt`) and the partition's
+from its whole run on ch-eco-1; the own checks ran on the same outputs
+(`make own_checks` targets, one by one).
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | Throughput, uniform writes with gap moves | at least 1.0 request a cycle | 1.00 | bench `+test=workload` |
 | Host request to media command | at most 14 cycles | 11 | bench `+test=latency` |
-| Setup at SS, 5% OCV, 30 ps uncertainty | no negative slack | partition +15.7 ps (ch-eco-1); top -104.1 ps in func, capture and mbist, 47 endpoints on the request bus into `u_channel3`, and -27.5 ps at TT on one scan path (top-route-4); flat across both levels -159.3 ps | `runs/signoff_wlr_channel.txt`, `runs/signoff_wlr_top.txt`, `make own_flat_timing` |
-| Hold at SS and FF, 8 ps uncertainty | no negative slack | partition +5.6 ps (ch-eco-1); top -95.5 ps at FF, 819 endpoints, worst on the media inputs into `u_channel3` (top-route-4); flat -74.1 ps | same |
-| Slew | the kit's 320 ps | partition none over (ch-eco-1); top 97 pins over at SS, worst 491 ps (top-route-4) | same |
-| Routing, DRC, LVS | clean | partition clean, DRC in the deck's sampled windows (ch-eco-1); top routing and LVS clean, DRC not run on top-route-4 (clean in its sampled windows on top-route-3) | same |
-| Static IR drop | 3% at 1.25 times the heaviest draw (top 1.8%, partition 0.6%) | partition within its 0.6%; top VDD 1.99% at `u_channel3`, VSS 2.10% at `u_channel0`; summed at the partitions VSS 2.44% against 2.40% | same, `make own_ir` |
-| SLVT share | at most 28% of cells, each level | partition 8.0%, top 4.8% (routed) | `make own_levels` |
-| Clock across levels | the partitions' registers within 50 ps of the top's | -53.4 to +61.4 ps at slow, +58.8 to +102.6 ps at fast (top-route-4) | `make own_levels` |
-| Scan | at most 48 chains within 5% | 48 chains of 1,371 to 1,378 elements (partition chains continue through top segments), 52 lockup latches at the top; shift simulation passes through all 48 on the final netlists | `make own_scan_shift`, `make own_levels` |
-| Memory BIST | all 27 macros pass from the TAP within 50,000 cycles on the final netlist | passes on the routed top, done 7,200 cycles after the request | `make own_netlist_bist` |
-| Four-state reset | no control output unknown after reset | passes on the routed top (1,390 cycles) | `make own_xcheck` |
-| Size | about 22,000 cells a partition, 104,000 placed | partition 47,638 cells synthesized (`REGIONS` 8), 55,060 routed; top 47,307 routed cells of its own | `runs/wlr_channel_route_2.rst`, `make own_levels` |
+| Setup at SS, 5% OCV, 30 ps uncertainty | no negative slack | partition +15.7 ps (ch-eco-1); top -71.7 ps in func, capture and mbist, 104 endpoints on the request bus into `u_channel3`, TT and FF met (top-route-5; -104.1 ps in top-route-4); flat across both levels -90.2 ps (`make own_flat_timing`) | `runs/signoff_wlr_channel.txt`, `runs/signoff_wlr_top.txt` |
+| Hold at SS and FF, 8 ps uncertainty | no negative slack | partition +5.6 ps (ch-eco-1); top -30.7 ps at FF and -15.0 ps at TT, 29 endpoints, all on the media inputs into `u_channel3` (top-route-5; -95.5 ps on 819 in top-route-4); flat -41.4 ps at fast in shift, -35.2 ps in func | same |
+| Slew | the kit's 320 ps | partition none over (ch-eco-1); top 38 pins over at SS, 1 at TT, 6 at FF, worst 491 ps (top-route-5; 97 at SS in top-route-4) | same |
+| Clocks | port registers within 50 ps of their mean, clock-pin slew at most 60 ps at TT | partition pass (ch-eco-1); top port-register skew 60.1 ps at SS, 60.4 ps at TT, 61.7 ps at FF; clock-pin slew 135 ps at TT on 40 pins (top-route-5; 295 ps and 244 ps in top-route-4) | same |
+| Routing, DRC, LVS | clean | partition clean, DRC in the deck's sampled windows (ch-eco-1); top routed with 0 router violations, LVS passes, DRC not judged (its run on top-route-5 had not finished at this commit) | same |
+| Static IR drop | 3% at 1.25 times the heaviest draw (top 1.8%, partition 0.6%) | partition within its 0.6% (ch-eco-1); top within its 1.8% (top-route-5); summed at the partitions at most 1.44% (VDD at `u_channel3`) against 2.40% | same, `make own_ir` |
+| SLVT share | at most 28% of cells, each level | partition 8.0% (ch-eco-1); top 4.8% (top-route-5) | `make own_levels` |
+| Clock across levels | the partitions' registers within 50 ps of the top's | -34.4 to +9.5 ps at slow, -9.2 to +28.8 ps at fast in func, capture and mbist (top-route-5 with ch-eco-1; -53.4 to +102.6 ps on top-route-4) | `make own_levels` |
+| Scan | at most 48 chains within 5% | 48 chains of 1,364 to 1,370 flops (partition chains continue through top segments); shift simulation passes through all 48 at the top and the partition's 11 alone | `make own_netlist_sims` (top-route-5, ch-eco-1) |
+| Memory BIST | all 27 macros pass from the TAP within 50,000 cycles on the final netlist | 27 of 27 pass, 5,683 cycles from the request; a stuck read bit planted in macro 13 reads back as its fail alone | `make own_netlist_sims` (top-route-5) |
+| Four-state reset | no control output unknown after reset | passes (1,390 cycles) | `make own_netlist_sims` (top-route-5) |
+| Size | about 22,000 cells a partition, 104,000 placed | partition 47,638 cells synthesized (`REGIONS` 8), 55,060 routed; top 112,438 um2 of cells with the partitions (61%) | `runs/wlr_channel_route_2.rst`, `runs/wlr_top_route_5.rst` |
 | Spare-table capacity | stated from the project's own simulation | median 778 random retirements to the first refused install | `model/spare_capacity.py` |
 | Coverage | 90% of lines and branches | 98.9% of lines, 98.6% of branches | signoff coverage |
-| Mutants | 26 of 30 and 14 of 20 in control logic | top 27 of 30 and 16 of 20; partition 26 of 30 and 17 of 20 | signoff mutants |
+| Mutants | 26 of 30 and 14 of 20 in control logic | top 29 of 30 and 18 of 20; partition 26 of 30 and 20 of 20; every survivor argued equivalent in `runs/bench_mutants_s5.rst` | signoff mutants |
+
 
 ## What is closed and what is open
 
 Closed: the specification, interface and design review documents; the
 reference model and the Murphi models of the ordering rules; the full RTL of
-both levels, frozen at `a9ea0ef` (`REGIONS` 8, the count nearest the size
-estimate) after the one change that the crossings report called for (the
-BIST running flag registered ahead of the TAP's synchronizer); the
-self-checking top-level testbench, whose 12 runs pass on the RTL with 98.9%
-line and 98.6% branch coverage and catch the mutant bars at both levels;
-per-mode constraints of both levels; both levels through GDS with no router
-violations; the channel partition's sign-off (ch-eco-1, SIGNOFF PASS); scan
-of both levels (48 chains within 0.5%); the project's own checks, written,
+both levels, frozen at `a9ea0ef` (`REGIONS` 8); the self-checking top-level
+testbench, whose runs pass on the RTL with 98.9% line and 98.6% branch
+coverage and catch the mutant bars at both levels; per-mode constraints of
+both levels; both levels through GDS with no router violations; the channel
+partition's sign-off (ch-eco-1, SIGNOFF PASS); scan of both levels (48
+chains within 0.5%); the netlist simulations of the hand-off (memory BIST
+from the TAP with a planted fault in each macro in turn, scan shift through
+all chains, the four-state reset check); the project's own checks, written,
 seen to fail on bad inputs (see `doc/own_checks.rst`) and run on the routed
 top.
 
 Open:
 
-- The top's timing and electrical misses (`runs/wlr_top_route_4.rst`). The
-  repair stage on the routed top (`make wlr_top_eco`) has not been run; the
-  media inputs' hold misses and the slew misses are its first work.
-- The top's clock tree: port-register skew of 295 ps against 50 and 24
-  clock pins over the slew limit at TT. `flow/wlr_top/clock_balance.tcl`
-  (gate clones by region, macro-tree clusters of two within 80 um, chain
-  end latches moved to the mean) met port skew at the clock tree stage on
-  the third top's placement (worst 35.5 ps, 44.6 ps on global-route wires)
-  and is hooked into the flow, but no top has been routed with it.
-- The top's supply: the strap cut across the row halo fed the band's rows
-  again (68% drop in top-route-3), but the drop at the partitions' supply
-  pins is 1.99% on VDD and 2.10% on VSS against 1.8%, and summed with the
-  partition's own 2.44% on VSS against 2.40%.
-- The partition views of top-route-3 and earlier carried no wires (the
-  extraction was never read back), so the top was balanced to a clock tree
-  path of 240 ps where the partition has 331 ps at SS. top-route-4 ran its
-  clock tree and later steps on views with wires.
-- The partition's base flow still makes the slew misses that its ECO
-  repairs: the flow-only fanout limit of 40 at global route splits nets
-  behind BUFx2 repeaters. The ECO reroutes every net, since incremental
-  routes stopped on DRT-1231; whether the router repeats the result exactly
-  has not been tried.
-- The partition is about twice the plan's estimated size, and the top's
-  outline is 960.8 by 196.0 um against the plan's 875 by 175 um.
+- The top's timing (`runs/wlr_top_route_5.rst`). Sign-off of top-route-5 leaves setup -71.7 ps at SS (104 endpoints), hold -30.7 ps at FF (29 endpoints), 38 slew misses at SS, port-register skew of about 60 ps against 50 and clock-pin slew of 135 ps at TT. The
+  media inputs into `u_channel3` cannot meet hold at FF and setup at SS
+  with one delay: the partition needs them about 50 ps after the top's mean
+  edge at FF, and the same path may take only about 50 ps beyond its budget
+  at SS, where the delay that meets hold takes about 85 ps. The fix lies in
+  the partition's media input paths or in the clock of the partitions
+  against the top, and neither has been made. The worst setup paths run on
+  the request bus into the far partitions, from a gated tree that came out
+  110 ps after the mean at global route. The repair stage on the routed top
+  (`make wlr_top_eco`) has not been run.
+- The top has no whole sign-off run with `--record` (mutants ran on the
+  frozen RTL in a run of their own). DRC on top-route-5 was started in a run of its own and had not finished at this commit, so the top's DRC is not judged.
+- The partition's base flow without the fanout limit (run ch-route-5)
+  leaves no slew miss after routing and 4 setup endpoints of 4.6 ps, but it
+  is not the hand-off: the hand-off stays ch-eco-1, whose views the top
+  uses. `make wlr_channel_eco` has not been repeated from an empty build.
+- The hand-off views (`make wlr_top_handoff`) have not been built from
+  top-route-5, and release 1.0 has not been made.
+- A channel uses at most 9 of its 16 in-flight entries with 8 regions, so
+  entries 9 to 15 (672 flops and 7 clock gates a partition) are never
+  allocated. The RTL is frozen, and the specification states the bound.
+- Each M9 supply pair is centred 0.8 um west of its bump column, so a bump
+  centre falls between the pair's two straps rather than on its own net's
+  strap. Sign-off holds every M9 strap at an ideal supply, so the drop from
+  a bump into its strap is not in the IR figures.
 - After a core reset, a partition takes media command credits only from the
   fifth `clk` edge after `rst_n` rises (found by a bench case). The RTL is
   frozen, so the interface states it as a rule for the media controller.
-- Surviving mutants with their reasons: four at the partition (an
-  idle-refusal path the top always refuses first, two in in-flight entries
-  that 8 regions never reach, one flag always rewritten before it is read),
-  and at the top two in in-flight entries 9 to 15, a repeated register access
-  that changes nothing, a read-beat bypass that only costs latency.
-- The bench build and its 12 runs take about 53 s in the sign-off check
-  (runs alone about 12 s), over the 40 s aim; most of it is the Verilator
-  build.
+- Seven surviving mutants, each argued equivalent in
+  `runs/bench_mutants_s5.rst`: four touch in-flight entries 12 and 14, which
+  are never allocated, one sets a flag that is always rewritten before it is
+  read, one changes `cpl_tag` only in cycles without a completion, and one
+  is the partition's idle refusal, which the top always makes first.
+- The bench build and its runs take about 53 s in the sign-off check (runs
+  alone about 12 s), over the 40 s aim; most of it is the Verilator build.
 
 ## Building and testing
 
@@ -148,7 +127,7 @@ levels. It fails if either fails. Other targets:
 | `make own_checks` | the own checks on the sign-off outputs of both levels (see `doc/own_checks.rst`) |
 | `make model` | the Murphi models with rumur (outside CI, about 15 minutes) |
 
-CI passed in 17 minutes on commit `1047dad`, run from a fresh clone with an
+CI passed in 17.5 minutes on commit `26a7fcc`, run from a fresh clone with an
 empty home directory.
 
 The flows run on pinned thread counts (partition synthesis and placement 4,
