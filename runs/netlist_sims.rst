@@ -248,3 +248,21 @@ Not covered
 - top-route-4 is not signed off (hold, port skew, clock slew and IR drop are
   open in its own record), and the next top run replaces it. You must repeat
   these simulations on that run's netlist with ``make own_netlist_sims``.
+
+Repeat on top-route-5
+---------------------
+
+The same three simulations ran again on the netlist of run top-route-5 with
+the partition's hand-off ch-eco-1 (``make own_netlist_sims
+OWN_SIMS=build/own_sims/top_route_5`` with the top's netlist and chain
+description from its routed results)::
+
+  BIST PASS: 27 macros pass, the run took 5683 cycles
+  own_bist_tb: macro 13: FAIL, signature f4d2b0fa
+  own_scan_shift: PASS: 11 chains, 14126 elements (2.1 min)
+  own_scan_shift: PASS: 48 chains, 65832 elements (6.2 min)
+  XCHECK PASS: no control output unknown after reset, 1390 cycles
+  own_netlist_sims: PASS
+
+The planted fault (``rd_out[5]`` of macro 13 stuck at 1) read back as macro
+13's fail alone, as on top-route-4.
