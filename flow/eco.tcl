@@ -14,7 +14,9 @@ proc eco_report {label} {
 # swap keeps every routed wire, and the result's own extraction still holds.
 # Routing every net again had moved the worst path of ch-route-4 from
 # +2.1 ps to -0.4 ps. A swap that takes hold below the level's hold margin,
-# or below the hold slack that the stage started with, is undone.
+# or below the hold slack that the stage started with, is undone, and so is
+# one that adds to the total negative hold slack: where the worst hold stays
+# short, the floor alone would let other paths fall to it.
 if {[info exists ::env(WLR_ECO_SWAP)]} {
   load_design 6_1_fill.odb 6_1_fill.sdc
   set_propagated_clock [all_clocks]
@@ -25,10 +27,12 @@ if {[info exists ::env(WLR_ECO_SWAP)]} {
 
   set setup_margin $::env(WLR_ECO_SETUP_MARGIN)
   set hold_floor [expr {min(1e12 * [sta::worst_slack_cmd "min"], $::env(WLR_ECO_HOLD_MARGIN))}]
+  set hold_tns [sta::total_negative_slack_cmd "min"]
+  set passes [expr {[info exists ::env(WLR_ECO_SWAP_PASSES)] ? $::env(WLR_ECO_SWAP_PASSES) : 1000}]
   set faster {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL}
   set kept {}
   set swaps 0
-  for {set pass 0} {$pass < 1000} {incr pass} {
+  for {set pass 0} {$pass < $passes} {incr pass} {
     set path_end [lindex [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1] 0]
     if {[get_property $path_end slack] >= $setup_margin} break
 
@@ -66,7 +70,7 @@ if {[info exists ::env(WLR_ECO_SWAP)]} {
     # Swap it, and undo the swap where hold gets short
     lassign $best inst name variant
     replace_cell [$inst getName] $variant
-    if {1e12 * [sta::worst_slack_cmd "min"] < $hold_floor} {
+    if {1e12 * [sta::worst_slack_cmd "min"] < $hold_floor || [sta::total_negative_slack_cmd "min"] < $hold_tns - 1e-13} {
       replace_cell [$inst getName] $name
       lappend kept [$inst getName]
     } else {
@@ -83,6 +87,12 @@ if {[info exists ::env(WLR_ECO_SWAP)]} {
 load_design 5_eco_in.odb 5_eco_in.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
+
+# Bar the cells that the flow's own stages bar
+# Each stage of the flow sets them itself; without this the hold repair of
+# the first run of this stage on the fifth routed top took the HB delay
+# cells, and its slew repair put 57 HB1 cells on long wires as repeaters.
+set_dont_use $::env(DONT_USE_CELLS)
 
 # Read the routed wires' parasitics from the final report's extraction
 # Extracting here would drop the router's patches from the database, and the
@@ -167,7 +177,11 @@ proc clock_leaves {net} {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
     if {[is_buffer $inst]} {
-      lappend leaves {*}[clock_leaves [[signal_iterm $inst 0] getNet]]
+      # A dummy load of the tree builder drives nothing
+      set output [[signal_iterm $inst 0] getNet]
+      if {$output ne "NULL"} {
+        lappend leaves {*}[clock_leaves $output]
+      }
     } else {
       set sinks 1
     }
@@ -178,6 +192,16 @@ proc clock_leaves {net} {
   return $leaves
 }
 
+# The number of buffers from a clock root down to a net
+proc clock_depth {net} {
+  set depth 0
+  while {[$net getFirstOutput] ne "NULL" && [is_buffer [[$net getFirstOutput] getInst]]} {
+    set net [[signal_iterm [[$net getFirstOutput] getInst] 1] getNet]
+    incr depth
+  }
+  return $depth
+}
+
 proc distance {inst net} {
   lassign [$inst getLocation] x y
   lassign [[[$net getFirstOutput] getInst] getLocation] driver_x driver_y
@@ -185,6 +209,8 @@ proc distance {inst net} {
 }
 
 set clock_moves 0
+set far_pins {}
+set split_clocks [expr {[info exists ::env(WLR_ECO_CLOCK_SPLIT)] && $::env(WLR_ECO_CLOCK_SPLIT)}]
 foreach entry $slow_clocks {
   lassign $entry pin slew
   set iterm [sta::sta_to_db_pin $pin]
@@ -196,8 +222,23 @@ foreach entry $slow_clocks {
       set nearest $candidate
     }
   }
+  # Where slow pins may also get a leaf buffer of their own, a move is made
+  # only to a leaf as deep as the pin's own and at most 0.7 times as far.
+  # The fifth routed top's gated trees have leaves at two depths, and a move
+  # up a level would take a register 40 ps earlier.
+  if {$split_clocks && $nearest ne $leaf && ([clock_depth $nearest] != [clock_depth $leaf]
+      || [distance $inst $nearest] > 0.7 * [distance $inst $leaf])} {
+    set nearest $leaf
+    foreach candidate [clock_leaves [clock_root $leaf]] {
+      if {[clock_depth $candidate] == [clock_depth $leaf] && [distance $inst $candidate] <= 0.7 * [distance $inst $leaf]
+          && ($nearest eq $leaf || [distance $inst $candidate] < [distance $inst $nearest])} {
+        set nearest $candidate
+      }
+    }
+  }
   if {$nearest eq $leaf} {
     puts "ECO: [get_full_name $pin] at [format %.1f $slew] ps has no nearer leaf buffer"
+    dict lappend far_pins [$leaf getName] $pin
     continue
   }
   puts "ECO: [get_full_name $pin] at [format %.1f $slew] ps moves from [$leaf getName] ([expr {[distance $inst $leaf] / 1000.0}] um) to [$nearest getName] ([expr {[distance $inst $nearest] / 1000.0}] um)"
@@ -206,6 +247,108 @@ foreach entry $slow_clocks {
   incr clock_moves
 }
 puts "ECO: $clock_moves clock pins moved"
+
+# Give the slow pins that no nearer leaf serves a leaf buffer of their own
+# On the fifth routed top, one leaf buffer of a response beat gate drove
+# four registers 26 um away over thin wire, at 135 ps of slew at the typical
+# corner. Where the level asks for it, a clock buffer goes in at the centre
+# of such a leaf's slow pins and takes those pins over.
+set clock_buffer [expr {[info exists ::env(CTS_BUF_LIST)] ? [lindex $::env(CTS_BUF_LIST) 0] : "BUFx12_ASAP7_75t_L"}]
+set dbu [$block getDefUnits]
+proc centre {pins} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach pin $pins {
+    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set count [llength $pins]
+  return [list [expr {$sum_x / $count / $::dbu}] [expr {$sum_y / $count / $::dbu}]]
+}
+set clock_splits 0
+if {$split_clocks} {
+  dict for {leaf pins} $far_pins {
+    incr clock_splits
+    insert_buffer -buffer_cell $clock_buffer -load_pins $pins -location [centre $pins] \
+      -buffer_name "eco_clock_split_$clock_splits" -net_name "eco_clock_split_net_$clock_splits"
+    puts "ECO: [llength $pins] slow clock pins of $leaf on a leaf buffer of their own"
+  }
+}
+puts "ECO: $clock_splits leaf buffers added for slow clock pins"
+
+# Delay the early port registers
+# Port budgets count from the mean clock arrival of the clk registers, and
+# the specification holds each register on a port path within 50 ps of it.
+# On the fifth routed top, the host port's registers sat 46 to 60 ps ahead
+# of the mean at the slow corner and scan_lockup_20 62 ps ahead at the fast
+# one. Where the level names a bound, the early port registers of each leaf
+# get a clock buffer ahead of them, one at a time, until all of them are
+# within the bound at both corners or three buffers are in. On its one run
+# (top-eco-1) a buffer also went on a branch net of 15 leaf buffers, whose
+# whole wire the routing below then laid again with a fourfold detour, 700
+# to 1,000 ps of clock lateness under it: the step needs leaf nets only and
+# kept wires before it can serve.
+source /opt/signoff/sdc.tcl
+proc clk_offsets {} {
+  set arrivals [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
+  set sums {slow 0.0 fast 0.0}
+  dict for {pin corners} $arrivals {
+    foreach corner {slow fast} {
+      dict set sums $corner [expr {[dict get $sums $corner] + 1e12 * [dict get $corners $corner]}]
+    }
+  }
+  set offsets {}
+  dict for {pin corners} $arrivals {
+    set pair {}
+    foreach corner {slow fast} {
+      lappend pair [expr {1e12 * [dict get $corners $corner] - [dict get $sums $corner] / [dict size $arrivals]}]
+    }
+    dict set offsets [get_full_name $pin] $pair
+  }
+  return $offsets
+}
+set skew_buffers 0
+if {[info exists ::env(WLR_ECO_PORT_SKEW)]} {
+  set bound $::env(WLR_ECO_PORT_SKEW)
+  set skip {clk reg_clk tck scan_en test_mode rst_n reg_rst_n trst_n}
+  set inputs [lmap port [all_inputs] {expr {[get_full_name $port] in $skip ? [continue] : $port}}]
+  set port_cells {}
+  foreach cell [concat [get_fanout -from $inputs -endpoints_only -flat -only_cells] \
+                   [get_fanin -to [all_outputs] -startpoints_only -flat -only_cells]] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+    dict set port_cells [$inst getName] 1
+  }
+  sta::worst_slack_cmd max
+  set offsets [clk_offsets]
+  set early {}
+  dict for {name pair} $offsets {
+    set iterm [sta::sta_to_db_pin [get_pins $name]]
+    if {![dict exists $port_cells [[$iterm getInst] getName]]} continue
+    if {[tcl::mathfunc::min {*}$pair] < -$bound} {
+      dict lappend early [[$iterm getNet] getName] $name
+    }
+  }
+  puts "ECO: [dict size $port_cells] port registers, [llength [concat {*}[dict values $early]]] more than $bound ps ahead of the mean on [dict size $early] leaves"
+  dict for {leaf names} $early {
+    set worst_before [tcl::mathfunc::min {*}[lmap name $names {tcl::mathfunc::min {*}[dict get $offsets $name]}]]
+    set worst $worst_before
+    for {set count 0} {$count < 3 && $worst < -$bound} {incr count} {
+      incr skew_buffers
+      set pins [get_pins $names]
+      insert_buffer -buffer_cell $clock_buffer -load_pins $pins -location [centre $pins] \
+        -buffer_name "eco_port_delay_$skew_buffers" -net_name "eco_port_delay_net_$skew_buffers"
+      sta::worst_slack_cmd max
+      set offsets [clk_offsets]
+      set worst [tcl::mathfunc::min {*}[lmap name $names {tcl::mathfunc::min {*}[dict get $offsets $name]}]]
+    }
+    set latest [tcl::mathfunc::max {*}[lmap name $names {tcl::mathfunc::max {*}[dict get $offsets $name]}]]
+    puts [format "ECO: %d port registers of %s from %.1f to %.1f ps at the earliest (latest %.1f ps) with %d buffers" \
+      [llength $names] $leaf $worst_before $worst $latest $count]
+  }
+}
+puts "ECO: $skew_buffers clock buffers ahead of early port registers"
 
 # Size up each buffer whose loads are over the slew target
 # The kit limits slew to 320 ps at the slow corner, and 15% is kept for the
@@ -257,12 +400,19 @@ source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
 repair_design -slew_margin 15 -cap_margin 15
 
-# Repair hold where the level asks for it, with the HB delay cells free
+# Repair hold where the level asks for it, with the level's own buffers
+# The HB delay cells stay barred here. With them free, the first run of this
+# stage on the fifth routed top had the hold repair's own slew repair put 57
+# HB1 cells on long wires as repeaters, one of them on the request bus, where
+# it read 878 ps of slew and -320 ps of setup. A new delay cell stops the
+# stage.
 if {$hold_short} {
-  set delay_cells [get_lib_cells */HB*]
-  unset_dont_use $delay_cells
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
-  set_dont_use $delay_cells
+}
+foreach inst [$block getInsts] {
+  if {![dict exists $places_before [$inst getName]] && [string match HB* [[$inst getMaster] getName]]} {
+    error "eco.tcl: new cell [$inst getName] is the delay cell [[$inst getMaster] getName]"
+  }
 }
 eco_report "after repair, new nets without parasitics"
 

@@ -3,10 +3,16 @@ include = "signoff/wlr_top.limits.toml"
 design = "design.json"
 patience = 4
 
+# The flow variant judged: base, the routed top, is the hand-off. The
+# repaired variant of the routed top (eco) is judged with -D variant=eco.
+# Synthesis is the base run's in every variant.
+[vars]
+variant = "base"
+
 [files]
 synth = "build/wlr_top/results/asap7/wlr_top/base/1_2_yosys.v"
-odb = "build/wlr_top/results/asap7/wlr_top/base/6_final.odb"
-gds = "build/wlr_top/results/asap7/wlr_top/base/6_final.gds"
+odb = "build/wlr_top/results/asap7/wlr_top/$variant/6_final.odb"
+gds = "build/wlr_top/results/asap7/wlr_top/$variant/6_final.gds"
 
 # SRAMs: the kit's views with the project's overwrite models
 [[macro]]

@@ -119,19 +119,31 @@ wlr_top_final: wlr_top_route
 	$(call wlr_top_stale,6_final.odb,clean_finish,final_pre.tcl final_post.tcl clock_report.tcl)
 	$(WLR_TOP_ORFS) finish
 
-# Repair of the routed top, as a variant of its own whose results are the
-# top's hand-off: slew and load, and hold with a 10 ps margin, on the routed
-# wires (see flow/eco.tcl)
+# Repair of the routed top, as a variant of its own (see flow/eco.tcl). It is
+# not the hand-off: its run on top-route-5 (top-eco-1) rerouted changed clock
+# tree nets with detours, one from 197 to 839 um, and came out far worse
+# than its input (runs/wlr_top_eco_1.rst). The first stage moves clock pins over
+# 65 ps at the slow corner to a nearer leaf, or gives them a leaf buffer of
+# their own; delays the port registers more than 40 ps ahead of the mean
+# arrival, 10 ps inside the specification's 50; repairs slew and load; and
+# repairs hold with a 10 ps margin; then routes the changed nets. The second
+# swaps threshold variants on the routed result until setup keeps 5 ps.
 WLR_TOP_ECO = $(WLR_TOP_WORK)/results/asap7/wlr_top/eco
+WLR_TOP_ECO_ARGS = WLR_ECO_HOLD_MARGIN=10 WLR_ECO_CLOCK_SLEW=65 WLR_ECO_CLOCK_SPLIT=1 WLR_ECO_PORT_SKEW=40 \
+  RUN_SCRIPT=$(WLR_TOP_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+WLR_TOP_ECO_SWAP_ARGS = WLR_ECO_SWAP=1 WLR_ECO_SETUP_MARGIN=5 WLR_ECO_HOLD_MARGIN=5 WLR_ECO_SWAP_PASSES=3000 \
+  RUN_SCRIPT=$(WLR_TOP_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_swap
 wlr_top_eco: wlr_top_final
 	@if [ ! -f $(WLR_TOP_ECO)/6_final.gds ] || [ $(WLR_TOP_RESULTS)/6_final.odb -nt $(WLR_TOP_ECO)/6_final.gds ] \
 	    || [ $(WLR_TOP_ROOT)/flow/eco.tcl -nt $(WLR_TOP_ECO)/6_final.gds ]; then \
 	  mkdir -p $(WLR_TOP_ECO) && \
 	  cp $(WLR_TOP_RESULTS)/6_final.odb $(WLR_TOP_ECO)/5_eco_in.odb && \
 	  cp $(WLR_TOP_RESULTS)/6_final.sdc $(WLR_TOP_ECO)/5_eco_in.sdc && \
-	  $(WLR_TOP_ORFS) FLOW_VARIANT=eco WLR_ECO_HOLD_MARGIN=10 RUN_SCRIPT=$(WLR_TOP_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run && \
-	  cp $(WLR_TOP_ECO)/6_1_fill.sdc $(WLR_TOP_ECO)/6_final.sdc && \
 	  cp $(WLR_TOP_RESULTS)/scan_chains.txt $(WLR_TOP_RESULTS)/scan_chains_cts.txt $(WLR_TOP_ECO)/ && \
+	  $(WLR_TOP_ORFS) FLOW_VARIANT=eco NUM_CORES=$(WLR_TOP_ROUTE_CORES) $(WLR_TOP_ECO_ARGS) run && \
+	  cp $(WLR_TOP_ECO)/6_1_fill.sdc $(WLR_TOP_ECO)/6_final.sdc && \
+	  $(WLR_TOP_ORFS) FLOW_VARIANT=eco do-6_report && \
+	  $(WLR_TOP_ORFS) FLOW_VARIANT=eco $(WLR_TOP_ECO_SWAP_ARGS) run && \
 	  $(WLR_TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds; \
 	else \
 	  echo "wlr_top_eco: $(WLR_TOP_ECO)/6_final.gds is up to date"; \
@@ -158,10 +170,12 @@ wlr_top_band: wlr_top_place
 
 # Hand-off of both levels: GDS, abstract, Liberty at each corner, final
 # netlist, extracted wires, constraints of each mode and the chain
-# descriptions. The partition's views must have been written from its routed
-# database, and every file must be there at the end.
+# descriptions, from the partition's repaired routed database (its eco
+# variant) and the top's routed one (base). The partition's views must have
+# been written from its routed database, and every file must be there at the
+# end.
 WLR_HANDOFF ?= $(WLR_TOP_ROOT)/build/handoff
-WLR_HANDOFF_TOP ?= $(if $(wildcard $(WLR_TOP_ECO)/6_final.odb),$(WLR_TOP_ECO),$(WLR_TOP_RESULTS))
+WLR_HANDOFF_TOP ?= $(WLR_TOP_RESULTS)
 WLR_HANDOFF_MODES = func shift capture mbist
 WLR_HANDOFF_CORNERS = slow fast typical
 WLR_HANDOFF_RUN = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
