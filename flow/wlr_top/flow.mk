@@ -42,7 +42,7 @@ WLR_TOP_VIEW_RUN = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   RUN_SCRIPT=$(WLR_TOP_MK_DIR)/views.tcl
 
 .PHONY: wlr_top_views wlr_top_synth wlr_top_plan wlr_top_floorplan wlr_top_place wlr_top_report wlr_top_band wlr_top_clean \
-  wlr_top_cts wlr_top_grt wlr_top_route wlr_top_final wlr_top_eco wlr_top_scan_check wlr_top_handoff
+  wlr_top_cts wlr_top_grt wlr_top_route wlr_top_final wlr_top_eco wlr_top_swap wlr_top_scan_check wlr_top_handoff
 
 wlr_top_views:
 	@test -n "$(WLR_PARTITION_DB)" || { echo "wlr_top_views: no partition database under $(WLR_PARTITION_RESULTS)"; exit 1; }
@@ -149,6 +149,25 @@ wlr_top_eco: wlr_top_final
 	  echo "wlr_top_eco: $(WLR_TOP_ECO)/6_final.gds is up to date"; \
 	fi
 
+# Threshold swaps on the routed top, in the variant swap, which is the top's
+# hand-off: the second stage of the repair alone, on the routed database of
+# the base run and its own extraction. LVT, RVT and SLVT variants of a cell
+# share their LEF geometry, so no wire changes. It swaps until setup keeps
+# 5 ps or the worst path has no faster variant, and undoes a swap that takes
+# hold below 5 ps or below its starting slack, or adds negative hold slack.
+WLR_TOP_SWAP = $(WLR_TOP_WORK)/results/asap7/wlr_top/swap
+wlr_top_swap: wlr_top_final
+	@if [ ! -f $(WLR_TOP_SWAP)/6_final.gds ] || [ $(WLR_TOP_RESULTS)/6_final.odb -nt $(WLR_TOP_SWAP)/6_final.gds ] \
+	    || [ $(WLR_TOP_ROOT)/flow/eco.tcl -nt $(WLR_TOP_SWAP)/6_final.gds ]; then \
+	  mkdir -p $(WLR_TOP_SWAP) && \
+	  cp $(WLR_TOP_RESULTS)/6_1_fill.odb $(WLR_TOP_RESULTS)/6_1_fill.sdc $(WLR_TOP_RESULTS)/6_final.sdc \
+	    $(WLR_TOP_RESULTS)/6_final.spef $(WLR_TOP_RESULTS)/scan_chains.txt $(WLR_TOP_RESULTS)/scan_chains_cts.txt $(WLR_TOP_SWAP)/ && \
+	  $(WLR_TOP_ORFS) FLOW_VARIANT=swap NUM_CORES=2 $(WLR_TOP_ECO_SWAP_ARGS) run && \
+	  $(WLR_TOP_ORFS) FLOW_VARIANT=swap NUM_CORES=2 do-6_report do-gds; \
+	else \
+	  echo "wlr_top_swap: $(WLR_TOP_SWAP)/6_final.gds is up to date"; \
+	fi
+
 # Trace the top's chains in the latest database and hold every chain of both
 # levels to the scan targets
 WLR_SCAN_CHECK_DB ?= $(lastword $(wildcard $(addprefix $(WLR_TOP_RESULTS)/,3_place.odb 4_cts.odb 5_1_grt.odb 6_final.odb)))
@@ -171,11 +190,11 @@ wlr_top_band: wlr_top_place
 # Hand-off of both levels: GDS, abstract, Liberty at each corner, final
 # netlist, extracted wires, constraints of each mode and the chain
 # descriptions, from the partition's repaired routed database (its eco
-# variant) and the top's routed one (base). The partition's views must have
-# been written from its routed database, and every file must be there at the
-# end.
+# variant) and the top's routed one after threshold swaps (swap). The
+# partition's views must have been written from its routed database, and
+# every file must be there at the end.
 WLR_HANDOFF ?= $(WLR_TOP_ROOT)/build/handoff
-WLR_HANDOFF_TOP ?= $(WLR_TOP_RESULTS)
+WLR_HANDOFF_TOP ?= $(WLR_TOP_SWAP)
 WLR_HANDOFF_MODES = func shift capture mbist
 WLR_HANDOFF_CORNERS = slow fast typical
 WLR_HANDOFF_RUN = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
@@ -187,7 +206,7 @@ WLR_HANDOFF_FILES = $(foreach level,wlr_channel wlr_top,$(addprefix $(WLR_HANDOF
   $(foreach corner,$(WLR_HANDOFF_CORNERS),$(level)_$(corner).lib) \
   $(foreach mode,$(WLR_HANDOFF_MODES),$(level)_$(mode).sdc)))
 
-wlr_top_handoff: wlr_top_final
+wlr_top_handoff: wlr_top_swap
 	@test -f $(WLR_PARTITION_RESULTS)/6_final.odb || { echo "wlr_top_handoff: no routed partition in $(WLR_PARTITION_RESULTS)"; exit 1; }
 	@test $(WLR_TOP_VIEWS)/wlr_channel_slow.lib -nt $(WLR_PARTITION_RESULTS)/6_final.odb || \
 	  { echo "wlr_top_handoff: the partition views are older than its routed database; make wlr_top_views and the top again"; exit 1; }
