@@ -9,8 +9,9 @@ it must provide and what it receives. The ports and registers are described
 in *Etawah-WLR interface* and the behaviour in *Etawah-WLR specification*.
 
 The partition is signed off in its hand-off run ch-eco-1. The top is routed
-to GDS (run top-route-5) but not signed off, and its open figures are in
-the section "Measured figures of the top". Only that table and the build
+to GDS (run top-route-5, with threshold swaps in its hand-off run
+top-swap-1) but not signed off, and its open figures are in the section
+"Measured figures of the top". Only that table and the build
 named in it change when the top is built again.
 
 Placement and orientation
@@ -454,7 +455,8 @@ Hand-off files
 ``make wlr_top_handoff`` writes the hand-off of both levels into
 ``build/handoff/wlr_channel/`` and ``build/handoff/wlr_top/``. It takes the
 partition's repaired routed database (flow variant ``eco``) and the top's
-final database, and it fails if any file is missing or empty. It stops
+routed database after threshold swaps (flow variant ``swap``), and it fails
+if any file is missing or empty. It stops
 when the partition's views are older than the partition's routed database.
 Note that the target first brings every stage of the top up to date, so it
 can start a full top build.
@@ -521,8 +523,8 @@ touched only the top.
      - See "Measured figures of the top"
      - See "Measured figures of the top"
 
-The hand-off target has not yet been run on these builds, so none of the
-files above has been written or checked in that form.
+The hand-off target was run on these builds (ch-eco-1 and top-swap-1) and
+wrote all 24 files; it checks only that each is there and not empty.
 
 Measured figures of the top
 ---------------------------
@@ -543,60 +545,64 @@ partition's outline do.
      - Run
    * - Build
      - RTL of ``a9ea0ef``, flow of ``fe2fd39``, views and GDS of ch-eco-1
-       for flow and sign-off alike
+       for flow and sign-off alike (top-route-5), then 36 threshold swaps
+       with no wire changed (``make wlr_top_swap``, flow of ``37915aa``)
      -
-     - top-route-5
+     - top-swap-1
    * - Mean ``clk`` arrival at the port registers, SS / TT / FF
      - 835.4 / 625.6 / 508.0 ps
      -
-     - top-route-5, sign-off
+     - top-swap-1, sign-off
    * - Largest distance of a ``clk`` port register from that mean, SS /
        TT / FF
      - 60.1 / 60.4 / 61.7 ps (359, 9 and 9 of 1,196 port registers over)
      - 50 ps
-     - top-route-5, sign-off
+     - top-swap-1, sign-off
    * - Partition registers against the top's mean
      - -34.4 to +9.5 ps at slow, -9.2 to +28.8 ps at fast
      - 50 ps
-     - top-route-5 with ch-eco-1, own check
+     - top-swap-1 with ch-eco-1, own check
    * - Register clock-pin slew at TT
      - 135 ps, 40 pins over
      - 60 ps
-     - top-route-5, sign-off
+     - top-swap-1, sign-off
    * - ``reg_clk`` and ``tck`` arrival at their registers
      - Not measured
      -
      -
    * - Setup at SS
-     - -71.7 ps, 104 endpoints (request bus into ``u_channel3``)
+     - -38.9 ps, 98 endpoints (``host_rsp_ready`` into the enable of the
+       response's host clock gate; the request bus into the partitions among
+       the rest)
      - 0
-     - top-route-5, sign-off
+     - top-swap-1, sign-off
    * - Hold at FF
      - -30.7 ps, 29 endpoints (media inputs into ``u_channel3``)
      - 0
-     - top-route-5, sign-off
+     - top-swap-1, sign-off
    * - Setup at slow and hold at fast, flat across both levels
-     - -90.2 ps and -41.4 ps (shift), -35.2 ps (func)
+     - -44.5 ps and -41.4 ps (shift), -35.2 ps (func)
      - 0
-     - top-route-5 with ch-eco-1, own check
+     - top-swap-1 with ch-eco-1, own check
    * - Pins over the 320 ps slew limit at SS
      - 38, worst 491 ps
      - None
-     - top-route-5, sign-off
+     - top-swap-1, sign-off
    * - Static drop of the top
      - Within its limit, worst 1.10% (7.7 mV) on VDD at ``u_channel3``
      - 1.8%
-     - top-route-5, sign-off
+     - top-swap-1, sign-off
    * - Static drop of both levels summed
      - At most 1.44% (VDD at ``u_channel3``), VSS at most 1.36% at
        ``u_channel0``
      - 2.4%
-     - top-route-5 with ch-eco-1, own check
+     - top-swap-1 with ch-eco-1, own check
    * - Routing and LVS
      - No router violations, LVS passes
      -
-     - top-route-5, sign-off
+     - top-swap-1, sign-off
    * - DRC
-     - Not judged: its run on top-route-5 had not finished
-     -
-     -
+     - Passes in the 384 windows of 1,920 that the deck samples; 425,527
+       markers in 19 rules that stock blocks break too are not judged
+     - The kit's deck, no class beyond a stock block's
+     - top-swap-1, sign-off

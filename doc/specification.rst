@@ -710,7 +710,8 @@ The floorplan was planned from estimates and then sized again from the
 synthesized netlists, because the unit came out about twice the estimated
 size. This section gives both levels as built. The partition is that of its
 hand-off run ch-eco-1, which keeps the floorplan of run ch-route-4. The top
-is that of run top-route-5, and its measured figures are in the section
+is that of run top-route-5, whose hand-off top-swap-1 changes only the
+threshold variants of 36 cells, and its measured figures are in the section
 "Top as built".
 
 Size
@@ -1075,13 +1076,14 @@ not change with the top.
      - Run
    * - Build
      - RTL of ``a9ea0ef``, flow of ``fe2fd39``, views and GDS of ch-eco-1
-       for flow and sign-off alike
+       for flow and sign-off alike (top-route-5), then 36 threshold swaps
+       with no wire changed (``make wlr_top_swap``, flow of ``37915aa``)
      -
-     - top-route-5
+     - top-swap-1
    * - Top's own cells, synthesized
      - 24,685
      -
-     - top-route-5, sign-off
+     - top-swap-1, sign-off
    * - Design area, utilization
      - 112,438 um2 with the partitions, 61%
      -
@@ -1101,40 +1103,40 @@ not change with the top.
    * - Mean ``clk`` arrival at the port registers, SS / TT / FF
      - 835.4 / 625.6 / 508.0 ps
      -
-     - top-route-5, sign-off
+     - top-swap-1, sign-off
    * - Largest distance of a ``clk`` port register from that mean, SS /
        TT / FF
      - 60.1 / 60.4 / 61.7 ps
      - 50 ps
-     - top-route-5, sign-off
+     - top-swap-1, sign-off
    * - Partition registers against the top's mean
      - -34.4 to +9.5 ps at slow, -9.2 to +28.8 ps at fast
      - 50 ps
-     - top-route-5 with ch-eco-1, own check
+     - top-swap-1 with ch-eco-1, own check
    * - Register clock-pin slew at TT
      - 135 ps, 40 pins over
      - 60 ps
-     - top-route-5, sign-off
+     - top-swap-1, sign-off
    * - ``reg_clk`` and ``tck`` arrival at their registers
      - Not measured
      -
      -
    * - Setup at SS
-     - -71.7 ps (104 endpoints)
+     - -38.9 ps (98 endpoints)
      - 0
-     - top-route-5, sign-off
+     - top-swap-1, sign-off
    * - Hold at FF
      - -30.7 ps (29 endpoints)
      - 0
-     - top-route-5, sign-off
+     - top-swap-1, sign-off
    * - Static drop of the top
      - Within its limit, worst 1.10% on VDD at ``u_channel3``
      - 1.8%
-     - top-route-5, sign-off
+     - top-swap-1, sign-off
    * - Static drop of both levels summed
      - At most 1.44% (VDD at ``u_channel3``)
      - 2.4%
-     - top-route-5 with ch-eco-1, own check
+     - top-swap-1 with ch-eco-1, own check
 
 The drops, and the slack of every path through an SRAM, rest on the
 typical-only SRAM models and are estimates.

@@ -270,3 +270,28 @@ extraction. A dash means that the stage did not produce the figure.
        GB); sign-off: 0 slew misses, clocks pass, 4 setup endpoints miss
      - 14,285 (57%)
      - ``wlr_channel_grt_s5.rst``
+   * - top-eco-1
+     - ``wlr_top``
+     - repair of top-route-5's routed database (variant ``eco``): clock
+       pins moved or given own leaf buffers, clock buffers ahead of early
+       port registers, buffers sized, hold repair, 818 nets routed again
+     - -858.2 (routed, flow's extraction)
+     - -202,435
+     - -814.5 (after the swap stage)
+     - \-
+     - 0 router violations after 7 passes (62 min, 38.0 GB); a rerouted
+       register-tree branch grew from 197 to 839 um of wire; not the
+       hand-off
+     - \-
+     - ``wlr_top_eco_1.rst``
+   * - top-swap-1
+     - ``wlr_top``
+     - GDS (variant ``swap``, the top's hand-off): 36 threshold swaps on
+       top-route-5's routed database, no wire changed
+     - -26.9 (routed, flow's extraction)
+     - -1,261
+     - -36.5 fast (final report; top-route-5's reads the same there)
+     - 0
+     - 0 router violations (routing of top-route-5)
+     - 112,438 with the partitions (61%)
+     - ``wlr_top_swap_1.rst``, ``signoff_wlr_top.txt``

@@ -266,3 +266,20 @@ description from its routed results)::
 
 The planted fault (``rd_out[5]`` of macro 13 stuck at 1) read back as macro
 13's fail alone, as on top-route-4.
+
+Repeat on top-swap-1
+--------------------
+
+The same three simulations ran again on the netlist of the top's hand-off
+top-swap-1 (top-route-5 with 36 threshold swaps) with the partition's
+hand-off ch-eco-1, both netlists taken from their sign-off runs (``make
+own_netlist_sims OWN_SIMS=build/own_sims/top-swap-1``)::
+
+  BIST PASS: 27 macros pass, the run took 5683 cycles
+  BIST FAULT FOUND: macro 13 alone reads fail, 26 pass, the run took 5683 cycles
+  own_netlist_bist: PASS: 27 macros, 1 planted fault found (9.0 min)
+  own_scan_shift: PASS: 11 chains, 14126 elements (2.7 min)
+  own_scan_shift: PASS: 48 chains, 65832 elements (8.2 min)
+  XCHECK PASS: no control output unknown after reset, 1390 cycles
+  own_xcheck: PASS (2.0 min)
+  own_netlist_sims: PASS
