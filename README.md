@@ -24,7 +24,9 @@ from its whole sign-off run on top-swap-1, made on commit `37915aa`.
 - The top's hand-off is run top-swap-1 (flow variant `swap`): the routed
   top of top-route-5 (RTL of `a9ea0ef`, the partition's ch-eco-1 views and
   GDS) with 36 threshold swaps on its worst setup paths and no wire
-  changed. Its whole sign-off run with `--record` gives SIGNOFF FAIL, whose one failed check, record, is a pending row that the run read at its start and that was removed minutes later (the run wrote the top's figures to `runs/signoff.csv`); 26 checks pass, DRC and LVS among them, and slack, clocks and electrical are open
+  changed. Its release run gives SIGNOFF FAIL on slack, clocks and
+  electrical alone, with 27 checks passed
+  (`runs/signoff_wlr_top_release.txt`). Its whole sign-off run with `--record` gives SIGNOFF FAIL, whose one failed check, record, is a pending row that the run read at its start and that was removed minutes later (the run wrote the top's figures to `runs/signoff.csv`); 26 checks pass, DRC and LVS among them, and slack, clocks and electrical are open
   (`runs/signoff_wlr_top.txt`): setup -38.9 ps at SS (98 endpoints), hold -30.7 ps at FF on the media inputs into `u_channel3`, 38 slew misses at SS, port-register skew of about 60 ps against 50 and clock-pin slew of 135 ps at TT on 40 pins.
 - The full repair stage on the routed top (top-eco-1) came out worse than
   its input, because a rerouted clock branch took a fourfold detour, and is
@@ -98,9 +100,10 @@ Open:
   (`runs/wlr_top_eco_1.rst`). It needs clock changes on leaf nets only with
   the old wires kept, and has not been run again.
 - DRC of the top ran on the 384 of its 1,920 windows that the sign-off command draws; the other windows have not been checked (`signoff run --seed` draws others).
-- The top's release run (`signoff run signoff/wlr_top.toml --release`)
-  cannot pass while the misses above stand; it was started after the
-  record run and had not finished at this commit.
+- The top's release run (`signoff run signoff/wlr_top.toml --release`,
+  `runs/signoff_wlr_top_release.txt`) gives SIGNOFF FAIL: under
+  `--release` the open slack, clocks and electrical checks fail; its other
+  27 checks pass, record among them.
 - The partition's base flow without the fanout limit (run ch-route-5)
   leaves no slew miss after routing and 4 setup endpoints of 4.6 ps, but it
   is not the hand-off: the hand-off stays ch-eco-1, whose views the top
@@ -135,7 +138,8 @@ at `a9ea0ef`, the partition's hand-off ch-eco-1 and the top's hand-off
 top-swap-1, built by the flow files of commit `37915aa`, with the
 integration notes (`doc/integration.rst`) and the specification as built
 (`doc/specification.rst`). The partition is signed off and its release run
-passes. **The top is not signed off**: its misses (setup, hold on the media
+passes; the top's release run fails on its open slack, clocks and
+electrical checks (`runs/signoff_wlr_top_release.txt`). **The top is not signed off**: its misses (setup, hold on the media
 inputs into `u_channel3`, slew, port-register skew and clock-pin slew)
 stand in `signoff/pending` and under "What is closed and what is open",
 and a chip team taking this release must treat its timing as open.
@@ -183,8 +187,9 @@ levels. It fails if either fails. Other targets:
 | `make own_checks` | the own checks on the sign-off outputs of both levels (see `doc/own_checks.rst`) |
 | `make model` | the Murphi models with rumur (outside CI, about 15 minutes) |
 
-CI passed in 17.5 minutes on commit `26a7fcc`, run from a fresh clone with an
-empty home directory.
+CI passed in 23.4 minutes on commit `4b09b87`, run from a fresh clone with an
+empty home directory while a sign-off run held 11 of the 15 cores (17.5
+minutes alone on `26a7fcc`).
 
 The flows run on pinned thread counts (partition synthesis and placement 4,
 partition routing 8, top 8 and its detailed route 12), since results repeat
