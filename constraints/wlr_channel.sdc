@@ -137,6 +137,17 @@ set_output_delay {*}$outside -min 0 $top_outputs
 # media inputs from 0 ps.
 set_input_delay {*}$outside -max 550 $media_inputs
 set_input_delay {*}$outside -min 0 $media_inputs
+
+# The response's tag and valid may arrive 60 ps ahead of that for hold. The
+# top's budgets count from its own registers' mean arrival, and at the fast
+# corner the partition's registers in u_channel3 sat about 46 ps after it on
+# the routed top (top-swap-1), whose media tags missed hold there by 30.7 ps
+# where this partition's own sign-off had 15.6 ps; 60 ps keeps 14 ps more.
+# The top pads the other media inputs itself, but tag and valid also feed
+# the response decode, over 300 ps at the slow corner, so that a delay ahead
+# of the pin costs their setup twice what it gives hold. The partition pads
+# only their short branches, to the response select and valid registers.
+set_input_delay {*}$outside -min -60 [channel_ports {media_rsp_tag[*] media_rsp_valid}]
 set_output_delay {*}$outside -max 550 $media_outputs
 set_output_delay {*}$outside -min 0 $media_outputs
 

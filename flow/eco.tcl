@@ -32,38 +32,47 @@ if {[info exists ::env(WLR_ECO_SWAP)]} {
   set faster {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL}
   set kept {}
   set swaps 0
+  set stuck {}
   for {set pass 0} {$pass < $passes} {incr pass} {
-    set path_end [lindex [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1] 0]
-    if {[get_property $path_end slack] >= $setup_margin} break
-
-    # Pick the slowest stage of the worst path that has a faster variant
+    # Pick the slowest stage that has a faster variant on the worst path
+    # that has one. An endpoint whose path has none is passed over from then
+    # on: top-swap-1 stopped on the host clock gate's enable, whose cells
+    # were SLVT already, with 97 other endpoints short.
     set best ""
-    set best_delay -1
-    set previous ""
-    foreach point [get_property $path_end points] {
-      set pin [get_property $point pin]
-      set arrival [get_property $point arrival]
-      if {$previous ne "" && ![$pin is_top_level_port] && [get_property $pin direction] eq "output"} {
-        set inst [sta::sta_to_db_inst [$pin instance]]
-        set master [$inst getMaster]
-        set name [$master getName]
-        set variant ""
-        foreach {slow fast} $faster {
-          if {[string match *$slow $name]} {
-            set variant [string range $name 0 end-[string length $slow]]$fast
+    foreach path_end [find_timing_paths -path_delay max -sort_by_slack -group_path_count 200 -endpoint_path_count 1] {
+      if {[get_property $path_end slack] >= $setup_margin} break
+      set endpoint [get_full_name [get_property $path_end endpoint]]
+      if {[dict exists $stuck $endpoint]} continue
+      set best_delay -1
+      set previous ""
+      foreach point [get_property $path_end points] {
+        set pin [get_property $point pin]
+        set arrival [get_property $point arrival]
+        if {$previous ne "" && ![$pin is_top_level_port] && [get_property $pin direction] eq "output"} {
+          set inst [sta::sta_to_db_inst [$pin instance]]
+          set master [$inst getMaster]
+          set name [$master getName]
+          set variant ""
+          foreach {slow fast} $faster {
+            if {[string match *$slow $name]} {
+              set variant [string range $name 0 end-[string length $slow]]$fast
+            }
+          }
+          set candidate [expr {$variant eq "" ? "NULL" : [[ord::get_db] findMaster $variant]}]
+          if {$candidate ne "NULL" && ![$master isSequential] && [$candidate getWidth] == [$master getWidth]
+              && [$inst getName] ni $kept && $arrival - $previous > $best_delay} {
+            set best [list $inst $name $variant]
+            set best_delay [expr {$arrival - $previous}]
           }
         }
-        set candidate [expr {$variant eq "" ? "NULL" : [[ord::get_db] findMaster $variant]}]
-        if {$candidate ne "NULL" && ![$master isSequential] && [$candidate getWidth] == [$master getWidth]
-            && [$inst getName] ni $kept && $arrival - $previous > $best_delay} {
-          set best [list $inst $name $variant]
-          set best_delay [expr {$arrival - $previous}]
-        }
+        set previous $arrival
       }
-      set previous $arrival
+      if {$best ne ""} break
+      dict set stuck $endpoint 1
+      puts "ECO: no stage of the path to $endpoint has a faster variant ([format %.1f [get_property $path_end slack]] ps)"
     }
     if {$best eq ""} {
-      puts "ECO: no stage of the worst path has a faster variant"
+      puts "ECO: no path under the margin has a faster stage"
       break
     }
 
@@ -102,6 +111,25 @@ foreach corner {slow fast} {
   read_spef -corner $corner $base_spef
 }
 
+# Read the level's own constraints again where it names them
+# The routed flow wrote its constraints out with each budget's reference pin
+# fixed, so a budget that the level's SDC gained after its route comes in
+# only this way. The SDC is read once the routed parasitics are in, its
+# clocks replace the written ones with all that refers to them, and the
+# result is what this stage writes for the final report and the swaps.
+if {[info exists ::env(WLR_ECO_SDC)]} {
+  set ::clock_tree_built 1
+  read_sdc $::env(WLR_ECO_SDC)
+  set_propagated_clock [all_clocks]
+}
+proc eco_write_sdc {} {
+  if {[info exists ::env(WLR_ECO_SDC)]} {
+    write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+  } else {
+    file copy -force $::env(RESULTS_DIR)/5_eco_in.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+  }
+}
+
 # Find register clock pins over the level's bound at the slow corner
 # The bound stands for the specification's clock-pin slew at the typical
 # corner, which this flow does not time. Macro clock pins are left out.
@@ -131,7 +159,7 @@ if {[sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_coun
     && [llength $slow_clocks] == 0} {
   puts "ECO: nothing to repair"
   orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-  file copy -force $::env(RESULTS_DIR)/5_eco_in.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+  eco_write_sdc
   exit
 }
 
@@ -208,6 +236,23 @@ proc distance {inst net} {
   expr {abs($x - $driver_x) + abs($y - $driver_y)}
 }
 
+# A clock net that drives further buffers, clock gates or a partition is a
+# branch of the tree. A changed net loses its wires and is routed again
+# whole: on top-eco-1 a branch net of 15 leaf buffers came back with a
+# fourfold detour and 700 to 1,000 ps of lateness under it. Clock edits
+# therefore change leaf nets and single-load gate nets only.
+proc clock_branch {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[is_buffer $inst] || [string match ICG* $master] || [[$inst getMaster] isBlock]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set clock_moves 0
 set far_pins {}
 set split_clocks [expr {[info exists ::env(WLR_ECO_CLOCK_SPLIT)] && $::env(WLR_ECO_CLOCK_SPLIT)}]
@@ -216,8 +261,13 @@ foreach entry $slow_clocks {
   set iterm [sta::sta_to_db_pin $pin]
   set inst [$iterm getInst]
   set leaf [$iterm getNet]
+  if {[clock_branch $leaf]} {
+    puts "ECO: [get_full_name $pin] at [format %.1f $slew] ps hangs on the branch net [$leaf getName] and stays"
+    continue
+  }
   set nearest $leaf
   foreach candidate [clock_leaves [clock_root $leaf]] {
+    if {[clock_branch $candidate]} continue
     if {[distance $inst $candidate] < [distance $inst $nearest]} {
       set nearest $candidate
     }
@@ -230,6 +280,7 @@ foreach entry $slow_clocks {
       || [distance $inst $nearest] > 0.7 * [distance $inst $leaf])} {
     set nearest $leaf
     foreach candidate [clock_leaves [clock_root $leaf]] {
+      if {[clock_branch $candidate]} continue
       if {[clock_depth $candidate] == [clock_depth $leaf] && [distance $inst $candidate] <= 0.7 * [distance $inst $leaf]
           && ($nearest eq $leaf || [distance $inst $candidate] < [distance $inst $nearest])} {
         set nearest $candidate
@@ -277,18 +328,7 @@ if {$split_clocks} {
 }
 puts "ECO: $clock_splits leaf buffers added for slow clock pins"
 
-# Delay the early port registers
-# Port budgets count from the mean clock arrival of the clk registers, and
-# the specification holds each register on a port path within 50 ps of it.
-# On the fifth routed top, the host port's registers sat 46 to 60 ps ahead
-# of the mean at the slow corner and scan_lockup_20 62 ps ahead at the fast
-# one. Where the level names a bound, the early port registers of each leaf
-# get a clock buffer ahead of them, one at a time, until all of them are
-# within the bound at both corners or three buffers are in. On its one run
-# (top-eco-1) a buffer also went on a branch net of 15 leaf buffers, whose
-# whole wire the routing below then laid again with a fourfold detour, 700
-# to 1,000 ps of clock lateness under it: the step needs leaf nets only and
-# kept wires before it can serve.
+# Clock arrivals about the clk registers' mean, at the slow and fast corners
 source /opt/signoff/sdc.tcl
 proc clk_offsets {} {
   set arrivals [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
@@ -308,6 +348,161 @@ proc clk_offsets {} {
   }
   return $offsets
 }
+
+# The register clock pins and the tree buffers behind a gate
+proc eco_gate_sinks {gate {buffers_var ""}} {
+  if {$buffers_var ne ""} {
+    upvar $buffers_var buffers
+  }
+  set buffers {}
+  set sinks {}
+  set nets [list [[[[ord::get_db_block] findInst $gate] findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[is_buffer $inst]} {
+        # A dummy load of the tree builder drives nothing
+        lappend buffers $inst
+        set output [[signal_iterm $inst 0] getNet]
+        if {$output ne "NULL"} {
+          lappend nets $output
+        }
+      } else {
+        lappend sinks $iterm
+      }
+    }
+  }
+  return $sinks
+}
+
+# The mean offset of the registers behind a gate, at the slow and the fast
+# corner, and their number
+proc gate_mean {gate} {
+  set offsets [clk_offsets]
+  set sums {slow 0.0 fast 0.0}
+  set count 0
+  foreach iterm [eco_gate_sinks $gate] {
+    set name [string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {![dict exists $offsets $name]} continue
+    incr count
+    lassign [dict get $offsets $name] slow fast
+    dict set sums slow [expr {[dict get $sums slow] + $slow}]
+    dict set sums fast [expr {[dict get $sums fast] + $fast}]
+  }
+  return [list [expr {[dict get $sums slow] / max($count, 1)}] [expr {[dict get $sums fast] / max($count, 1)}] $count]
+}
+
+# Delay the clock gates that the level names
+# A gate whose registers all sit early is delayed as a whole: a clock buffer
+# goes in beside it, on its clock input where the gate is that net's only
+# load, so that its enable gains the time too, and otherwise on its gated
+# output, ahead of the gated tree's root. Each pair in the list is a gate
+# and its number of buffers; the level gives the reason for each.
+set gate_buffers 0
+if {[info exists ::env(WLR_ECO_GATE_DELAY)]} {
+  foreach {gate count} $::env(WLR_ECO_GATE_DELAY) {
+    set inst [$block findInst $gate]
+    if {$inst eq "NULL" || ![string match ICG* [[$inst getMaster] getName]]} {
+      error "eco.tcl: no clock gate $gate"
+    }
+    set before [gate_mean $gate]
+    set clock_net [[$inst findITerm CLK] getNet]
+    set clock_loads [lmap iterm [$clock_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set on_input [expr {[llength $clock_loads] == 1}]
+    set side [expr {$on_input ? "clock input" : "gated output"}]
+    set load_iterm [$inst findITerm CLK]
+    lassign [$inst getLocation] x y
+    for {set n 0} {$n < $count} {incr n} {
+      # Each new buffer goes in ahead of the one before it
+      if {$on_input} {
+        set pins [get_pins "[[$load_iterm getInst] getName]/[[$load_iterm getMTerm] getName]"]
+      } else {
+        set gated_net [[$inst findITerm GCLK] getNet]
+        set pins [get_pins [lmap iterm [$gated_net getITerms] {
+          expr {[$iterm isInputSignal] ? "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" : [continue]}
+        }]]
+      }
+      if {[llength $pins] == 0} {
+        error "eco.tcl: no clock pins to delay at $gate"
+      }
+      incr gate_buffers
+      insert_buffer -buffer_cell $clock_buffer -load_pins $pins \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name "eco_gate_delay_$gate_buffers" -net_name "eco_gate_delay_net_$gate_buffers"
+      if {$on_input} {
+        set load_iterm [signal_iterm [[[$load_iterm getNet] getFirstOutput] getInst] 1]
+      }
+    }
+    set after [gate_mean $gate]
+    puts [format "ECO: %d clock buffers ahead of %s on its %s, its %d registers from %+.1f to %+.1f ps about the mean at slow and %+.1f to %+.1f ps at fast" \
+      $count $gate $side [lindex $before 2] [lindex $before 0] [lindex $after 0] [lindex $before 1] [lindex $after 1]]
+  }
+}
+puts "ECO: $gate_buffers clock buffers ahead of named clock gates"
+
+# Speed up the clock of the gates that the level names
+# A gate whose registers all sit late is made earlier without a wire change:
+# the gate, the single-load delay buffers ahead of it and every buffer of
+# its gated tree take the kit's fastest variant of the same size, which
+# shares its LEF geometry. Hold repair below then sees the new arrivals.
+proc fastest_variant {name} {
+  foreach suffix {_ASAP7_75t_R _ASAP7_75t_L} {
+    if {[string match *$suffix $name]} {
+      set variant [string range $name 0 end-[string length $suffix]]_ASAP7_75t_SL
+      if {[[ord::get_db] findMaster $variant] ne "NULL"} {
+        return $variant
+      }
+    }
+  }
+  return ""
+}
+set fast_swaps 0
+if {[info exists ::env(WLR_ECO_FAST_GATES)]} {
+  foreach gate $::env(WLR_ECO_FAST_GATES) {
+    set inst [$block findInst $gate]
+    if {$inst eq "NULL" || ![string match ICG* [[$inst getMaster] getName]]} {
+      error "eco.tcl: no clock gate $gate"
+    }
+    set before [gate_mean $gate]
+    eco_gate_sinks $gate tree
+    set cells [concat [list $inst] $tree]
+    set ahead [[[$inst findITerm CLK] getNet] getFirstOutput]
+    while {$ahead ne "NULL" && [is_buffer [$ahead getInst]]
+           && [llength [lmap iterm [[$ahead getNet] getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]] == 1} {
+      lappend cells [$ahead getInst]
+      set ahead [[[signal_iterm [$ahead getInst] 1] getNet] getFirstOutput]
+    }
+    set swapped 0
+    foreach cell $cells {
+      set variant [fastest_variant [[$cell getMaster] getName]]
+      if {$variant ne ""} {
+        replace_cell [$cell getName] $variant
+        incr swapped
+      }
+    }
+    incr fast_swaps $swapped
+    set after [gate_mean $gate]
+    puts [format "ECO: %s and %d clock cells ahead of or behind it, %d swapped to the fastest variant, its %d registers from %+.1f to %+.1f ps about the mean at slow and %+.1f to %+.1f ps at fast" \
+      $gate [expr {[llength $cells] - 1}] $swapped [lindex $before 2] [lindex $before 0] [lindex $after 0] [lindex $before 1] [lindex $after 1]]
+  }
+}
+puts "ECO: $fast_swaps clock cells swapped to faster variants"
+
+# Delay the early port registers
+# Port budgets count from the mean clock arrival of the clk registers, and
+# the specification holds each register on a port path within 50 ps of it.
+# On the fifth routed top, the host port's registers sat 46 to 60 ps ahead
+# of the mean at the slow corner and scan_lockup_20 62 ps ahead at the fast
+# one. Where the level names a bound, the early port registers of each leaf
+# get a clock buffer ahead of them, one at a time, until all of them are
+# within the bound at both corners or three buffers are in. On its one run
+# (top-eco-1) a buffer also went on a branch net of 15 leaf buffers, whose
+# whole wire the routing below then laid again with a fourfold detour, 700
+# to 1,000 ps of clock lateness under it, so the step now leaves registers on
+# branch nets as they are and names them.
 set skew_buffers 0
 if {[info exists ::env(WLR_ECO_PORT_SKEW)]} {
   set bound $::env(WLR_ECO_PORT_SKEW)
@@ -332,6 +527,10 @@ if {[info exists ::env(WLR_ECO_PORT_SKEW)]} {
   }
   puts "ECO: [dict size $port_cells] port registers, [llength [concat {*}[dict values $early]]] more than $bound ps ahead of the mean on [dict size $early] leaves"
   dict for {leaf names} $early {
+    if {[clock_branch [$block findNet $leaf]]} {
+      puts "ECO: [llength $names] port registers on the branch net $leaf stay: [join $names { }]"
+      continue
+    }
     set worst_before [tcl::mathfunc::min {*}[lmap name $names {tcl::mathfunc::min {*}[dict get $offsets $name]}]]
     set worst $worst_before
     for {set count 0} {$count < 3 && $worst < -$bound} {incr count} {
@@ -406,6 +605,13 @@ repair_design -slew_margin 15 -cap_margin 15
 # HB1 cells on long wires as repeaters, one of them on the request bus, where
 # it read 878 ps of slew and -320 ps of setup. A new delay cell stops the
 # stage.
+# Leave out the inputs that the level names. The partition pads the short
+# branches of its media tag and valid inputs itself (see its SDC), and at the
+# top a delay ahead of those pins costs their setup twice what it gives hold.
+if {[info exists ::env(WLR_ECO_HOLD_EXCLUDE)]} {
+  set_false_path -hold -from [get_ports $::env(WLR_ECO_HOLD_EXCLUDE)]
+  set hold_short [expr {$hold_margin ne "" && [sta::worst_slack_cmd "min"] < 1e-12 * $hold_margin}]
+}
 if {$hold_short} {
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
 }
@@ -415,6 +621,12 @@ foreach inst [$block getInsts] {
   }
 }
 eco_report "after repair, new nets without parasitics"
+
+# A trial of the edits stops here, before anything is placed or routed
+if {[info exists ::env(WLR_ECO_TRIAL)] && $::env(WLR_ECO_TRIAL)} {
+  puts "ECO: trial ends before legalization"
+  exit
+}
 
 # Legalize the new and resized cells only
 # Every other cell of the routed database stays where it is, and each new
@@ -516,4 +728,4 @@ check_placement
 
 eco_report "after routing, new nets without parasitics"
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-file copy -force $::env(RESULTS_DIR)/5_eco_in.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+eco_write_sdc

@@ -295,3 +295,30 @@ extraction. A dash means that the stage did not produce the figure.
      - 0 router violations (routing of top-route-5)
      - 112,438 with the partitions (61%)
      - ``wlr_top_swap_1.rst``, ``signoff_wlr_top.txt``
+   * - ch-eco-2
+     - ``wlr_channel``
+     - GDS (variant ``eco``): ECO on ch-route-4 reading the SDC again,
+       media tag and valid with a -60 ps hold budget, hold repair to 5 ps
+       (56 buffers), every net routed again, 15 threshold swaps
+     - +7.28 (flow's final report)
+     - 0
+     - +0.65 (flow's final report)
+     - \-
+     - 0 router violations after 5 passes (57 min, 27.8 GB); no sign-off
+       figure: databases lost with the machine
+     - \-
+     - ``wlr_channel_eco_2.rst``
+   * - top-eco-2
+     - ``wlr_top``
+     - repair of top-route-5's routed database with ch-eco-2's views: two
+       clock gates delayed, the request bus's payload gate tree to SLVT,
+       slow pins moved or split on leaf nets only, hold repair to 5 ps (44
+       buffers), 464 nets routed again, 91 threshold swaps
+     - +12.6 (routed, flow's extraction)
+     - 0
+     - +4.2 slow; -34.1 fast with ch-eco-1's views
+     - \-
+     - 0 router violations after 8 passes (57 min, 36.9 GB); 0 slew
+       misses; no sign-off figure: databases lost with the machine
+     - \-
+     - ``wlr_top_eco_2.rst``

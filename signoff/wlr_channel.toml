@@ -64,6 +64,13 @@ name = ["media_*"]
 input_ns = [0.0, 0.55]
 output_ns = [0.0, 0.55]
 
+# The media response's tag and valid may arrive 60 ps early for hold: the
+# top's budgets count from its registers' mean arrival, which leads this
+# partition's registers at the fast corner (see the SDC)
+[[timing.port]]
+name = ["media_rsp_tag*", "media_rsp_valid"]
+input_ns = [-0.06, 0.55]
+
 # Scan ports in shift mode, at 100 MHz
 [[timing.port]]
 name = ["scan_in*", "scan_out*", "scan_en", "test_mode", "rst_n"]

@@ -74,8 +74,11 @@ WLR_CHANNEL_ECO_RUN = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # (the one pin over it on ch-route-4 read 61.6 ps there and 69.2 ps at the
 # slow corner). Every net is routed again along the kept global routes,
 # because the router stopped on pins of unchanged nets (DRT-1231) in four
-# attempts that kept the unchanged wires.
-WLR_CHANNEL_ECO_ARGS = WLR_ECO_CLOCK_SLEW=65 WLR_ECO_ROUTE_ALL=1 \
+# attempts that kept the unchanged wires. The stage reads the partition's
+# SDC again, whose media tag and valid gained a hold budget after the route
+# (see the SDC), and repairs hold to a 5 ps margin.
+WLR_CHANNEL_ECO_ARGS = WLR_ECO_CLOCK_SLEW=65 WLR_ECO_ROUTE_ALL=1 WLR_ECO_HOLD_MARGIN=5 \
+  WLR_ECO_SDC=$(WLR_CHANNEL_ROOT)/constraints/wlr_channel.sdc \
   RUN_SCRIPT=$(WLR_CHANNEL_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 
 # The second stage swaps threshold variants on the routed result until setup

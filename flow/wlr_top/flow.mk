@@ -119,19 +119,40 @@ wlr_top_final: wlr_top_route
 	$(call wlr_top_stale,6_final.odb,clean_finish,final_pre.tcl final_post.tcl clock_report.tcl)
 	$(WLR_TOP_ORFS) finish
 
-# Repair of the routed top, as a variant of its own (see flow/eco.tcl). It is
-# not the hand-off: its run on top-route-5 (top-eco-1) rerouted changed clock
-# tree nets with detours, one from 197 to 839 um, and came out far worse
-# than its input (runs/wlr_top_eco_1.rst). The first stage moves clock pins over
-# 65 ps at the slow corner to a nearer leaf, or gives them a leaf buffer of
-# their own; delays the port registers more than 40 ps ahead of the mean
-# arrival, 10 ps inside the specification's 50; repairs slew and load; and
-# repairs hold with a 10 ps margin; then routes the changed nets. The second
-# swaps threshold variants on the routed result until setup keeps 5 ps.
+# Repair of the routed top, as a variant of its own (see flow/eco.tcl), which
+# gives the top's hand-off. Its first run on top-route-5 (top-eco-1) rerouted changed clock branch nets
+# with detours, one from 197 to 839 um, and came out far worse than its
+# input (runs/wlr_top_eco_1.rst); clock edits now change leaf nets and
+# single-load gate nets only. The first stage:
+# - delays two clock gates whose port registers all sit early: the host
+#   port's payload gate by one buffer on its gated output (its 370 port
+#   registers 46 to 60 ps ahead of the mean at the slow corner), and the
+#   response's host gate by two on its clock input (its 522 port registers
+#   11 to 44 ps ahead, and its enable, from host_rsp_ready, 38.9 ps short of
+#   setup at the slow corner, the top's worst path);
+# - gives the request bus's payload gate, the two delay buffers ahead of it
+#   and its gated tree the SLVT variants: its registers sat 55 ps after the
+#   mean at the slow corner, and 77 of the 98 setup misses run from them to
+#   the partitions;
+# - moves clock pins over 65 ps at the slow corner to a leaf as deep and at
+#   most 0.7 times as far, or gives them a leaf buffer of their own;
+# - delays the port registers more than 40 ps ahead of the mean on leaf
+#   nets, 10 ps inside the specification's 50;
+# - repairs slew and load, and hold with a 5 ps margin, leaving out the
+#   media tag and valid inputs, whose short branches the partition pads, and
+#   routes the changed nets.
+# The second swaps threshold variants on the routed result until setup keeps
+# 5 ps, passing over endpoints whose paths have no faster stage.
 WLR_TOP_ECO = $(WLR_TOP_WORK)/results/asap7/wlr_top/eco
-WLR_TOP_ECO_ARGS = WLR_ECO_HOLD_MARGIN=10 WLR_ECO_CLOCK_SLEW=65 WLR_ECO_CLOCK_SPLIT=1 WLR_ECO_PORT_SKEW=40 \
+WLR_TOP_ECO_ARGS = WLR_ECO_HOLD_MARGIN=5 WLR_ECO_CLOCK_SLEW=65 WLR_ECO_CLOCK_SPLIT=1 WLR_ECO_PORT_SKEW=40 \
+  WLR_ECO_GATE_DELAY='u_host_port.u_payload_gate.u_icg 1 u_response.u_host_gate.u_icg 2' \
+  WLR_ECO_FAST_GATES=u_request_bus.u_payload_gate.u_icg \
+  WLR_ECO_HOLD_EXCLUDE='media*_rsp_tag[*] media*_rsp_valid' \
   RUN_SCRIPT=$(WLR_TOP_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
-WLR_TOP_ECO_SWAP_ARGS = WLR_ECO_SWAP=1 WLR_ECO_SETUP_MARGIN=5 WLR_ECO_HOLD_MARGIN=5 WLR_ECO_SWAP_PASSES=3000 \
+# The swaps keep 15 ps of setup in the flow's timer, which reads both
+# corners in one session: on top-eco-2 it read +5.1 ps where one corner a
+# session, as sign-off times, read -3.7 ps on the same wires.
+WLR_TOP_ECO_SWAP_ARGS = WLR_ECO_SWAP=1 WLR_ECO_SETUP_MARGIN=15 WLR_ECO_HOLD_MARGIN=5 WLR_ECO_SWAP_PASSES=3000 \
   RUN_SCRIPT=$(WLR_TOP_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_swap
 wlr_top_eco: wlr_top_final
 	@if [ ! -f $(WLR_TOP_ECO)/6_final.gds ] || [ $(WLR_TOP_RESULTS)/6_final.odb -nt $(WLR_TOP_ECO)/6_final.gds ] \
@@ -149,12 +170,13 @@ wlr_top_eco: wlr_top_final
 	  echo "wlr_top_eco: $(WLR_TOP_ECO)/6_final.gds is up to date"; \
 	fi
 
-# Threshold swaps on the routed top, in the variant swap, which is the top's
-# hand-off: the second stage of the repair alone, on the routed database of
-# the base run and its own extraction. LVT, RVT and SLVT variants of a cell
-# share their LEF geometry, so no wire changes. It swaps until setup keeps
-# 5 ps or the worst path has no faster variant, and undoes a swap that takes
-# hold below 5 ps or below its starting slack, or adds negative hold slack.
+# Threshold swaps on the routed top, in the variant swap, which was the top's
+# hand-off in release 1.0 (top-swap-1, made at a 5 ps margin): the second
+# stage of the repair alone, on the routed database of the base run and its
+# own extraction. LVT, RVT and SLVT variants of a cell share their LEF
+# geometry, so no wire changes. It swaps until setup keeps the margin above
+# or no path under it has a faster stage, and undoes a swap that takes hold
+# below 5 ps or below its starting slack, or adds negative hold slack.
 WLR_TOP_SWAP = $(WLR_TOP_WORK)/results/asap7/wlr_top/swap
 wlr_top_swap: wlr_top_final
 	@if [ ! -f $(WLR_TOP_SWAP)/6_final.gds ] || [ $(WLR_TOP_RESULTS)/6_final.odb -nt $(WLR_TOP_SWAP)/6_final.gds ] \
@@ -190,11 +212,11 @@ wlr_top_band: wlr_top_place
 # Hand-off of both levels: GDS, abstract, Liberty at each corner, final
 # netlist, extracted wires, constraints of each mode and the chain
 # descriptions, from the partition's repaired routed database (its eco
-# variant) and the top's routed one after threshold swaps (swap). The
+# variant) and the top's repaired routed one (its eco variant). The
 # partition's views must have been written from its routed database, and
 # every file must be there at the end.
 WLR_HANDOFF ?= $(WLR_TOP_ROOT)/build/handoff
-WLR_HANDOFF_TOP ?= $(WLR_TOP_SWAP)
+WLR_HANDOFF_TOP ?= $(WLR_TOP_ECO)
 WLR_HANDOFF_MODES = func shift capture mbist
 WLR_HANDOFF_CORNERS = slow fast typical
 WLR_HANDOFF_RUN = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
@@ -206,7 +228,7 @@ WLR_HANDOFF_FILES = $(foreach level,wlr_channel wlr_top,$(addprefix $(WLR_HANDOF
   $(foreach corner,$(WLR_HANDOFF_CORNERS),$(level)_$(corner).lib) \
   $(foreach mode,$(WLR_HANDOFF_MODES),$(level)_$(mode).sdc)))
 
-wlr_top_handoff: wlr_top_swap
+wlr_top_handoff: wlr_top_eco
 	@test -f $(WLR_PARTITION_RESULTS)/6_final.odb || { echo "wlr_top_handoff: no routed partition in $(WLR_PARTITION_RESULTS)"; exit 1; }
 	@test $(WLR_TOP_VIEWS)/wlr_channel_slow.lib -nt $(WLR_PARTITION_RESULTS)/6_final.odb || \
 	  { echo "wlr_top_handoff: the partition views are older than its routed database; make wlr_top_views and the top again"; exit 1; }
