@@ -322,3 +322,39 @@ extraction. A dash means that the stage did not produce the figure.
        misses; no sign-off figure: databases lost with the machine
      - \-
      - ``wlr_top_eco_2.rst``
+   * - ch-route-6
+     - ``wlr_channel``
+     - GDS (variant ``base``) from an empty build: no flow-only fanout
+       limit, media tag and valid with a -60 ps hold budget
+     - +11.3 (routed, flow's extraction)
+     - 0
+     - -36.6 (24 endpoints, media tags into ``u_media.response_select``)
+     - 0
+     - 0 router violations after 7 passes (78.8 min, 26.1 GB); 0 slew
+       misses
+     - 14,310 (57.5%)
+     - ``wlr_channel_eco_3.rst``
+   * - ch-eco-3
+     - ``wlr_channel``
+     - GDS (variant ``eco``): repair of ch-route-6, one clock pin moved, 3
+       buffers sized, 7 hold buffers, every net routed again, one
+       threshold swap
+     - sign-off +4.2 at SS
+     - 0
+     - sign-off +5.1 at FF
+     - \-
+     - 0 router violations after 7 passes (76.9 min, 28.3 GB); sign-off
+       fails only port-register skew, 52.4 ps on one register against 50
+     - 9,719 (cells)
+     - ``wlr_channel_eco_3.rst``, ``signoff_wlr_channel_eco_3.txt``
+   * - top-route-6
+     - ``wlr_top``
+     - global route, stopped: the top on ch-route-6's views from an empty
+       build
+     - -131.7 (setup repair at global route, not converging)
+     - -42,496
+     - -0.7 fast at the clock tree stage (5,066 hold buffers)
+     - 0
+     - not routed; the request bus's gated clock 141 ps after the mean
+     - \-
+     - ``wlr_top_route_6.rst``

@@ -1,0 +1,100 @@
+Top rebuilt on the new partition views, stopped at global route (top-route-6)
+==========================================================================
+
+The machine that held top-route-5 and its repair top-eco-2 was replaced, and
+every database was lost. This run builds the top again from an empty build,
+on the flow files of top-route-5 (none of the top's hooks has changed since
+``fe2fd39``), with the partition of this session: synthesis read the
+partition's floorplan views, which it uses only as a black box's pins, and
+the floorplan, placement and later stages read the views of ch-route-6, the
+partition's routed base before its repair stage (``wlr_channel_eco_3.rst``),
+so that the top could start about 90 minutes earlier. It ran as ``make
+wlr_top_grt`` on 8 threads, and was stopped in the global route step because
+its setup repair no longer converged. It was not routed.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (flow's log)
+     - top-route-5
+     - top-route-6
+   * - Request bus chains at placement
+     - 641 nets to 2,475 pins, 8,537 buffers
+     - 643 nets to 2,471 pins, 8,658 buffers
+   * - Gate clones, far pins moved, buffers ahead of early gates
+     - 28, 60, 32
+     - 32, 8, 24
+   * - Buffers ahead of early partitions, of early leaves
+     - 13, 50
+     - 6, 30
+   * - Partitions' registers from the top's mean, slow and fast, after
+       those buffers
+     - -25.7/+8.1, -17.2/-1.2, -16.5/-1.1, -19.9/+5.6 ps
+     - -49.2/+22.2, -7.3/+11.3, -21.8/-1.7, -34.4/+4.8 ps
+   * - Clock tree stage before repair, slow setup and hold
+     - -254.0 ps, -150.0 ps (TNS -82,058 ps)
+     - -286.1 ps, -108.2 ps (TNS -76,959 ps)
+   * - Hold buffers at the clock tree stage
+     - 582
+     - 5,066 (4,607 endpoints, mostly scan inputs)
+   * - Clock tree stage after repair, slow setup, fast hold
+     - -14.9 ps, -2.9 ps
+     - -25.5 ps, -0.7 ps
+   * - Global route overflow
+     - 0
+     - 0 (26.0% of tracks, M4 the fullest at 34.3%)
+   * - Global route slew repair
+     - 2,367 buffers
+     - 2,702 buffers in 1,331 nets
+   * - Global route setup before repair
+     - -235.3 ps on 144 endpoints
+     - -411.9 ps on 1,001 endpoints (the resizer's cap)
+   * - Global route setup after repair
+     - -1.7 ps
+     - -131.7 ps after 3,710 iterations, TNS -42,496 ps, stopped
+
+Cause
+-----
+
+A timing session on the clock tree stage's database (slow corner, placement
+parasitics) shows the worst path of the global route step,
+``u_request_bus.req_data[11]`` into ``u_channel0/req_data[11]``, with its
+launch clock at 938.8 ps, 141 ps after the mean of the clk registers (797.8
+ps). On its way to the request bus's payload gate the clock passes nine of
+the tree builder's own delay buffers (``delaybuf_78`` to ``delaybuf_86``)
+and four more (``delaybuf_68`` to ``delaybuf_71``)::
+
+  clkbuf_1_1_3_clk/Y      312.6
+  delaybuf_86_clk/Y       529.5   (nine delay buffers, 24 ps each)
+  clkbuf_2_2_0_clk/Y      556.7
+  delaybuf_68_clk/Y       762.1   (four more)
+  u_request_bus.u_payload_gate.u_icg/GCLK   826.9
+  u_request_bus.req_data[11]$_DFF_P_/CLK    938.8
+  u_channel0/clk          470.0 (plus about 300 ps inside, library setup -198.2 ps)
+
+In top-route-5 the same registers sat 55 ps after the mean. The clock tree
+hook delays clock gates that come early but has no step for a gate that
+comes late, and it balances each partition on the average of its slow and
+fast offsets, so ``u_channel0``, 49 ps early at slow and 22 ps late at fast,
+got no buffer. Together the request bus paths into ``u_channel0`` lose
+about 190 ps against a balanced tree at the slow corner, which the
+resizer cannot win back on the wires.
+
+The 5,066 hold buffers (582 in top-route-5) were not traced to a cause in
+this run: the spread of the clk registers after the hook's buffers was
+about 100 ps at both corners, like top-route-5's, and the misses were
+mostly scan inputs, as before the early-leaf step was added there.
+
+What follows
+------------
+
+* The clock tree hook needs a step that takes the tree builder's delay
+  buffers out ahead of a clock gate whose registers sit late, and a
+  partition balance that reads the slow corner first, since the top's setup
+  paths into the partitions are judged there. Neither was written in this
+  session.
+* The top must be built again on the views of ch-eco-3, then routed, and
+  its repair stage run (``wlr_top_eco_2.rst``) before its sign-off.
