@@ -917,7 +917,13 @@ so that every port budget counts from the registers' mean arrival, and
 repairs setup and hold at both corners. The ECO of run ch-eco-1 moved one
 register clock pin from a leaf buffer 83 um away to one 9 um away, and the
 worst register clock-pin slew at the typical corner fell from 61.6 to
-54.0 ps.
+54.0 ps. The partition's rebuild on this flow, ch-eco-3, had one port
+register, ``u_media.media_cmd_data[110]``, 52.4 ps ahead of the mean at the
+slow corner, so the repair stage now gives a port register more than 40 ps
+ahead its own clock buffer. The media response's tag and valid have a hold
+budget of -60 ps at the partition's pins, because the top's registers lead
+the partition's at the fast corner; the partition pads the short branches
+of those inputs, and ch-eco-3 met hold with +5.1 ps at the fast corner.
 
 .. list-table::
    :header-rows: 1

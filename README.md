@@ -12,51 +12,62 @@ BIST of its 27 SRAM macros and an IEEE 1149.1 TAP.
 
 ![Routed top of run top-route-5, whose hand-off top-swap-1 has the same layout, cells coloured by kind: the four partitions and three SRAMs (dark), the clock tree (red) in the centre column and along the north band with its taps down to each partition, the request bus repeaters (blue) along the band's bottom rows above the partitions' north-edge pins, hold buffers (green), repair buffers (orange) and logic (grey)](runs/wlr_top_route.png)
 
-**Status: the channel partition is signed off; the top is not.** This is
-release 1.0 (see "Release 1.0" below), made with the top's listed misses
-open. Figures below come from the runs named in each row; the top's are
-from its whole sign-off run on top-swap-1, made on commit `37915aa`.
+**Status: the channel partition is signed off; the top is not.** Release
+1.0 (see "Release 1.0" below) was made with the top's listed misses open.
+Since then the machine that held every database was replaced, the partition
+was built again from an empty build on the flow files of this commit, and
+the top's rebuild stopped at global route.
 
-- The channel partition's hand-off is run ch-eco-1 (flow variant `eco`).
-  Its whole `signoff run` gives SIGNOFF PASS with 27 checks passed, and its
-  release run (`--release`) SIGNOFF PASS with 29
-  (`runs/signoff_wlr_channel.txt`, `runs/signoff_wlr_channel_release.txt`).
-- The top's hand-off is run top-swap-1 (flow variant `swap`): the routed
-  top of top-route-5 (RTL of `a9ea0ef`, the partition's ch-eco-1 views and
-  GDS) with 36 threshold swaps on its worst setup paths and no wire
-  changed. Its release run gives SIGNOFF FAIL on slack, clocks and
-  electrical alone, with 27 checks passed
-  (`runs/signoff_wlr_top_release.txt`). Its whole sign-off run with `--record` gives SIGNOFF FAIL, whose one failed check, record, is a pending row that the run read at its start and that was removed minutes later (the run wrote the top's figures to `runs/signoff.csv`); 26 checks pass, DRC and LVS among them, and slack, clocks and electrical are open
-  (`runs/signoff_wlr_top.txt`): setup -38.9 ps at SS (98 endpoints), hold -30.7 ps at FF on the media inputs into `u_channel3`, 38 slew misses at SS, port-register skew of about 60 ps against 50 and clock-pin slew of 135 ps at TT on 40 pins.
-- The full repair stage on the routed top (top-eco-1) came out worse than
-  its input, because a rerouted clock branch took a fourfold detour, and is
-  not the hand-off (`runs/wlr_top_eco_1.rst`).
+- The channel partition's hand-off is run ch-eco-3 (flow variant `eco`),
+  built by `make wlr_channel_eco` from an empty `build/` on the flow files
+  of commit `e91720f` (`runs/wlr_channel_eco_3.rst`): its base flow no
+  longer sets the flow-only fanout limit, and its SDC lets the media
+  response's tag and valid arrive 60 ps early for hold, which the top's
+  clock needs. PARTITION_SIGNOFF_LINE
+- Release 1.0's hand-offs (ch-eco-1 and top-swap-1) were lost with the
+  machine, and the flow of this commit builds neither of them again: the
+  partition's SDC and base flow changed, and the top's hand-off is now its
+  repair stage's variant `eco`. Release 1.0's own figures stay in
+  `runs/signoff_wlr_top.txt` and `runs/signoff_wlr_top_release.txt`.
+- The top's repair stage was rewritten to change leaf clock nets only, and
+  its run on top-route-5 (top-eco-2) read +12.6 ps of setup at slow and no
+  slew miss in the flow's own report (`runs/wlr_top_eco_2.rst`); its
+  databases were lost before its sign-off run ended, so it has no sign-off
+  figure.
+- The top built again on the new partition's views (top-route-6) was
+  stopped at global route at -131.7 ps of setup, with 5,066 hold buffers at
+  the clock tree stage against 582 in top-route-5: the request bus's gated
+  clock came 141 ps after the mean of the top's registers
+  (`runs/wlr_top_route_6.rst`). It was not routed, so the top of this
+  commit has no routed database and no sign-off run.
 - `signoff/pending` lists every open check with its figure and reason.
 
 ## Targets and results
 
-The RTL is frozen at commit `a9ea0ef`. The top's figures are from its
-whole sign-off run on top-swap-1 (`runs/signoff_wlr_top.txt`) and the
-partition's from its whole run on ch-eco-1; the own checks ran on the same
-outputs (`make own_checks` targets, one by one), the partition's from its
-release run.
+The RTL is frozen at commit `a9ea0ef`. The partition's figures are from
+its whole sign-off run on ch-eco-3, built on this machine from an empty
+build on the flow files of commit `e91720f`
+(`runs/signoff_wlr_channel_eco_3.txt`). The top's figures are release
+1.0's: its whole sign-off run on top-swap-1 (`runs/signoff_wlr_top.txt`,
+with ch-eco-1 inside), and the own checks on those outputs; no top exists
+on this commit's flow to measure again.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | Throughput, uniform writes with gap moves | at least 1.0 request a cycle | 1.00 | bench `+test=workload` |
 | Host request to media command | at most 14 cycles | 11 | bench `+test=latency` |
-| Setup at SS, 5% OCV, 30 ps uncertainty | no negative slack | partition +15.7 ps (ch-eco-1); top -38.9 ps in func, capture and mbist, 98 endpoints, worst `host_rsp_ready` into the enable of the response's host clock gate, the request bus into `u_channel3` among the rest, TT and FF met (top-swap-1; -71.7 ps in top-route-5); flat across both levels -44.5 ps, 5.6 ps from the views' figure (`make own_flat_timing`) | `runs/signoff_wlr_channel.txt`, `runs/signoff_wlr_top.txt` |
-| Hold at SS and FF, 8 ps uncertainty | no negative slack | partition +5.6 ps (ch-eco-1); top -30.7 ps at FF and -15.0 ps at TT, 29 endpoints, all on the media inputs into `u_channel3` (top-swap-1, as in top-route-5; -95.5 ps on 819 in top-route-4); flat -41.4 ps at fast in shift, -35.2 ps in func, and -16.9 ps at slow, all on the media inputs into `u_channel3` | same |
-| Slew | the kit's 320 ps | partition none over (ch-eco-1); top 38 pins over at SS, 1 at TT, 6 at FF, worst 491 ps (top-swap-1, as in top-route-5; 97 at SS in top-route-4) | same |
-| Clocks | port registers within 50 ps of their mean, clock-pin slew at most 60 ps at TT | partition pass (ch-eco-1); top port-register skew 60.1 ps at SS, 60.4 ps at TT, 61.7 ps at FF; clock-pin slew 135 ps at TT on 40 pins (top-swap-1; 295 ps and 244 ps in top-route-4) | same |
-| Routing, DRC, LVS | clean | partition clean, DRC in the deck's sampled windows (ch-eco-1); top routed with 0 router violations, LVS passes, DRC passes in the 384 windows of 1,920 that the deck samples (425,527 markers in 19 rules that stock blocks break too are not judged) (top-swap-1) | same |
-| Static IR drop | 3% at 1.25 times the heaviest draw (top 1.8%, partition 0.6%) | partition within its 0.6% (ch-eco-1); top within its 1.8% (top-swap-1); summed at the partitions at most 1.44% (VDD at `u_channel3`) against 2.40% | same, `make own_ir` |
-| SLVT share | at most 28% of cells, each level | partition 8.0% (ch-eco-1); top 4.8% (top-swap-1) | `make own_levels` |
+| Setup at SS, 5% OCV, 30 ps uncertainty | no negative slack | partition +4.2 ps (ch-eco-3); top -38.9 ps in func, capture and mbist, 98 endpoints, worst `host_rsp_ready` into the enable of the response's host clock gate, the request bus into `u_channel3` among the rest, TT and FF met (top-swap-1; -71.7 ps in top-route-5); flat across both levels -44.5 ps, 5.6 ps from the views' figure (`make own_flat_timing`) | `runs/signoff_wlr_channel.txt`, `runs/signoff_wlr_top.txt` |
+| Hold at SS and FF, 8 ps uncertainty | no negative slack | partition +5.1 ps at FF, the media tag and valid held to a -60 ps budget (ch-eco-3); top -30.7 ps at FF and -15.0 ps at TT, 29 endpoints, all on the media inputs into `u_channel3` (top-swap-1, as in top-route-5; -95.5 ps on 819 in top-route-4); flat -41.4 ps at fast in shift, -35.2 ps in func, and -16.9 ps at slow, all on the media inputs into `u_channel3` | same |
+| Slew | the kit's 320 ps | partition none over (ch-eco-3); top 38 pins over at SS, 1 at TT, 6 at FF, worst 491 ps (top-swap-1, as in top-route-5; 97 at SS in top-route-4) | same |
+| Clocks | port registers within 50 ps of their mean, clock-pin slew at most 60 ps at TT | partition port-register skew 52.4 ps at SS on one register of 9,902 (`u_media.media_cmd_data[110]`), clock-pin slew passes (ch-eco-3); top port-register skew 60.1 ps at SS, 60.4 ps at TT, 61.7 ps at FF; clock-pin slew 135 ps at TT on 40 pins (top-swap-1; 295 ps and 244 ps in top-route-4) | same |
+| Routing, DRC, LVS | clean | partition clean, DRC in the 55 of 273 windows that the deck samples (ch-eco-3); top routed with 0 router violations, LVS passes, DRC passes in the 384 windows of 1,920 that the deck samples (425,527 markers in 19 rules that stock blocks break too are not judged) (top-swap-1) | same |
+| Static IR drop | 3% at 1.25 times the heaviest draw (top 1.8%, partition 0.6%) | partition within its 0.6% (ch-eco-3); top within its 1.8% (top-swap-1); summed at the partitions at most 1.44% (VDD at `u_channel3`) against 2.40% | same, `make own_ir` |
+| SLVT share | at most 28% of cells, each level | partition 7.9% by a count of ch-eco-3's final netlist (8.0% on ch-eco-1 by `make own_levels`); top 4.8% (top-swap-1) | `make own_levels`, `runs/wlr_channel_eco_3.rst` |
 | Clock across levels | the partitions' registers within 50 ps of the top's | -34.4 to +9.5 ps at slow, -9.2 to +28.8 ps at fast in func, capture and mbist (top-swap-1 with ch-eco-1; -53.4 to +102.6 ps on top-route-4) | `make own_levels` |
-| Scan | at most 48 chains within 5% | 48 chains of 1,364 to 1,370 flops (partition chains continue through top segments); shift simulation passes through all 48 at the top and the partition's 11 alone | `make own_netlist_sims` (top-swap-1, ch-eco-1) |
+| Scan | at most 48 chains within 5% | 48 chains of 1,364 to 1,370 flops (partition chains continue through top segments); shift simulation passes through all 48 at the top (top-swap-1) and the partition's 11 alone (ch-eco-3) | `make own_netlist_sims` (top-swap-1, ch-eco-1), `own_scan_shift.py` (ch-eco-3) |
 | Memory BIST | all 27 macros pass from the TAP within 50,000 cycles on the final netlist | 27 of 27 pass, 5,683 cycles from the request; a stuck read bit planted in macro 13 reads back as its fail alone | `make own_netlist_sims` (top-swap-1) |
 | Four-state reset | no control output unknown after reset | passes (1,390 cycles) | `make own_netlist_sims` (top-swap-1) |
-| Size | about 22,000 cells a partition, 104,000 placed | partition 47,638 cells synthesized (`REGIONS` 8), 55,060 routed; top 112,438 um2 of cells with the partitions (61%) | `runs/wlr_channel_route_2.rst`, `runs/wlr_top_route_5.rst` |
+| Size | about 22,000 cells a partition, 104,000 placed | partition 47,632 cells synthesized (`REGIONS` 8), 59,145 routed (ch-eco-3); top 112,438 um2 of cells with the partitions (61%) | `runs/wlr_channel_eco_3.rst`, `runs/wlr_top_route_5.rst` |
 | Spare-table capacity | stated from the project's own simulation | median 778 random retirements to the first refused install | `model/spare_capacity.py` |
 | Coverage | 90% of lines and branches | 98.9% of lines, 98.6% of branches | signoff coverage |
 | Mutants | 26 of 30 and 14 of 20 in control logic | top 29 of 30 and 18 of 20; partition 26 of 30 and 20 of 20; every survivor argued equivalent in `runs/bench_mutants_s5.rst` | signoff mutants |
@@ -69,50 +80,57 @@ reference model and the Murphi models of the ordering rules; the full RTL of
 both levels, frozen at `a9ea0ef` (`REGIONS` 8); the self-checking top-level
 testbench, whose runs pass on the RTL with 98.9% line and 98.6% branch
 coverage and catch the mutant bars at both levels; per-mode constraints of
-both levels; both levels through GDS with no router violations; the channel
-partition's sign-off (ch-eco-1, SIGNOFF PASS, its release run too); scan
-of both levels (48 chains within 0.5%); the hand-off files of both levels
-(`make wlr_top_handoff`, 24 files from ch-eco-1 and top-swap-1); the
-netlist simulations of the hand-off (memory BIST from the TAP with a
-planted fault, scan shift through all chains, the four-state reset check,
-on top-swap-1 with ch-eco-1); the project's own checks, written, seen to
-fail on bad inputs (see `doc/own_checks.rst`) and run on the hand-off.
+both levels; the partition from an empty build through its repair stage with
+no router violations and every sign-off check but one passing (ch-eco-3);
+release 1.0, whose partition ch-eco-1 was signed off and whose hand-off
+files, netlist simulations (memory BIST from the TAP with a planted fault,
+scan shift through all 48 chains, the four-state reset check) and own checks
+ran on top-swap-1 with ch-eco-1; the project's own checks, written and seen
+to fail on bad inputs (see `doc/own_checks.rst`).
 
 Open:
 
-- The top's timing (`runs/wlr_top_route_5.rst`, `runs/wlr_top_swap_1.rst`).
-  Sign-off of top-swap-1 leaves setup -38.9 ps at SS (98 endpoints), hold
-  -30.7 ps at FF (29 endpoints), 38 slew misses at SS, port-register skew
-  of about 60 ps against 50 and clock-pin slew of 135 ps at TT. The media
-  inputs into `u_channel3` cannot meet hold at FF and setup at SS with one
-  delay: the partition needs them about 50 ps after the top's mean edge at
-  FF, and the same path may take only about 50 ps beyond its budget at SS,
-  where the delay that meets hold takes about 85 ps. The fix lies in the
-  partition's media input paths or in the clock of the partitions against
-  the top, and neither has been made. The threshold swaps stopped on
-  `host_rsp_ready` into the enable of the response's host clock gate,
-  whose cells are SLVT already; the request bus into `u_channel3` is among
-  the remaining endpoints.
-- The full repair stage on the routed top (`make wlr_top_eco`, run
-  top-eco-1) fixes slew, clock-pin slew and port skew in its own timer but
-  routes every changed clock net again, and one register-tree branch grew
-  from 197 to 839 um of wire, which made the result far worse
-  (`runs/wlr_top_eco_1.rst`). It needs clock changes on leaf nets only with
-  the old wires kept, and has not been run again.
-- DRC of the top ran on the 384 of its 1,920 windows that the sign-off command draws; the other windows have not been checked (`signoff run --seed` draws others).
-- The top's release run (`signoff run signoff/wlr_top.toml --release`,
-  `runs/signoff_wlr_top_release.txt`) gives SIGNOFF FAIL: under
-  `--release` the open slack, clocks and electrical checks fail; its other
-  27 checks pass, record among them.
-- The partition's base flow without the fanout limit (run ch-route-5)
-  leaves no slew miss after routing and 4 setup endpoints of 4.6 ps, but it
-  is not the hand-off: the hand-off stays ch-eco-1, whose views the top
-  uses. `make wlr_channel_eco` has not been repeated from an empty build,
-  and `flow/eco.tcl` has changed since ch-eco-1 was made (the flow's barred
-  cells are now set in the stage; ch-eco-1's stage repaired no hold, so only
-  its two `repair_design` buffers could differ).
-- `make signoff` has not been run in one go from a clean checkout; its
-  time in "Release 1.0" is the sum of the stages' measured times.
+- The partition of this commit's flow is not signed off: ch-eco-3 fails
+  port-register skew at SS on one register, `u_media.media_cmd_data[110]`,
+  52.4 ps ahead of the mean against 50 (`runs/wlr_channel_eco_3.rst`). The
+  repair stage now delays port registers more than 40 ps ahead of the mean;
+  that run (ch-eco-4) had not been judged when these figures were written.
+- The top has no routed database on this commit's flow. Built again on the
+  views of ch-route-6 (top-route-6), it needed 5,066 hold buffers at the
+  clock tree stage (582 in top-route-5) and stopped at global route at
+  -131.7 ps of setup, because the tree builder put thirteen delay buffers
+  ahead of the request bus's payload gate, whose registers came 141 ps after
+  the mean of the top's registers, and the clock tree hook has no step for a
+  gate that comes late; it also balances each partition on the average of
+  its slow and fast offsets, which left `u_channel0` 49 ps early at slow
+  (`runs/wlr_top_route_6.rst`). The hold buffer count was not traced to a
+  cause. Neither fix has been written.
+- The top's repair stage (`make wlr_top_eco`, the top's hand-off variant)
+  now changes only leaf clock nets and the single-load nets at clock gates.
+  Its run on top-route-5 (top-eco-2) read +12.6 ps of setup at slow and no
+  slew miss in the flow's own report, left chain-end lockup latches on
+  branch nets over 50 ps of port skew, and stopped its swaps on
+  `host_rsp_ready` into the enable of the response's host clock gate, which
+  a one-corner preview read at -0.03 ps (`runs/wlr_top_eco_2.rst`). Its
+  databases were lost with the machine before its sign-off run ended.
+- The media response's tag and valid into each partition now have a hold
+  budget of -60 ps, which the partition meets (ch-eco-3, +5.1 ps at FF),
+  so that the top's clock may lead a partition's registers by up to 60 ps
+  on those inputs. Whether that closes hold at the top, where release 1.0
+  missed by 30.7 ps on them, has not been measured.
+- The last sign-off of a top is release 1.0's (top-swap-1): setup -38.9 ps
+  at SS (98 endpoints), hold -30.7 ps at FF (29 endpoints), 38 slew misses
+  at SS, port-register skew of about 60 ps against 50 and clock-pin slew of
+  135 ps at TT; its release run gave SIGNOFF FAIL on slack, clocks and
+  electrical (`runs/signoff_wlr_top_release.txt`). DRC of that top ran on
+  the 384 of its 1,920 windows that the sign-off command draws.
+- Flat timing, clock across levels, summed IR and the netlist simulations
+  were last run on release 1.0's outputs; none has a top to run on at this
+  commit.
+- `make signoff` has not been run in one go from a clean checkout. Its
+  stages add up to more than eight hours on this machine (see "Release
+  1.0"), longer than one working session, so it has only been run stage by
+  stage.
 - A channel uses at most 9 of its 16 in-flight entries with 8 regions, so
   entries 9 to 15 (672 flops and 7 clock gates a partition) are never
   allocated. The RTL is frozen, and the specification states the bound.
@@ -127,9 +145,12 @@ Open:
   `runs/bench_mutants_s5.rst`: four touch in-flight entries 12 and 14, which
   are never allocated, one sets a flag that is always rewritten before it is
   read, one changes `cpl_tag` only in cycles without a completion, and one
-  is the partition's idle refusal, which the top always makes first.
+  is the partition's idle refusal, which the top always makes first. The
+  partition's run on ch-eco-3 left the same four partition survivors.
 - The bench build and its runs take about 53 s in the sign-off check (runs
   alone about 12 s), over the 40 s aim; most of it is the Verilator build.
+- CI took 27.7 minutes on commit `e91720f` while the partition's flow ran
+  beside it, over the aim of about 20.
 
 ## Release 1.0
 
@@ -143,6 +164,14 @@ electrical checks (`runs/signoff_wlr_top_release.txt`). **The top is not signed 
 inputs into `u_channel3`, slew, port-register skew and clock-pin slew)
 stand in `signoff/pending` and under "What is closed and what is open",
 and a chip team taking this release must treat its timing as open.
+
+Release 1.0's databases were lost with the machine that held them, and the
+flow of later commits no longer builds them (the partition's SDC, base flow
+and repair stage, and the top's hand-off variant, have changed); its
+figures stand in the runs named here. On the flow of `e91720f` the
+partition took 134 minutes from synthesis to GDS (78.8 of them in detailed
+routing) and 93 for its repair stage, with the top's flow running beside
+it.
 
 To rebuild it, run `make signoff` from a clean checkout with `build/` empty:
 the partition's flow and ECO, its views, the top's flow and threshold
@@ -158,7 +187,7 @@ been run in one go. The stages' times measured on this machine (15 cores,
 | Partition views, three corners | about 5 min | 1 each |
 | Top, synthesis to GDS (top-route-5) | 199 min, 102 of them in detailed routing | 8, routing 12 |
 | Top threshold swaps with final report and GDS (top-swap-1) | about 22 min | 2 |
-| Partition sign-off | 26 min whole (ch-eco-1), 45 min as the release run | 6 and 4 |
+| Partition sign-off | 26 min whole (ch-eco-1), 45 min as the release run, 40 min whole (ch-eco-3) | 6 and 4 |
 | Top sign-off | 51 (DRC the longest check, 48) min | 12 |
 | Own checks | about 46 min (flat timing 21 min, netlist simulations 22 min, the rest 3 min) | 2 to 3 |
 
@@ -181,15 +210,16 @@ levels. It fails if either fails. Other targets:
 | `make wlr_channel_place`, `wlr_channel_cts`, `wlr_channel_grt`, `wlr_channel_route`, `wlr_channel_final`, `wlr_channel_eco` | the partition by stage into `build/wlr_channel/`; `wlr_channel_eco` repairs the routed database and gives the partition's hand-off |
 | `make wlr_top_views` | the partition's abstract and timing views, one corner a session |
 | `make wlr_top_place`, `wlr_top_cts`, `wlr_top_grt`, `wlr_top_route`, `wlr_top_final` | the top by stage into `build/wlr_top/` |
-| `make wlr_top_swap` | threshold swaps on the routed top (variant `swap`), which give the top's hand-off |
-| `make wlr_top_eco` | the full repair stage on the routed top (variant `eco`); not the hand-off, see `runs/wlr_top_eco_1.rst` |
+| `make wlr_top_swap` | threshold swaps on the routed top (variant `swap`), release 1.0's hand-off |
+| `make wlr_top_eco` | the repair stage on the routed top (variant `eco`), which gives the top's hand-off (`runs/wlr_top_eco_2.rst`) |
 | `make wlr_top_handoff` | GDS, LEF, Liberty, netlist, SPEF, per-mode SDC and scan chain descriptions of both levels into `build/handoff/` |
 | `make own_checks` | the own checks on the sign-off outputs of both levels (see `doc/own_checks.rst`) |
 | `make model` | the Murphi models with rumur (outside CI, about 15 minutes) |
 
-CI passed in 23.4 minutes on commit `4b09b87`, run from a fresh clone with an
-empty home directory while a sign-off run held 11 of the 15 cores (17.5
-minutes alone on `26a7fcc`).
+CI passed in 27.7 minutes on commit `e91720f`, run from a fresh clone with an
+empty home directory while the partition's flow held 4 to 8 of the 15
+cores (23.4 minutes on `4b09b87` beside a sign-off run, 17.5 minutes alone
+on `26a7fcc`).
 
 The flows run on pinned thread counts (partition synthesis and placement 4,
 partition routing 8, top 8 and its detailed route 12), since results repeat
