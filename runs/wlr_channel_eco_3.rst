@@ -119,3 +119,13 @@ The repair stage had no port-skew step at the partition; the top's has one
 (``WLR_ECO_PORT_SKEW``), which gives a port register more than a bound ahead
 of the mean its own clock buffer on its leaf. The partition's stage now
 sets it at 40 ps, and its run on ch-route-6 is ch-eco-4.
+
+Layout
+------
+
+.. image:: wlr_channel_eco_3.png
+
+The routed partition of ch-eco-3, drawn by ``scripts/layout_picture.py
+--kinds`` from its final database: the six SRAMs (dark), the clock tree
+(red), hold buffers (green) along the south edge under the media pins,
+repair buffers (orange) and logic (grey).
