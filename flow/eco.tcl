@@ -502,8 +502,12 @@ puts "ECO: $fast_swaps clock cells swapped to faster variants"
 # (top-eco-1) a buffer also went on a branch net of 15 leaf buffers, whose
 # whole wire the routing below then laid again with a fourfold detour, 700
 # to 1,000 ps of clock lateness under it, so the step now leaves registers on
-# branch nets as they are and names them.
+# branch nets as they are and names them. A level that routes every net
+# again (the partition) may set WLR_ECO_BRANCH_PORT_SKEW: the early registers
+# on a branch net then get their own buffer beside them, and the branch net
+# loses only their pins.
 set skew_buffers 0
+set branch_skew [expr {[info exists ::env(WLR_ECO_BRANCH_PORT_SKEW)] && $::env(WLR_ECO_BRANCH_PORT_SKEW)}]
 if {[info exists ::env(WLR_ECO_PORT_SKEW)]} {
   set bound $::env(WLR_ECO_PORT_SKEW)
   set skip {clk reg_clk tck scan_en test_mode rst_n reg_rst_n trst_n}
@@ -528,8 +532,11 @@ if {[info exists ::env(WLR_ECO_PORT_SKEW)]} {
   puts "ECO: [dict size $port_cells] port registers, [llength [concat {*}[dict values $early]]] more than $bound ps ahead of the mean on [dict size $early] leaves"
   dict for {leaf names} $early {
     if {[clock_branch [$block findNet $leaf]]} {
-      puts "ECO: [llength $names] port registers on the branch net $leaf stay: [join $names { }]"
-      continue
+      if {!$branch_skew} {
+        puts "ECO: [llength $names] port registers on the branch net $leaf stay: [join $names { }]"
+        continue
+      }
+      puts "ECO: [llength $names] port registers on the branch net $leaf get a buffer of their own: [join $names { }]"
     }
     set worst_before [tcl::mathfunc::min {*}[lmap name $names {tcl::mathfunc::min {*}[dict get $offsets $name]}]]
     set worst $worst_before
