@@ -355,6 +355,7 @@ extraction. A dash means that the stage did not produce the figure.
      - -42,496
      - -0.7 fast at the clock tree stage (5,066 hold buffers)
      - 0
-     - not routed; the request bus's gated clock 141 ps after the mean
+     - not routed; the request bus into ``u_channel0`` +23.7 at the clock
+       tree stage, -411.9 on the global route's wires
      - \-
      - ``wlr_top_route_6.rst``

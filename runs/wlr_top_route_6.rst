@@ -56,16 +56,18 @@ Figures
      - -1.7 ps
      - -131.7 ps after 3,710 iterations, TNS -42,496 ps, stopped
 
-Cause
------
+What was read
+-------------
 
 A timing session on the clock tree stage's database (slow corner, placement
-parasitics) shows the worst path of the global route step,
-``u_request_bus.req_data[11]`` into ``u_channel0/req_data[11]``, with its
-launch clock at 938.8 ps, 141 ps after the mean of the clk registers (797.8
-ps). On its way to the request bus's payload gate the clock passes nine of
-the tree builder's own delay buffers (``delaybuf_78`` to ``delaybuf_86``)
-and four more (``delaybuf_68`` to ``delaybuf_71``)::
+parasitics, after the stage's repair) shows the path into
+``u_channel0/req_data[11]``, the worst of the global route step, with +23.7
+ps of slack there; the worst setup at that stage is -32.0 ps, on
+``media_rsp_tag`` into ``u_channel0``. The launching register's clock
+arrives at 938.8 ps, 141 ps after the mean of the clk registers (797.8 ps):
+it hangs on the latest leaf of the request bus's gated tree, whose registers
+average 833.1 ps, 35 ps after the mean. On its way to the gate the clock
+passes thirteen of the tree builder's own delay buffers::
 
   clkbuf_1_1_3_clk/Y      312.6
   delaybuf_86_clk/Y       529.5   (nine delay buffers, 24 ps each)
@@ -75,26 +77,42 @@ and four more (``delaybuf_68`` to ``delaybuf_71``)::
   u_request_bus.req_data[11]$_DFF_P_/CLK    938.8
   u_channel0/clk          470.0 (plus about 300 ps inside, library setup -198.2 ps)
 
-In top-route-5 the same registers sat 55 ps after the mean. The clock tree
-hook delays clock gates that come early but has no step for a gate that
-comes late, and it balances each partition on the average of its slow and
-fast offsets, so ``u_channel0``, 49 ps early at slow and 22 ps late at fast,
-got no buffer. Together the request bus paths into ``u_channel0`` lose
-about 190 ps against a balanced tree at the slow corner, which the
-resizer cannot win back on the wires.
+So the step from +23.7 ps at the clock tree stage to -411.9 ps before repair
+at global route comes from the global route's wires on the request bus into
+``u_channel0``, 435 ps worse than the placement estimate, where top-route-5
+lost about 220 ps the same way. The path's wires and repeaters at global
+route were not read before the run was stopped, so the cause of the larger
+loss is not known. The partitions' balance also left ``u_channel0`` 49 ps
+early at slow, because the hook balances each partition on the average of
+its slow and fast offsets (+22.2 ps at fast).
 
-The 5,066 hold buffers (582 in top-route-5) were not traced to a cause in
-this run: the spread of the clk registers after the hook's buffers was
-about 100 ps at both corners, like top-route-5's, and the misses were
-mostly scan inputs, as before the early-leaf step was added there.
+The 5,066 hold buffers (582 in top-route-5) were not traced to a cause:
+the spread of the clk registers after the hook's buffers was about 100 ps at
+both corners, like top-route-5's, and the misses were mostly scan inputs.
+
+Trial of a late-gate step
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A step that moves the clock pin of a late clock gate up its clock path, one
+buffer at a time, while its registers' mean arrival is more than 10 ps
+after the mean of all clk registers, was written into ``cts_post.tcl`` and
+run once, by hand, on the clock tree stage's database after its repair (not
+in a run of the stage). It moved 10 gates; the request bus's gate came from
+833.1 to 808.0 ps, and the slack into ``u_channel0/req_data[11]`` from
++23.7 to +40.3 ps. The worst setup stayed at -32.0 ps (media tags), and hold
+fell to -13.7 ps at slow and -8.2 ps at fast for the repair to mend. The step
+is in the hook behind ``WLR_TOP_LATE_GATES=1``, off by default, until a run
+of the stage judges it.
 
 What follows
 ------------
 
-* The clock tree hook needs a step that takes the tree builder's delay
-  buffers out ahead of a clock gate whose registers sit late, and a
-  partition balance that reads the slow corner first, since the top's setup
-  paths into the partitions are judged there. Neither was written in this
-  session.
+* The request bus's wires at global route must be read (layer, repeaters,
+  detours) on a saved global route database, to find why they cost 435 ps
+  over the placement estimate.
+* The late-gate step must be judged in a run of the clock tree stage, and
+  the partition balance should read the slow corner first, since the top's
+  setup paths into the partitions are judged there; the second was not
+  written.
 * The top must be built again on the views of ch-eco-3, then routed, and
   its repair stage run (``wlr_top_eco_2.rst``) before its sign-off.

@@ -188,6 +188,83 @@ if {$added > 0} {
   estimate_parasitics -placement
 }
 
+# Take late gated trees up their clock path
+# The tree builder balances a gate's clock pin like a register's and can
+# leave the whole gated tree below it late: on top-route-6 the request
+# bus's payload gate sat behind thirteen of the builder's delay buffers, its
+# registers 141 ps after the mean of the clk registers at the slow corner,
+# which the request bus into the partitions lost in setup. Such a gate's
+# clock pin moves up its clock path, one buffer at a time, while its
+# registers' mean arrival is more than 10 ps after the mean of all clk
+# registers, and back one step if that takes them more than 10 ps ahead. A
+# buffer that feeds a partition ends the path, and so does one more than
+# 100 um from the gate. The step runs only with WLR_TOP_LATE_GATES=1: it was
+# tried once, on top-route-6's clock tree database after its repair, and not
+# yet in a run of this step (runs/wlr_top_route_6.rst).
+proc upstream_net {net} {
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    return NULL
+  }
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal]} {
+      return [list [$iterm getNet] $driver]
+    }
+  }
+  return NULL
+}
+set raised 0
+set late_gates [expr {[info exists ::env(WLR_TOP_LATE_GATES)] && $::env(WLR_TOP_LATE_GATES)}]
+dict for {gate values} [expr {$late_gates ? [gate_arrivals] : {}}] {
+  set mean [mean $values]
+  if {$gate eq "" || $mean <= $target + 10.0} continue
+  set start $mean
+  set clock_pin [[$block findInst $gate] findITerm CLK]
+  set gate_x [lindex [[$block findInst $gate] getLocation] 0]
+  set gate_y [lindex [[$block findInst $gate] getLocation] 1]
+  set steps 0
+  while {$mean > $target + 10.0} {
+    set up [upstream_net [$clock_pin getNet]]
+    if {$up eq "NULL"} break
+    lassign $up net driver
+    lassign [$driver getLocation] x y
+    if {abs($x - $gate_x) + abs($y - $gate_y) > 100 * $dbu} break
+    set partition 0
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set partition 1
+      }
+    }
+    if {$partition} break
+    set previous [$clock_pin getNet]
+    $clock_pin disconnect
+    $clock_pin connect $net
+    estimate_parasitics -placement
+    set before $mean
+    set mean [mean [dict get [gate_arrivals] $gate]]
+    incr steps
+    if {$mean < $target - 10.0} {
+      $clock_pin disconnect
+      $clock_pin connect $previous
+      estimate_parasitics -placement
+      set mean $before
+      incr steps -1
+      break
+    }
+  }
+  if {$steps > 0} {
+    incr raised
+  }
+  puts [format "CTS: %s mean arrival %.1f to %.1f ps against %.1f ps, clock pin %d buffers up" \
+    $gate $start $mean $target $steps]
+}
+puts "CTS: $raised late clock gates taken up their clock path"
+
 # Delay the partitions that came out early
 # A partition's registers sit at its clk pin's arrival plus its own tree,
 # which its view gives as the earliest and latest register. The tree

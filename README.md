@@ -36,9 +36,9 @@ the top's rebuild stopped at global route.
   figure.
 - The top built again on the new partition's views (top-route-6) was
   stopped at global route at -131.7 ps of setup, with 5,066 hold buffers at
-  the clock tree stage against 582 in top-route-5: the request bus's gated
-  clock came 141 ps after the mean of the top's registers
-  (`runs/wlr_top_route_6.rst`). It was not routed, so the top of this
+  the clock tree stage against 582 in top-route-5; the request bus into
+  `u_channel0`, +23.7 ps at the clock tree stage, read -411.9 ps on the
+  global route's wires before repair (`runs/wlr_top_route_6.rst`). It was not routed, so the top of this
   commit has no routed database and no sign-off run.
 - `signoff/pending` lists every open check with its figure and reason.
 
@@ -98,13 +98,18 @@ Open:
 - The top has no routed database on this commit's flow. Built again on the
   views of ch-route-6 (top-route-6), it needed 5,066 hold buffers at the
   clock tree stage (582 in top-route-5) and stopped at global route at
-  -131.7 ps of setup, because the tree builder put thirteen delay buffers
-  ahead of the request bus's payload gate, whose registers came 141 ps after
-  the mean of the top's registers, and the clock tree hook has no step for a
-  gate that comes late; it also balances each partition on the average of
-  its slow and fast offsets, which left `u_channel0` 49 ps early at slow
-  (`runs/wlr_top_route_6.rst`). The hold buffer count was not traced to a
-  cause. Neither fix has been written.
+  -131.7 ps of setup. The request bus into `u_channel0` kept +23.7 ps at
+  the clock tree stage and read -411.9 ps on the global route's wires before
+  repair (top-route-5 lost about 220 ps there); those wires were not read
+  before the run stopped. Its launching register hangs on the latest leaf
+  of the request bus's gated tree, 141 ps after the mean of the top's
+  registers, behind thirteen of the tree builder's delay buffers, and the
+  hook balances each partition on the average of its slow and fast offsets,
+  which left `u_channel0` 49 ps early at slow (`runs/wlr_top_route_6.rst`).
+  The hold buffer count was not traced to a cause. A step that moves late
+  clock gates up their clock path was tried once by hand on the clock tree
+  database (+16.6 ps on that path, worst setup unchanged) and is in the hook
+  behind `WLR_TOP_LATE_GATES=1`, off by default.
 - The top's repair stage (`make wlr_top_eco`, the top's hand-off variant)
   now changes only leaf clock nets and the single-load nets at clock gates.
   Its run on top-route-5 (top-eco-2) read +12.6 ps of setup at slow and no
@@ -216,9 +221,9 @@ levels. It fails if either fails. Other targets:
 | `make own_checks` | the own checks on the sign-off outputs of both levels (see `doc/own_checks.rst`) |
 | `make model` | the Murphi models with rumur (outside CI, about 15 minutes) |
 
-CI passed in 27.7 minutes on commit `e91720f`, run from a fresh clone with an
-empty home directory while the partition's flow held 4 to 8 of the 15
-cores (23.4 minutes on `4b09b87` beside a sign-off run, 17.5 minutes alone
+CI passed in 27.2 minutes on commit `d1947b1`, run from a fresh clone with
+an empty home directory while the partition's repair stage held 8 of the 15
+cores (27.7 minutes on `e91720f` beside the partition's flow (23.4 minutes on `4b09b87` beside a sign-off run, 17.5 minutes alone
 on `26a7fcc`).
 
 The flows run on pinned thread counts (partition synthesis and placement 4,
