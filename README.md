@@ -154,8 +154,8 @@ Open:
   partition's run on ch-eco-3 left the same four partition survivors.
 - The bench build and its runs take about 53 s in the sign-off check (runs
   alone about 12 s), over the 40 s aim; most of it is the Verilator build.
-- CI took 27.7 minutes on commit `e91720f` while the partition's flow ran
-  beside it, over the aim of about 20.
+- CI took 27.2 and 27.7 minutes on commits `d1947b1` and `e91720f` with a
+  flow running beside it, over the aim of about 20.
 
 ## Release 1.0
 
@@ -223,8 +223,8 @@ levels. It fails if either fails. Other targets:
 
 CI passed in 27.2 minutes on commit `d1947b1`, run from a fresh clone with
 an empty home directory while the partition's repair stage held 8 of the 15
-cores (27.7 minutes on `e91720f` beside the partition's flow (23.4 minutes on `4b09b87` beside a sign-off run, 17.5 minutes alone
-on `26a7fcc`).
+cores (27.7 minutes on `e91720f` beside the partition's flow, 23.4 minutes
+on `4b09b87` beside a sign-off run, 17.5 minutes alone on `26a7fcc`).
 
 The flows run on pinned thread counts (partition synthesis and placement 4,
 partition routing 8, top 8 and its detailed route 12), since results repeat
