@@ -729,6 +729,22 @@ global_route -end_incremental
 
 # Route the cleared nets, then fill and connect
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+
+# Stop on a signal net that has pins to join and no wire
+# The router reports no violation for a net that it never routed. On
+# ch-eco-4 the net of a port-skew buffer got no global route guide and no
+# wire, with 0 violations reported, and only sign-off's LVS found it open.
+set unrouted {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL"} {
+    lappend unrouted "[$net getName] ([llength [$net getGuides]] guides)"
+  }
+}
+if {[llength $unrouted]} {
+  error "eco.tcl: [llength $unrouted] nets with pins and no wire after routing: [join $unrouted {, }]"
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement

@@ -359,3 +359,16 @@ extraction. A dash means that the stage did not produce the figure.
        tree stage, -411.9 on the global route's wires
      - \-
      - ``wlr_top_route_6.rst``
+   * - ch-eco-4
+     - ``wlr_channel``
+     - GDS (variant ``eco``): ch-eco-3's repair with the port-skew step at
+       40 ps, branch nets allowed, 10 hold buffers, four threshold swaps
+     - +8.1 (flow's final report)
+     - 0
+     - +5.3 (flow's final report)
+     - \-
+     - 0 router violations after 7 passes (75.1 min, 27.7 GB); sign-off
+       fails LVS and parasitics on one new clock net with no wire and no
+       guide; not the hand-off
+     - \-
+     - ``wlr_channel_eco_4.rst``, ``signoff_wlr_channel_eco_4.txt``

@@ -23,7 +23,10 @@ the top's rebuild stopped at global route.
   of commit `e91720f` (`runs/wlr_channel_eco_3.rst`): its base flow no
   longer sets the flow-only fanout limit, and its SDC lets the media
   response's tag and valid arrive 60 ps early for hold, which the top's
-  clock needs. PARTITION_SIGNOFF_LINE
+  clock needs. Its whole sign-off run passes 27 checks and fails one,
+  port-register skew, 52.4 ps against 50 on one register of 9,902
+  (`runs/signoff_wlr_channel_eco_3.txt`). A repair with a port-skew step
+  (ch-eco-4) fixed that register and left one new clock net unrouted.
 - Release 1.0's hand-offs (ch-eco-1 and top-swap-1) were lost with the
   machine, and the flow of this commit builds neither of them again: the
   partition's SDC and base flow changed, and the top's hand-off is now its
@@ -93,8 +96,14 @@ Open:
 - The partition of this commit's flow is not signed off: ch-eco-3 fails
   port-register skew at SS on one register, `u_media.media_cmd_data[110]`,
   52.4 ps ahead of the mean against 50 (`runs/wlr_channel_eco_3.rst`). The
-  repair stage now delays port registers more than 40 ps ahead of the mean;
-  that run (ch-eco-4) had not been judged when these figures were written.
+  repair stage's port-skew step, with a buffer allowed on a branch net,
+  moved that register to about 31 ps in run ch-eco-4, but one of its two
+  new clock nets got no global route guide and no wire, with 0 router
+  violations; sign-off's LVS and parasitics checks found it open
+  (`runs/wlr_channel_eco_4.rst`). The stage now stops on such a net, and
+  the partition's flow does not set the port-skew step until the stage
+  routes these nets. The top's repair stage makes the same kind of nets,
+  and top-eco-2 was never signed off.
 - The top has no routed database on this commit's flow. Built again on the
   views of ch-route-6 (top-route-6), it needed 5,066 hold buffers at the
   clock tree stage (582 in top-route-5) and stopped at global route at
