@@ -101,8 +101,17 @@ in a run of the stage). It moved 10 gates; the request bus's gate came from
 833.1 to 808.0 ps, and the slack into ``u_channel0/req_data[11]`` from
 +23.7 to +40.3 ps. The worst setup stayed at -32.0 ps (media tags), and hold
 fell to -13.7 ps at slow and -8.2 ps at fast for the repair to mend. The step
-is in the hook behind ``WLR_TOP_LATE_GATES=1``, off by default, until a run
-of the stage judges it.
+is in the hook behind ``WLR_TOP_LATE_GATES=1``, off by default.
+
+A second run of the whole top to the clock tree stage (synthesis, floorplan
+and placement again, on ch-eco-3's views, with ``WLR_TOP_LATE_GATES=1``)
+then judged it in the stage itself. The stage moved 23 late gates up their
+clock path, yet needed 5,366 hold buffers, and its repair ended at -39.2 ps
+of setup at slow (TNS -585 ps) and +14.8 ps of hold at fast, worse than the
+first run's -25.5 ps. The partitions' registers sat 19 to 39 ps ahead of the
+top's at slow after 14 delay buffers, and the clk registers spread 110 ps
+at slow and 101 ps at fast. The step gives no gain at this stage and stays
+off. That run was stopped in its global route step, before any figure.
 
 What follows
 ------------
