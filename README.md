@@ -117,8 +117,10 @@ Open:
   which left `u_channel0` 49 ps early at slow (`runs/wlr_top_route_6.rst`).
   The hold buffer count was not traced to a cause. A step that moves late
   clock gates up their clock path was tried once by hand on the clock tree
-  database (+16.6 ps on that path, worst setup unchanged) and is in the hook
-  behind `WLR_TOP_LATE_GATES=1`, off by default.
+  database (+16.6 ps on that path, worst setup unchanged); a run of the
+  stage with it on (ch-eco-3's views) still needed 5,366 hold buffers and
+  ended at -39.2 ps, so it stays behind `WLR_TOP_LATE_GATES=1`, off by
+  default.
 - The top's repair stage (`make wlr_top_eco`, the top's hand-off variant)
   now changes only leaf clock nets and the single-load nets at clock gates.
   Its run on top-route-5 (top-eco-2) read +12.6 ps of setup at slow and no
