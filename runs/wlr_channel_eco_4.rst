@@ -46,7 +46,10 @@ Sign-off
 --------
 
 ``signoff run signoff/wlr_channel.toml -j 6 --record`` on ch-eco-4
-(``signoff_wlr_channel_eco_4.txt``) fails LVS and parasitics on one net::
+(``signoff_wlr_channel_eco_4.txt``) gives SIGNOFF FAIL with 25 checks
+passed. Clocks now pass, 20 of 20 items, port-register skew included; setup,
+hold, slew, DRC, IR and mutants pass as on ch-eco-3. Routing, LVS and
+parasitics fail, all on one net::
 
   FAIL  lvs          6 of 7 items passed, 244 s
         fail opens: 1 of 56683 nets open: eco_port_delay_net_217106 (u_media.rsp_data[121]$_DFF_P_/CLK on M1 at 69.336 33.700 um does not reach eco_port_delay_217107/Y)
