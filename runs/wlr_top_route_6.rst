@@ -4,7 +4,7 @@ Top rebuilt on the new partition views, stopped at global route (top-route-6)
 The machine that held top-route-5 and its repair top-eco-2 was replaced, and
 every database was lost. This run builds the top again from an empty build,
 on the flow files of top-route-5 (none of the top's hooks has changed since
-``fe2fd39``), with the partition of this session: synthesis read the
+``fe2fd39``), with the partition rebuilt beside it (ch-route-6): synthesis read the
 partition's floorplan views, which it uses only as a black box's pins, and
 the floorplan, placement and later stages read the views of ch-route-6, the
 partition's routed base before its repair stage (``wlr_channel_eco_3.rst``),

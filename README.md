@@ -145,7 +145,7 @@ Open:
   commit.
 - `make signoff` has not been run in one go from a clean checkout. Its
   stages add up to more than eight hours on this machine (see "Release
-  1.0"), longer than one working session, so it has only been run stage by
+  1.0"), longer than one working day here, so it has only been run stage by
   stage.
 - A channel uses at most 9 of its 16 in-flight entries with 8 regions, so
   entries 9 to 15 (672 flops and 7 clock gates a partition) are never
