@@ -612,6 +612,70 @@ puts "ECO: $sized buffers sized up"
 # their wires too.
 repair_design -slew_margin 15 -cap_margin 15
 
+# Shorten the delay cells that stand on setup misses
+# The global route's hold repair pads with HB4 delay cells, which take 67 to
+# 200 ps at the slow corner against 34 to 50 at the fast one. On the seventh
+# routed top four of the five worst setup paths at SS ran through them: one
+# of 201 ps on the BIST start bit into u_channel0 (-96.7 ps), four of 117 to
+# 151 ps on a randomizer address bit (-61.3 ps). Where the level asks for
+# it, each delay cell on a path under the setup margin at slow is tried as a
+# BUFx2, then HB1, HB2 and HB3 of its own threshold variant, in that order,
+# and keeps the first whose hold slack through it stays at or above the hold
+# margin at every corner (or at what it was, if that was lower). All four
+# are narrower than HB4 and keep its left edge, so the cell stays legal; its
+# nets are routed again below.
+if {[info exists ::env(WLR_ECO_HOLD_CELL_SETUP)]} {
+  set setup_floor $::env(WLR_ECO_HOLD_CELL_SETUP)
+  set hold_cells {}
+  foreach path_end [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1000 -endpoint_path_count 1 \
+                      -slack_max $setup_floor] {
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} continue
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {[string match HB* [[$inst getMaster] getName]]} {
+        dict set hold_cells [$inst getName] [get_full_name $pin]
+      }
+    }
+  }
+  puts "ECO: [dict size $hold_cells] delay cells on paths under $setup_floor ps of setup"
+  set shortened 0
+  dict for {name pin} $hold_cells {
+    set master [[[$block findInst $name] getMaster] getName]
+    regexp {^HB[0-9]xp67(_ASAP7_75t_.*)$} $master -> suffix
+    set hold_before [get_property [get_pins $pin] slack_min]
+    set setup_before [get_property [get_pins $pin] slack_max]
+    set floor [expr {min($hold_before, $hold_margin ne "" ? $hold_margin : 0)}]
+    set kept $master
+    foreach candidate [list BUFx2$suffix HB1xp67$suffix HB2xp67$suffix HB3xp67$suffix] {
+      if {$candidate eq $master || [[ord::get_db] findMaster $candidate] eq "NULL"} continue
+      replace_cell $name $candidate
+      if {[get_property [get_pins $pin] slack_min] >= $floor} {
+        set kept $candidate
+        break
+      }
+    }
+    if {$kept eq $master} {
+      replace_cell $name $master
+      puts [format "ECO: %s %s stays, hold %.1f ps, setup %.1f ps" $name $master $hold_before $setup_before]
+    } else {
+      incr shortened
+      puts [format "ECO: %s %s to %s, hold %.1f to %.1f ps, setup %.1f to %.1f ps" $name $master $kept \
+        $hold_before [get_property [get_pins $pin] slack_min] $setup_before [get_property [get_pins $pin] slack_max]]
+    }
+  }
+  puts "ECO: $shortened delay cells shortened"
+  eco_report "after shortening delay cells"
+}
+
+# Repair setup where the level asks for it
+# Buffer removal stays off, since it would take out the hold repair's
+# buffers, and so do the HB delay cells, which are barred above.
+if {[info exists ::env(WLR_ECO_SETUP_REPAIR)]} {
+  repair_timing -setup -setup_margin $::env(WLR_ECO_SETUP_REPAIR) -skip_buffer_removal -max_buffer_percent 2
+  eco_report "after setup repair"
+}
+
 # Repair hold where the level asks for it, with the level's own buffers
 # The HB delay cells stay barred here. With them free, the first run of this
 # stage on the fifth routed top had the hold repair's own slew repair put 57

@@ -120,33 +120,31 @@ wlr_top_final: wlr_top_route
 	$(WLR_TOP_ORFS) finish
 
 # Repair of the routed top, as a variant of its own (see flow/eco.tcl), which
-# gives the top's hand-off. Its first run on top-route-5 (top-eco-1) rerouted changed clock branch nets
-# with detours, one from 197 to 839 um, and came out far worse than its
-# input (runs/wlr_top_eco_1.rst); clock edits now change leaf nets and
-# single-load gate nets only. The first stage:
-# - delays two clock gates whose port registers all sit early: the host
-#   port's payload gate by one buffer on its gated output (its 370 port
-#   registers 46 to 60 ps ahead of the mean at the slow corner), and the
-#   response's host gate by two on its clock input (its 522 port registers
-#   11 to 44 ps ahead, and its enable, from host_rsp_ready, 38.9 ps short of
-#   setup at the slow corner, the top's worst path);
-# - gives the request bus's payload gate, the two delay buffers ahead of it
-#   and its gated tree the SLVT variants: its registers sat 55 ps after the
-#   mean at the slow corner, and 77 of the 98 setup misses run from them to
-#   the partitions;
+# gives the top's hand-off. Its first run on top-route-5 (top-eco-1) rerouted
+# changed clock branch nets with detours, one from 197 to 839 um, and came out
+# far worse than its input (runs/wlr_top_eco_1.rst); clock edits now change
+# leaf nets and single-load gate nets only. The clock gate delays and the fast
+# gate that top-eco-2 named were measured on top-route-5's tree; the clock
+# tree stage now balances each gate's registers to the mean itself
+# (cts_post.tcl), so this stage names no gate. The first stage:
 # - moves clock pins over 65 ps at the slow corner to a leaf as deep and at
 #   most 0.7 times as far, or gives them a leaf buffer of their own;
 # - delays the port registers more than 40 ps ahead of the mean on leaf
 #   nets, 10 ps inside the specification's 50;
-# - repairs slew and load, and hold with a 5 ps margin, leaving out the
-#   media tag and valid inputs, whose short branches the partition pads, and
-#   routes the changed nets.
+# - repairs slew and load;
+# - shortens the global route's HB4 delay cells that stand on paths under
+#   5 ps of setup at slow, where hold through them keeps its 5 ps margin
+#   (top-route-7: the BIST start bit into u_channel0 at -96.7 ps behind one
+#   of 201 ps), then repairs setup with a 5 ps margin without removing
+#   buffers;
+# - repairs hold with a 5 ps margin, leaving out the media tag and valid
+#   inputs, whose short branches the partition pads, and routes the changed
+#   nets.
 # The second swaps threshold variants on the routed result until setup keeps
-# 5 ps, passing over endpoints whose paths have no faster stage.
+# 15 ps, passing over endpoints whose paths have no faster stage.
 WLR_TOP_ECO = $(WLR_TOP_WORK)/results/asap7/wlr_top/eco
 WLR_TOP_ECO_ARGS = WLR_ECO_HOLD_MARGIN=5 WLR_ECO_CLOCK_SLEW=65 WLR_ECO_CLOCK_SPLIT=1 WLR_ECO_PORT_SKEW=40 \
-  WLR_ECO_GATE_DELAY='u_host_port.u_payload_gate.u_icg 1 u_response.u_host_gate.u_icg 2' \
-  WLR_ECO_FAST_GATES=u_request_bus.u_payload_gate.u_icg \
+  WLR_ECO_HOLD_CELL_SETUP=5 WLR_ECO_SETUP_REPAIR=5 \
   WLR_ECO_HOLD_EXCLUDE='media*_rsp_tag[*] media*_rsp_valid' \
   RUN_SCRIPT=$(WLR_TOP_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 # The swaps keep 15 ps of setup in the flow's timer, which reads both
