@@ -821,6 +821,9 @@ if {[llength $unguided]} {
   error "eco.tcl: [llength $unguided] nets with pins and no global route guide: [join $unguided {, }]"
 }
 
+# Keep the database that the router starts from
+orfs_write_db $::env(RESULTS_DIR)/5_eco_grt.odb
+
 # Route the cleared nets, then fill and connect
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
 

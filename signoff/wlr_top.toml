@@ -1,7 +1,7 @@
 # Etawah-WLR top level: implementation settings for sign-off
 include = "signoff/wlr_top.limits.toml"
 design = "design.json"
-patience = 4
+patience = 6
 
 # The flow variant judged: eco, the routed top after its repair stage and
 # threshold swaps, is the hand-off. Another variant (base, swap) is judged

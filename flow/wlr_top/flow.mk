@@ -138,13 +138,16 @@ wlr_top_final: wlr_top_route
 #   of 201 ps), then repairs setup with a 5 ps margin without removing
 #   buffers;
 # - repairs hold with a 5 ps margin, leaving out the media tag and valid
-#   inputs, whose short branches the partition pads, and routes the changed
-#   nets.
+#   inputs, whose short branches the partition pads;
+# - routes every net again along the kept global routes, as the partition's
+#   stage does: routing only the changed nets (4,198 on top-route-7) stopped
+#   in the router's third pass on a pin without an access point (DRT-1231
+#   on u_randomizer.steer_data[29]$_DFF_P_/D, after 60 minutes).
 # The second swaps threshold variants on the routed result until setup keeps
 # 15 ps, passing over endpoints whose paths have no faster stage.
 WLR_TOP_ECO = $(WLR_TOP_WORK)/results/asap7/wlr_top/eco
 WLR_TOP_ECO_ARGS = WLR_ECO_HOLD_MARGIN=5 WLR_ECO_CLOCK_SLEW=65 WLR_ECO_CLOCK_SPLIT=1 WLR_ECO_PORT_SKEW=40 \
-  WLR_ECO_HOLD_CELL_SETUP=5 WLR_ECO_SETUP_REPAIR=5 \
+  WLR_ECO_HOLD_CELL_SETUP=5 WLR_ECO_SETUP_REPAIR=5 WLR_ECO_ROUTE_ALL=1 \
   WLR_ECO_HOLD_EXCLUDE='media*_rsp_tag[*] media*_rsp_valid' \
   RUN_SCRIPT=$(WLR_TOP_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 # The swaps keep 15 ps of setup in the flow's timer, which reads both
