@@ -93,7 +93,12 @@ if {[info exists ::env(WLR_ECO_SWAP)]} {
   exit
 }
 
-load_design 5_eco_in.odb 5_eco_in.sdc
+# A stage that stopped in detailed routing starts again from the database
+# that the router started from, where the level asks for it: the edits before
+# routing are the same on every run (top-eco-3's two attempts logged them
+# line for line alike).
+set resume [expr {[info exists ::env(WLR_ECO_RESUME)] && $::env(WLR_ECO_RESUME)}]
+load_design [expr {$resume ? "5_eco_grt.odb" : "5_eco_in.odb"}] 5_eco_in.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
@@ -128,6 +133,40 @@ proc eco_write_sdc {} {
   } else {
     file copy -force $::env(RESULTS_DIR)/5_eco_in.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
   }
+}
+
+# Route the cleared nets, then fill and connect
+proc eco_route {} {
+  set block [ord::get_db_block]
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+
+  # Stop on a signal net that has pins to join and no wire
+  # The router reports no violation for a net that it never routed. On
+  # ch-eco-4 the net of a port-skew buffer got no global route guide and no
+  # wire, with 0 violations reported, and only sign-off's LVS found it open.
+  set unrouted {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} {
+      lappend unrouted "[$net getName] ([llength [$net getGuides]] guides)"
+    }
+  }
+  if {[llength $unrouted]} {
+    error "eco.tcl: [llength $unrouted] nets with pins and no wire after routing: [join $unrouted {, }]"
+  }
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+
+  eco_report "after routing, new nets without parasitics"
+  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  eco_write_sdc
+}
+if {$resume} {
+  puts "ECO: routing again from 5_eco_grt.odb"
+  eco_route
+  exit
 }
 
 # Find register clock pins over the level's bound at the slow corner
@@ -824,28 +863,4 @@ if {[llength $unguided]} {
 # Keep the database that the router starts from
 orfs_write_db $::env(RESULTS_DIR)/5_eco_grt.odb
 
-# Route the cleared nets, then fill and connect
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
-
-# Stop on a signal net that has pins to join and no wire
-# The router reports no violation for a net that it never routed. On
-# ch-eco-4 the net of a port-skew buffer got no global route guide and no
-# wire, with 0 violations reported, and only sign-off's LVS found it open.
-set unrouted {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-  if {[$net getWire] eq "NULL"} {
-    lappend unrouted "[$net getName] ([llength [$net getGuides]] guides)"
-  }
-}
-if {[llength $unrouted]} {
-  error "eco.tcl: [llength $unrouted] nets with pins and no wire after routing: [join $unrouted {, }]"
-}
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-eco_report "after routing, new nets without parasitics"
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-eco_write_sdc
+eco_route
