@@ -400,3 +400,16 @@ extraction. A dash means that the stage did not produce the figure.
        misses; no sign-off run
      - \-
      - ``wlr_top_route_7.rst``
+   * - top-eco-3
+     - ``wlr_top``
+     - GDS (variant ``eco``) from top-route-7: leaf clock edits, HB4 delay
+       cells on setup misses shortened, setup and hold repair, every net
+       routed again, 72 threshold swaps; the top's hand-off
+     - -60.6 (flow's final report after swaps)
+     - -593
+     - 27 endpoints, -32.4 at fast (a chain-end lockup latch)
+     - \-
+     - 0 router violations after 14 passes (110.6 min, 34.3 GB); 30 slew
+       misses
+     - 112,541 (design)
+     - ``wlr_top_eco_3.rst``

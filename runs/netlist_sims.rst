@@ -1,5 +1,82 @@
-Netlist simulations of the hand-off (ch-eco-1, top-route-4)
-===========================================================
+Netlist simulations of the hand-off
+===================================
+
+Hand-off of this commit (ch-eco-5, top-eco-3)
+---------------------------------------------
+
+Memory BIST from the TAP (with a stuck read bit planted in macro 13), scan
+shift through the partition's 11 chains alone and the top's 48, and the
+four-state reset check ran on the final netlists of the current hand-off:
+the partition's repair stage ch-eco-5 and the top's repair stage top-eco-3
+(``wlr_top_eco_3.rst``), with the top's four partition instances linked to
+ch-eco-5's netlist. The inputs were copied from the flow results by ``make
+own_netlist_sims`` and are byte for byte the hand-off's files
+(``build/handoff``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Taken from
+     - SHA-256, first 16 digits
+   * - Partition netlist
+     - ``wlr_channel/eco/6_final.v`` (ch-eco-5)
+     - ``fd5d74c744d4d50d``
+   * - Partition chain description
+     - ``wlr_channel/eco/scan_chains_cts.txt``
+     - ``ff7d3ea34c100a4e``
+   * - Top netlist
+     - ``wlr_top/eco/6_final.v`` (top-eco-3)
+     - ``cccecfbc9a5615d9``
+   * - Top chain description
+     - ``wlr_top/eco/scan_chains_cts.txt``
+     - ``b2374bc1b8c4f19b``
+
+.. code-block:: sh
+
+   R=build/wlr_top/results/asap7/wlr_top/eco
+   C=build/wlr_channel/results/asap7/wlr_channel/eco
+   make own_netlist_sims OWN_THREADS=3 OWN_SIMS=build/own_sims/top-eco-3 \
+     OWN_TOP_NETLIST=$R/6_final.v OWN_TOP_CHAINS=$R/scan_chains_cts.txt \
+     OWN_CHANNEL_NETLIST=$C/6_final.v OWN_CHANNEL_CHAINS=$C/scan_chains_cts.txt
+
+It took 23.8 minutes on three threads, beside the top's sign-off run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Simulation
+     - Result
+   * - Memory BIST from the TAP, no fault
+     - Pass, 27 of 27 macros, 5,683 cycles from the request against 50,000
+   * - Memory BIST, ``rd_out[5]`` of macro 13 stuck at 1
+     - Macro 13 alone reads fail, 26 pass
+   * - Scan shift, partition alone
+     - Pass, 11 of 11 chains, 14,126 elements
+   * - Scan shift, top
+     - Pass, 48 of 48 chains, 65,832 elements, in 279,521 cells
+   * - Four-state reset check
+     - Pass, no control output unknown in 1,390 cycles
+
+::
+
+  own_bist_tb: BIST requested at cycle 1691
+  own_bist_tb: BIST_ACTIVE read 0 at cycle 7374, 5683 cycles after the request
+  own_bist_tb: BIST_STATUS 0000000a read at cycle 8311
+  BIST PASS: 27 macros pass, the run took 5683 cycles
+  BIST FAULT FOUND: macro 13 alone reads fail, 26 pass, the run took 5683 cycles
+  own_scan_shift: PASS: 11 chains, 14126 elements (3.1 min)
+  own_scan_shift: PASS: 48 chains, 65832 elements (9.2 min)
+  XCHECK PASS: no control output unknown after reset, 1390 cycles
+  own_netlist_sims: PASS
+
+The same three ran on top-route-7's netlist (before the repair stage) with
+the same partition netlist, and passed alike (22.1 minutes). The fault was
+planted in macro 13 alone in these runs; the run that planted one in each
+of the 27 macros in turn was made on release 1.0's netlists (below).
+
+Release 1.0 (ch-eco-1, top-route-4)
+-----------------------------------
 
 The hand-off needs memory BIST from the TAP, a scan shift through every chain
 and the four-state reset check to pass on the final netlists. These three
@@ -10,7 +87,7 @@ Liberty functions as cell models and the project's overwrite models of the
 three SRAM macros.
 
 Inputs
-------
+~~~~~~
 
 The files were copied out of the flow results before the runs, because the
 next top run writes the same folder, and ``own_netlist_sims`` copied them
@@ -54,7 +131,7 @@ The runs were made with the scripts of commit ``a0e4184``:
      OWN_CHANNEL_NETLIST=build/own_sims/top-route-4/inputs/channel/final.v
 
 Results
--------
+~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -87,7 +164,7 @@ top took about 7 minutes and peaked at 3.3 GB in Verilator and about 1 GB in
 each of three compiler processes.
 
 Memory BIST
------------
+~~~~~~~~~~~
 
 The run was requested at cycle 1,691, ``STATUS.BIST_ACTIVE`` read 1 at cycle
 1,722 and read 0 again at cycle 7,374, which is 5,683 cycles after the
@@ -165,7 +242,7 @@ carried up to about 1,500 cycles of polling.
      - 5,683
 
 Scan shift
-----------
+~~~~~~~~~~
 
 Both runs took the expected delay of every chain from its chain description
 and the order from the same description, which the traced netlist had to
@@ -205,7 +282,7 @@ lockup latches, and the latches add no shift cycle.
   own_scan_shift: PASS: 48 chains, 65832 elements (6.5 min)
 
 Four-state reset check
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
 ::
 
@@ -216,7 +293,7 @@ Four-state reset check
   XCHECK PASS: no control output unknown after reset, 1390 cycles
 
 Runs made to fail
------------------
+~~~~~~~~~~~~~~~~~
 
 The planted-fault runs above are the BIST's failing case. For the scan shift,
 the partition's chain description was altered by hand in the build folder,
@@ -233,7 +310,7 @@ without reset on ``host_req_ready`` and an unknown tag under a valid, fail as
 they should in ``make own_test``, which passed all 39 tests.
 
 Not covered
------------
+~~~~~~~~~~~
 
 - No simulation carries delays, so shift and at-speed timing rest on the
   sign-off timing alone. The SRAMs are the project's behavioural models.
@@ -250,7 +327,7 @@ Not covered
   these simulations on that run's netlist with ``make own_netlist_sims``.
 
 Repeat on top-route-5
----------------------
+~~~~~~~~~~~~~~~~~~~~~
 
 The same three simulations ran again on the netlist of run top-route-5 with
 the partition's hand-off ch-eco-1 (``make own_netlist_sims
@@ -268,7 +345,7 @@ The planted fault (``rd_out[5]`` of macro 13 stuck at 1) read back as macro
 13's fail alone, as on top-route-4.
 
 Repeat on top-swap-1
---------------------
+~~~~~~~~~~~~~~~~~~~~
 
 The same three simulations ran again on the netlist of the top's hand-off
 top-swap-1 (top-route-5 with 36 threshold swaps) with the partition's

@@ -16,8 +16,8 @@ BIST of its 27 SRAM macros and an IEEE 1149.1 TAP.
 top is not.** Release 1.0 (see "Release 1.0" below) was made with the top's
 listed misses open. Since then the machine that held every database was
 replaced, the partition was built again from an empty build and signed off,
-and the top was built again on its views and routed, not yet repaired or
-signed off.
+and the top was built again on its views, routed and repaired, not signed
+off.
 
 - The channel partition's hand-off is run ch-eco-5 (flow variant `eco`):
   its base ch-route-6 was built by `make wlr_channel_final` from an empty
@@ -36,18 +36,15 @@ signed off.
   partition's SDC and base flow changed, and the top's hand-off is now its
   repair stage's variant `eco`. Release 1.0's own figures stay in
   `runs/signoff_wlr_top.txt` and `runs/signoff_wlr_top_release.txt`.
-- The top's repair stage was rewritten to change leaf clock nets only, and
-  its run on top-route-5 (top-eco-2) read +12.6 ps of setup at slow and no
-  slew miss in the flow's own report (`runs/wlr_top_eco_2.rst`); its
-  databases were lost before its sign-off run ended, so it has no sign-off
-  figure.
-- The top built again on the signed-off partition's views (top-route-7)
-  is routed with no router violations (flow variant `base`, the flow files
-  of commit `341990a`; `runs/wlr_top_route_7.rst`), but it is not repaired
-  and has no whole sign-off run. A partial one (slack and electrical,
-  `runs/signoff_wlr_top_route_7_timing.txt`) reads -96.7 ps of setup at SS
-  (100 endpoints), hold -68.2 ps at FF (902 endpoints, the SRAM inputs the
-  worst) and 27 slew misses at SS. The top of this commit is not signed
+- The top built again on the signed-off partition's views (top-route-7,
+  flow variant `base`, the flow files of commit `341990a`;
+  `runs/wlr_top_route_7.rst`) was routed with no router violations, and
+  its repair stage (top-eco-3, flow variant `eco`, the top's hand-off;
+  `runs/wlr_top_eco_3.rst`) routed every net again with no violations. The
+  flow's final report on top-eco-3 reads -60.6 ps of setup at slow (22
+  endpoints, from -96.7 ps on top-route-7), 27 hold misses at fast (from
+  1,230; worst -32.4 ps) and 30 slew misses (from 27). Its whole sign-off
+  run is under "Targets and results". The top of this commit is not signed
   off.
 - `signoff/pending` lists every open check with its figure and reason.
 
@@ -101,11 +98,6 @@ to fail on bad inputs (see `doc/own_checks.rst`).
 
 Open:
 
-- The top's repair stage inserts clock buffers as the partition's does;
-  since commit `b68aa35` the stage opens its incremental global route
-  before them, which gave every new net of ch-eco-5 a guide, and stops
-  before detailed routing on a net with pins and no guide. It has not been
-  run on a top since.
 - The top is routed on this commit's flow but not repaired or signed off.
   Built on ch-route-6's views (top-route-6) it stopped at global route at
   -131.7 ps of setup (`runs/wlr_top_route_6.rst`). Probes of that build
@@ -137,14 +129,6 @@ Open:
   902 endpoints. The SRAMs'
   clock needs a fix in the tree itself. The late-gate step stays behind
   `WLR_TOP_LATE_GATES=1`, off by default (`runs/wlr_top_route_6.rst`).
-- The top's repair stage (`make wlr_top_eco`, the top's hand-off variant)
-  now changes only leaf clock nets and the single-load nets at clock gates.
-  Its run on top-route-5 (top-eco-2) read +12.6 ps of setup at slow and no
-  slew miss in the flow's own report, left chain-end lockup latches on
-  branch nets over 50 ps of port skew, and stopped its swaps on
-  `host_rsp_ready` into the enable of the response's host clock gate, which
-  a one-corner preview read at -0.03 ps (`runs/wlr_top_eco_2.rst`). Its
-  databases were lost with the machine before its sign-off run ended.
 - The media response's tag and valid into each partition now have a hold
   budget of -60 ps, which the partition meets (ch-eco-5, +7.3 ps at FF),
   so that the top's clock may lead a partition's registers by up to 60 ps
