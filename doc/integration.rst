@@ -9,22 +9,19 @@ it must provide and what it receives. The ports and registers are described
 in *Etawah-WLR interface* and the behaviour in *Etawah-WLR specification*.
 
 The partition is signed off in its hand-off run ch-eco-5 (and was in
-release 1.0's ch-eco-1). In release 1.0 the top was routed
-to GDS (run top-route-5, with threshold swaps in its hand-off run
-top-swap-1) but not signed off, and its open figures are in the section
-"Measured figures of the top". Only that table and the build
-named in it change when the top is built again.
+release 1.0's ch-eco-1). The top's hand-off is run top-eco-3, the repair
+stage (flow variant ``eco``) of the routed top top-route-7, built on
+ch-eco-5's views; it is routed to GDS but not signed off, and its open
+figures are in the section "Measured figures of the top". Only that table
+and the builds named under "Hand-off files" change when the top is built
+again.
 
-These notes describe release 1.0, whose files came from runs ch-eco-1 and
-top-swap-1. Those builds no longer exist, and the flow of later commits
-gives other ones: the partition's repair stage now gives run ch-eco-5
-(signed off), whose SDC lets the media response's tag and valid arrive 60 ps
-early for hold at the partition's pins (the top's registers may lead the
-partition's), and the top's hand-off comes from its repair stage (flow
-variant ``eco``). The outline, pins, supplies, resets and the chip's
-obligations below do not change with them; the files listed under
-"Hand-off files" and the figures of the top must be taken again from the
-build that is delivered.
+Release 1.0 was delivered from runs ch-eco-1 and top-swap-1. Those builds
+no longer exist. Since then the partition's SDC lets the media response's
+tag and valid arrive 60 ps early for hold at the partition's pins (the
+top's registers may lead the partition's), and the top's hand-off comes
+from its repair stage. The outline, pins, supplies, resets and the chip's
+obligations below did not change with them.
 
 Placement and orientation
 -------------------------
@@ -471,14 +468,15 @@ Hand-off files
 ``make wlr_top_handoff`` writes the hand-off of both levels into
 ``build/handoff/wlr_channel/`` and ``build/handoff/wlr_top/``. It takes the
 partition's repaired routed database (flow variant ``eco``) and the top's
-routed database after threshold swaps (flow variant ``swap``), and it fails
-if any file is missing or empty. It stops
-when the partition's views are older than the partition's routed database.
-Note that the target first brings every stage of the top up to date, so it
-can start a full top build.
+repaired routed database (flow variant ``eco``, after its threshold swaps),
+and it fails if any file is missing or empty. It stops when the partition's
+views are older than the partition's routed database. Note that the target
+first brings every stage of the top up to date, so it can start a full top
+build; ``make -o wlr_top_eco wlr_top_handoff`` takes the built databases as
+they are.
 
-The partition's files come from run ch-eco-1. The top's files come from the
-top build named in the section "Measured figures of the top". In the table, ``LEVEL`` is ``wlr_channel`` or ``wlr_top``.
+The partition's files come from run ch-eco-5, the top's from run top-eco-3.
+In the table, ``LEVEL`` is ``wlr_channel`` or ``wlr_top``.
 
 .. list-table::
    :header-rows: 1
@@ -489,8 +487,8 @@ top build named in the section "Measured figures of the top". In the table, ``LE
    * - ``LEVEL.gds``
      - Layout. The top's holds the partitions' layout merged in, and the
        SRAMs as references only.
-     - The level's final stage (``6_final.gds``). The partition's is the ECO
-       of ch-eco-1 on ch-route-4, and the top merges that one.
+     - The level's final stage (``6_final.gds``). The partition's is the
+       repair stage ch-eco-5 on ch-route-6, and the top merges that one.
    * - ``LEVEL.lef``
      - Abstract with the pins on their edges and every occupied layer
        blocked over the outline
@@ -532,15 +530,20 @@ touched only the top.
      - Run
      - Commits
    * - ``wlr_channel``
-     - ch-eco-1, the ECO of run ch-route-4
-     - Partition RTL of ``385d617``, flow of ``12f3348`` for ch-route-4, ECO
-       scripts of ``d149c5b``
+     - ch-eco-5, the repair stage of run ch-route-6
+     - Flow of ``e91720f`` for ch-route-6 (from an empty build), repair
+       stage of ``b68aa35``
    * - ``wlr_top``
-     - See "Measured figures of the top"
-     - See "Measured figures of the top"
+     - top-eco-3, the repair stage of run top-route-7, on ch-eco-5's views
+     - Flow of ``341990a`` for top-route-7, repair stage of ``01721f8``,
+       started again from its router's database by ``f00326e``
+       (``runs/wlr_top_eco_3.rst``)
 
-The hand-off target was run on these builds (ch-eco-1 and top-swap-1) and
-wrote all 24 files; it checks only that each is there and not empty.
+The hand-off target was run on these builds (``make -o wlr_top_eco
+wlr_top_handoff``, 13.3 minutes) and wrote all 24 files; it checks only
+that each is there and not empty. The netlist simulations (memory BIST from
+the TAP, scan shift of every chain, the four-state reset check) passed on
+these netlists (``runs/netlist_sims.rst``).
 
 Measured figures of the top
 ---------------------------
@@ -560,65 +563,71 @@ partition's outline do.
      - Limit
      - Run
    * - Build
-     - RTL of ``a9ea0ef``, flow of ``fe2fd39``, views and GDS of ch-eco-1
-       for flow and sign-off alike (top-route-5), then 36 threshold swaps
-       with no wire changed (``make wlr_top_swap``, flow of ``37915aa``)
+     - RTL of ``a9ea0ef``, flow of ``341990a`` on the views and GDS of
+       ch-eco-5 (top-route-7), then its repair stage (``make wlr_top_eco``,
+       flow of ``01721f8``, routing started again by ``f00326e``) with 72
+       threshold swaps
      -
-     - top-swap-1
+     - top-eco-3
    * - Mean ``clk`` arrival at the port registers, SS / TT / FF
-     - 835.4 / 625.6 / 508.0 ps
+     - 847.5 / 634.0 / 514.4 ps
      -
-     - top-swap-1, sign-off
+     - top-eco-3, sign-off
    * - Largest distance of a ``clk`` port register from that mean, SS /
        TT / FF
-     - 60.1 / 60.4 / 61.7 ps (359, 9 and 9 of 1,196 port registers over)
+     - 127.5 / 114.8 / 106.6 ps (50, 47 and 57 of 1,195 port registers
+       over, all of them late)
      - 50 ps
-     - top-swap-1, sign-off
+     - top-eco-3, sign-off
    * - Partition registers against the top's mean
-     - -34.4 to +9.5 ps at slow, -9.2 to +28.8 ps at fast
+     - -47.0 to +30.7 ps at slow, -25.1 to +60.6 ps at fast (``u_channel3``
+       the latest)
      - 50 ps
-     - top-swap-1 with ch-eco-1, own check
+     - top-eco-3 with ch-eco-5, own check
    * - Register clock-pin slew at TT
-     - 135 ps, 40 pins over
+     - 149.5 ps, 2 pins over
      - 60 ps
-     - top-swap-1, sign-off
+     - top-eco-3, sign-off
    * - ``reg_clk`` and ``tck`` arrival at their registers
      - Not measured
      -
      -
    * - Setup at SS
-     - -38.9 ps, 98 endpoints (``host_rsp_ready`` into the enable of the
-       response's host clock gate; the request bus into the partitions among
-       the rest)
+     - -55.2 ps, 21 endpoints (``host_rsp_ready`` into the enable of the
+       response's host clock gate; the media response tags into
+       ``u_channel0`` and ``u_channel2`` among the rest)
      - 0
-     - top-swap-1, sign-off
+     - top-eco-3, sign-off
    * - Hold at FF
-     - -30.7 ps, 29 endpoints (media inputs into ``u_channel3``)
+     - -30.5 ps, 68 endpoints (a chain-end lockup latch the worst; the media
+       inputs into ``u_channel3`` up to -9.6 ps); -5.2 ps at TT on 1; met at
+       SS
      - 0
-     - top-swap-1, sign-off
+     - top-eco-3, sign-off
    * - Setup at slow and hold at fast, flat across both levels
-     - -44.5 ps and -41.4 ps (shift), -35.2 ps (func)
+     - -52.8 ps and -30.5 ps in every mode; hold -2.5 ps at slow
      - 0
-     - top-swap-1 with ch-eco-1, own check
+     - top-eco-3 with ch-eco-5, own check
    * - Pins over the 320 ps slew limit at SS
-     - 38, worst 491 ps
+     - 30, worst 579.8 ps
      - None
-     - top-swap-1, sign-off
+     - top-eco-3, sign-off
    * - Static drop of the top
-     - Within its limit, worst 1.10% (7.7 mV) on VDD at ``u_channel3``
+     - Within its limit, worst 1.10% (7.71 mV) on VDD at ``u_channel3``,
+       1.02% on VSS at ``u_channel0``
      - 1.8%
-     - top-swap-1, sign-off
+     - top-eco-3, sign-off
    * - Static drop of both levels summed
      - At most 1.44% (VDD at ``u_channel3``), VSS at most 1.36% at
        ``u_channel0``
      - 2.4%
-     - top-swap-1 with ch-eco-1, own check
+     - top-eco-3 with ch-eco-5, own check
    * - Routing and LVS
      - No router violations, LVS passes
      -
-     - top-swap-1, sign-off
+     - top-eco-3, sign-off
    * - DRC
-     - Passes in the 384 windows of 1,920 that the deck samples; 425,527
+     - Passes in the 384 windows of 1,920 that the deck samples; 424,972
        markers in 19 rules that stock blocks break too are not judged
      - The kit's deck, no class beyond a stock block's
-     - top-swap-1, sign-off
+     - top-eco-3, sign-off

@@ -154,3 +154,63 @@ centre column's foot, by the host port and the randomizer, and around the
 column's SRAMs, with repair buffers (orange) over the band.
 
 .. image:: wlr_top_eco_3.png
+
+Sign-off and own checks
+-----------------------
+
+The whole sign-off run on the hand-off (``signoff run signoff/wlr_top.toml
+-j 9 --record``, 59.9 minutes, excerpt in ``signoff_wlr_top_eco_3.txt``)
+gives SIGNOFF OPEN: 26 checks pass (DRC in the 384 windows it draws, LVS,
+routing, IR, and the rest), and slack, clocks and electrical stay open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - top-route-7 (partial runs)
+     - top-eco-3 (whole run)
+   * - Setup at SS
+     - -96.7 ps, 100 endpoints
+     - -55.2 ps, 21 endpoints (``host_rsp_ready`` into the host gate's
+       enable)
+   * - Hold at SS / TT / FF
+     - -38.7 / -54.7 / -68.2 ps (85 / 203 / 902 endpoints)
+     - met / -5.2 / -30.5 ps (0 / 1 / 68 endpoints)
+   * - Output hold at FF
+     - -4.8 ps on 12 ports
+     - met
+   * - Slew over 320 ps, SS / TT / FF
+     - 27 / 2 / 1
+     - 30 / 8 / 6
+   * - Port-register skew, SS / TT / FF
+     - no figure (time limit)
+     - 127.5 / 114.8 / 106.6 ps against 50
+   * - Clock-pin slew at TT
+     - no figure
+     - 149.5 ps on 2 pins against 60
+   * - Static IR
+     - passes
+     - passes, 1.10% on VDD against 1.8%
+
+The port-register skew comes from late registers (``u_completion.skid_tag``
+at +127.5 ps at SS, ``u_response.credits_owed`` at +106.6 ps at FF): the
+stage delays early port registers only, and it delayed 994 of them here.
+
+The own checks on the sign-off run's netlists and parasitics: flat timing
+fails (setup -52.8 ps at slow on ``scan_in[43]`` into a scan input of
+``u_channel3``, hold -30.5 ps at fast and -2.5 ps at slow; 20.4 minutes),
+the clock across levels fails on ``u_channel3`` at fast (+60.6 ps against
+50; -47.0 to +30.7 ps at slow), the summed IR passes (1.44% at most, VDD
+at ``u_channel3``, against 2.40%), the scan exception proof passes, and the
+netlist simulations pass (``netlist_sims.rst``).
+
+What follows
+------------
+
+* A second round of this stage on its own routed result, for the 30 slew
+  misses and the 68 hold misses at FF, with the repairs' new nets given an
+  estimate of their wires rather than none.
+* An earlier clock for the late port registers (the stage has no step for
+  them) and for ``u_channel3``'s pin at the fast corner.
+* The SRAMs' clock and the trunk's detours, in the tree itself
+  (``wlr_top_route_7.rst``).

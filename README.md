@@ -54,28 +54,29 @@ The RTL is frozen at commit `a9ea0ef`. The partition's figures are from
 its whole sign-off run on ch-eco-5, whose base was built on this machine
 from an empty build on the flow files of commit `e91720f` and whose repair
 stage ran on those of commit `b68aa35`
-(`runs/signoff_wlr_channel_eco_5.txt`). The top's figures are release
-1.0's: its whole sign-off run on top-swap-1 (`runs/signoff_wlr_top.txt`,
-with ch-eco-1 inside), and the own checks on those outputs. The top routed
-on this commit's flow (top-route-7) has no sign-off run yet; its flow's own
-final report is in `runs/wlr_top_route_7.rst`.
+(`runs/signoff_wlr_channel_eco_5.txt`). The top's figures are from the
+whole sign-off run of its hand-off top-eco-3 on commit `43a0d07`
+(`runs/signoff_wlr_top_eco_3.txt`, SIGNOFF OPEN: 26 checks passed, slack,
+clocks and electrical open), with ch-eco-5 inside; the top-eco-3 build is
+the repair stage of top-route-7 (`runs/wlr_top_eco_3.rst`). Figures of
+release 1.0 (top-swap-1 with ch-eco-1) are named as such.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | Throughput, uniform writes with gap moves | at least 1.0 request a cycle | 1.00 | bench `+test=workload` |
 | Host request to media command | at most 14 cycles | 11 | bench `+test=latency` |
-| Setup at SS, 5% OCV, 30 ps uncertainty | no negative slack | partition +7.5 ps (ch-eco-5); top -38.9 ps in func, capture and mbist, 98 endpoints, worst `host_rsp_ready` into the enable of the response's host clock gate, the request bus into `u_channel3` among the rest, TT and FF met (top-swap-1; -71.7 ps in top-route-5); flat across both levels -44.5 ps, 5.6 ps from the views' figure (`make own_flat_timing`) | `runs/signoff_wlr_channel_eco_5.txt`, `runs/signoff_wlr_top.txt` |
-| Hold at SS and FF, 8 ps uncertainty | no negative slack | partition +7.3 ps at FF, the media tag and valid held to a -60 ps budget (ch-eco-5); top -30.7 ps at FF and -15.0 ps at TT, 29 endpoints, all on the media inputs into `u_channel3` (top-swap-1, as in top-route-5; -95.5 ps on 819 in top-route-4); flat -41.4 ps at fast in shift, -35.2 ps in func, and -16.9 ps at slow, all on the media inputs into `u_channel3` | same |
-| Slew | the kit's 320 ps | partition none over (ch-eco-5); top 38 pins over at SS, 1 at TT, 6 at FF, worst 491 ps (top-swap-1, as in top-route-5; 97 at SS in top-route-4) | same |
-| Clocks | port registers within 50 ps of their mean, clock-pin slew at most 60 ps at TT | partition port-register skew 43.8 ps, clock-pin slew 58.0 ps at TT (ch-eco-5); top port-register skew 60.1 ps at SS, 60.4 ps at TT, 61.7 ps at FF; clock-pin slew 135 ps at TT on 40 pins (top-swap-1; 295 ps and 244 ps in top-route-4) | same |
-| Routing, DRC, LVS | clean | partition clean, DRC in the 55 of 273 windows that the deck samples (ch-eco-5); top routed with 0 router violations, LVS passes, DRC passes in the 384 windows of 1,920 that the deck samples (425,527 markers in 19 rules that stock blocks break too are not judged) (top-swap-1) | same |
-| Static IR drop | 3% at 1.25 times the heaviest draw (top 1.8%, partition 0.6%) | partition 0.34% against its 0.6% (ch-eco-5); top within its 1.8% (top-swap-1); summed at the partitions at most 1.44% (VDD at `u_channel3`) against 2.40% | same, `make own_ir` |
-| SLVT share | at most 28% of cells, each level | partition 7.9% by a count of ch-eco-5's final netlist, 4,443 of 56,559 cells (8.0% on ch-eco-1 by `make own_levels`); top 4.8% (top-swap-1) | `make own_levels`, `runs/wlr_channel_eco_5.rst` |
-| Clock across levels | the partitions' registers within 50 ps of the top's | -34.4 to +9.5 ps at slow, -9.2 to +28.8 ps at fast in func, capture and mbist (top-swap-1 with ch-eco-1; -53.4 to +102.6 ps on top-route-4) | `make own_levels` |
-| Scan | at most 48 chains within 5% | 48 chains of 1,364 to 1,370 flops (partition chains continue through top segments); shift simulation passes through all 48 at the top (top-swap-1) and the partition's 11 alone (ch-eco-5) | `make own_netlist_sims` (top-swap-1, ch-eco-1), `own_scan_shift.py` (ch-eco-5) |
-| Memory BIST | all 27 macros pass from the TAP within 50,000 cycles on the final netlist | 27 of 27 pass, 5,683 cycles from the request; a stuck read bit planted in macro 13 reads back as its fail alone | `make own_netlist_sims` (top-swap-1) |
-| Four-state reset | no control output unknown after reset | passes (1,390 cycles) | `make own_netlist_sims` (top-swap-1) |
-| Size | about 22,000 cells a partition, 104,000 placed | partition 47,632 cells synthesized (`REGIONS` 8), 56,559 placed (ch-eco-5); top 112,438 um2 of cells with the partitions (61%) | `runs/wlr_channel_eco_5.rst`, `runs/wlr_top_route_5.rst` |
+| Setup at SS, 5% OCV, 30 ps uncertainty | no negative slack | partition +7.5 ps (ch-eco-5); top -55.2 ps in func, capture and mbist, 21 endpoints, worst `host_rsp_ready` into the enable of the response's host clock gate, then the media response tags into `u_channel0` and `u_channel2`; TT and FF met (top-eco-3; -96.7 ps on 100 endpoints before the repair stage, top-route-7); flat across both levels -52.8 ps at slow (`scan_in[43]` into a scan input of `u_channel3`; `make own_flat_timing`) | `runs/signoff_wlr_channel_eco_5.txt`, `runs/signoff_wlr_top_eco_3.txt` |
+| Hold at SS and FF, 8 ps uncertainty | no negative slack | partition +7.3 ps at FF, the media tag and valid held to a -60 ps budget (ch-eco-5); top met at SS, -5.2 ps at TT on 1 endpoint and -30.5 ps at FF on 68, worst `u_retirement_log.write_pointer[0]` into the chain-end lockup `scan_lockup_45_1` (top-eco-3; -68.2 ps on 902 before the repair stage); flat -2.5 ps at slow and -30.5 ps at fast in every mode | same |
+| Slew | the kit's 320 ps | partition none over (ch-eco-5); top 30 pins over at SS, 8 at TT, 6 at FF, worst 579.8 ps on `_29529_/A` (top-eco-3; 27 at SS before the repair stage) | same |
+| Clocks | port registers within 50 ps of their mean, clock-pin slew at most 60 ps at TT | partition port-register skew 43.8 ps, clock-pin slew 58.0 ps at TT (ch-eco-5); top port-register skew 127.5 ps at SS, 114.8 ps at TT, 106.6 ps at FF (50, 47 and 57 of 1,195 registers over, all late ones), clock-pin slew 149.5 ps at TT on 2 pins (top-eco-3) | same |
+| Routing, DRC, LVS | clean | partition clean, DRC in the 55 of 273 windows that the deck samples (ch-eco-5); top routed with 0 router violations, LVS passes, DRC passes in the 384 windows of 1,920 that the deck samples (424,972 markers in 19 rules that stock blocks break too are not judged) (top-eco-3) | same |
+| Static IR drop | 3% at 1.25 times the heaviest draw (top 1.8%, partition 0.6%) | partition 0.34% against its 0.6% (ch-eco-5); top 1.10% on VDD at `u_channel3` and 1.02% on VSS at `u_channel0` against its 1.8% (top-eco-3); summed at the partitions at most 1.44% (VDD at `u_channel3`) against 2.40% (top-eco-3 with ch-eco-5) | same, `make own_ir` |
+| SLVT share | at most 28% of cells, each level | partition 7.9% of 56,559 cells (ch-eco-5); top 4.8% of 53,258 (top-eco-3) | `make own_levels` |
+| Clock across levels | the partitions' registers within 50 ps of the top's | -47.0 to +30.7 ps at slow; -25.1 to +60.6 ps at fast in func, capture and mbist, `u_channel3` over the bar by 10.6 ps (top-eco-3 with ch-eco-5) | `make own_levels` |
+| Scan | at most 48 chains within 5% | 48 chains of 1,364 to 1,370 flops (partition chains continue through top segments); shift simulation passes through all 48 at the top and the partition's 11 alone (top-eco-3 with ch-eco-5) | `make own_netlist_sims`, `runs/netlist_sims.rst` |
+| Memory BIST | all 27 macros pass from the TAP within 50,000 cycles on the final netlist | 27 of 27 pass, 5,683 cycles from the request; a stuck read bit planted in macro 13 reads back as its fail alone (top-eco-3 with ch-eco-5) | same |
+| Four-state reset | no control output unknown after reset | passes (1,390 cycles; top-eco-3 with ch-eco-5) | same |
+| Size | about 22,000 cells a partition, 104,000 placed | partition 47,632 cells synthesized (`REGIONS` 8), 56,559 placed (ch-eco-5); top 112,541 um2 of cells with the partitions (61%, top-eco-3) | `runs/wlr_channel_eco_5.rst`, `runs/wlr_top_eco_3.rst` |
 | Spare-table capacity | stated from the project's own simulation | median 778 random retirements to the first refused install | `model/spare_capacity.py` |
 | Coverage | 90% of lines and branches | 98.9% of lines, 98.6% of branches | signoff coverage |
 | Mutants | 26 of 30 and 14 of 20 in control logic | top 29 of 30 and 18 of 20; partition 26 of 30 and 20 of 20; every survivor argued equivalent in `runs/bench_mutants_s5.rst` | signoff mutants |
@@ -89,7 +90,11 @@ both levels, frozen at `a9ea0ef` (`REGIONS` 8); the self-checking top-level
 testbench, whose runs pass on the RTL with 98.9% line and 98.6% branch
 coverage and catch the mutant bars at both levels; per-mode constraints of
 both levels; the partition from an empty build through its repair stage with
-no router violations and SIGNOFF PASS (ch-eco-5);
+no router violations and SIGNOFF PASS (ch-eco-5); the hand-off files of
+both levels from ch-eco-5 and top-eco-3 (`make wlr_top_handoff`, 24 files)
+and the netlist simulations on them (memory BIST from the TAP with a
+planted fault, scan shift through all 48 chains and the partition's 11,
+the four-state reset check; `runs/netlist_sims.rst`);
 release 1.0, whose partition ch-eco-1 was signed off and whose hand-off
 files, netlist simulations (memory BIST from the TAP with a planted fault,
 scan shift through all 48 chains, the four-state reset check) and own checks
@@ -98,51 +103,58 @@ to fail on bad inputs (see `doc/own_checks.rst`).
 
 Open:
 
-- The top is routed on this commit's flow but not repaired or signed off.
-  Built on ch-route-6's views (top-route-6) it stopped at global route at
-  -131.7 ps of setup (`runs/wlr_top_route_6.rst`). Probes of that build
-  found why (`runs/wlr_top_route_7.rst`): each request register's output
-  inverter, which drives the bus, sat 80 to 140 um from its register, and
-  the bus's repeater nets ran on M2; and 2,026 of the 2,148 flop-to-flop
-  pairs behind the hold buffers crossed from one gated tree to another in
-  scan order. The flow now puts the inverters beside their registers,
-  orders scan runs by clock arrival after the tree and reads the
-  constraints again on the finished tree. Built again on ch-eco-5's views
-  (top-route-7), with wider gaps in the request driver's rows (commit
-  `ffdc2f1`), the clock tree stage ended at -24.8 ps of setup at slow with
-  4,255 hold buffers. Its global route had no overflow after 6 passes and
-  its setup repair reached -55.1 ps (the media tags into `u_channel0` the
-  worst). Its hold repair stalled on the top's SRAM inputs: on the global
-  route's wires the SRAMs are clocked up to 220 ps after the registers
-  that drive them at the fast corner (85 ps on the placement's estimate),
-  because the trunk's east half detours around the band's full M4 and each
-  SRAM's buffer hangs on a level-4 net far from its driver, and their
-  address pins also end long setup paths, so no delay cell fixes them
-  without breaking setup (a probe that tried took one pin to -241.7 ps of
-  setup). The global route's hold repair now leaves the SRAM inputs out
-  (commit `341990a`): 1,569 hold buffers, -16.8 ps left off the SRAMs and
-  -64.1 ps on them. The detailed route then ended with no violations after
-  9 passes (134.5 minutes), and the flow's final report reads -96.7 ps of
-  setup at slow (`u_bist.bist_start` into `u_channel0`, behind a hold cell
-  of 201 ps at slow), 1,230 hold misses and 27 slew misses; a partial
-  sign-off run reads the same setup and slew and -68.2 ps of hold at FF on
-  902 endpoints. The SRAMs'
-  clock needs a fix in the tree itself. The late-gate step stays behind
+- The top is routed and repaired on this commit's flow (top-eco-3) but not
+  signed off: its whole sign-off run leaves slack, clocks and electrical
+  open (`runs/signoff_wlr_top_eco_3.txt`). The route that it repairs
+  (top-route-7, `runs/wlr_top_route_7.rst`) found the SRAMs of the top
+  clocked up to 220 ps after the registers that drive their addresses at
+  the fast corner on the router's wires, because the trunk's east half
+  detours around the band's full M4 and each SRAM's buffer hangs on a
+  level-4 net far from its driver; the global route's hold repair leaves
+  the SRAM inputs out, and its HB4 delay cells cost setup after routing
+  (-96.7 ps on the BIST start bit behind a 201 ps cell). The repair stage
+  shortened five of those cells, repaired setup and then hold (1,660
+  buffers, the SRAM inputs included), delayed 994 early port registers and
+  routed every net again (`runs/wlr_top_eco_3.rst`). What it leaves:
+  - setup -55.2 ps at SS on 21 endpoints: the enable of the response's
+    host clock gate from `host_rsp_ready` (400 ps of input budget and a
+    path with no faster stage), and the media response tags into
+    `u_channel0` and `u_channel2`, which the top's hold repair leaves to
+    the partition;
+  - hold -30.5 ps at FF on 68 endpoints and -5.2 ps at TT on one, worst
+    into the chain-end lockup `scan_lockup_45_1`;
+  - 30 slew misses at SS (worst 579.8 ps): the stage's repairs timed the
+    nets they changed without parasitics, and some new hold buffers came
+    out on long wires;
+  - port-register skew 127.5 ps at SS against 50, from late port registers
+    (`u_completion.skid_tag`, `u_response.credits_owed`), which the stage
+    does not move, since it only delays early ones; clock-pin slew 149.5 ps
+    at TT on 2 pins on branch nets of the register tree.
+  The SRAMs' clock needs a fix in the tree itself, and a second round of
+  the repair stage on the routed result would meet the slew and hold that
+  are left; neither was run. The late-gate step stays behind
   `WLR_TOP_LATE_GATES=1`, off by default (`runs/wlr_top_route_6.rst`).
-- The media response's tag and valid into each partition now have a hold
+- The media response's tag and valid into each partition have a hold
   budget of -60 ps, which the partition meets (ch-eco-5, +7.3 ps at FF),
   so that the top's clock may lead a partition's registers by up to 60 ps
-  on those inputs. Whether that closes hold at the top, where release 1.0
-  missed by 30.7 ps on them, has not been measured.
-- The last sign-off of a top is release 1.0's (top-swap-1): setup -38.9 ps
-  at SS (98 endpoints), hold -30.7 ps at FF (29 endpoints), 38 slew misses
-  at SS, port-register skew of about 60 ps against 50 and clock-pin slew of
-  135 ps at TT; its release run gave SIGNOFF FAIL on slack, clocks and
-  electrical (`runs/signoff_wlr_top_release.txt`). DRC of that top ran on
-  the 384 of its 1,920 windows that the sign-off command draws.
-- Flat timing, clock across levels, summed IR and the netlist simulations
-  were last run on release 1.0's outputs; none has a top to run on at this
-  commit.
+  on those inputs. On top-eco-3 they still miss hold at FF, by up to 9.6 ps
+  (`media3_rsp_tag[2]` into `u_channel3`), where release 1.0 missed by
+  30.7 ps.
+- Release 1.0's top (top-swap-1) had setup -38.9 ps at SS, hold -30.7 ps
+  at FF, 38 slew misses, port-register skew of about 60 ps and clock-pin
+  slew of 135 ps at TT; its release run gave SIGNOFF FAIL on slack, clocks
+  and electrical (`runs/signoff_wlr_top_release.txt`). top-eco-3 has about the
+  same worst hold at FF (-30.5 ps, on 68 endpoints against 29) and is
+  worse in setup, slew and port skew.
+- DRC of the top runs on the 384 of its 1,920 windows that the sign-off
+  command draws; the rest of the die is not checked.
+- The own checks on the hand-off's final netlists (top-eco-3 with ch-eco-5,
+  on the sign-off run of `43a0d07`): summed IR, the scan exception proof,
+  the SLVT share, the scan chain counts and the netlist simulations pass;
+  flat timing fails (setup -52.8 ps at slow, hold -30.5 ps at fast) and so
+  does the clock across levels, with `u_channel3`'s registers 60.6 ps after
+  the top's mean at fast against 50 (+30.7 ps at slow), because the top
+  delays that partition's clock pin by whole buffers.
 - `make signoff` has not been run in one go from a clean checkout. Its
   stages add up to more than eight hours on this machine (see "Release
   1.0"), longer than one working day here, so it has only been run stage by
