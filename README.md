@@ -217,8 +217,9 @@ been run in one go. The stages' times measured on this machine (15 cores,
 | Partition views, three corners | about 5 min | 1 each |
 | Top, synthesis to GDS (top-route-5) | 199 min, 102 of them in detailed routing | 8, routing 12 |
 | Top threshold swaps with final report and GDS (top-swap-1) | about 22 min | 2 |
+| Top repair stage with its reports, swaps and GDS (top-eco-3, every net routed again) | 19 min of edits, 110.6 min of routing, 26 min of reports, swaps and GDS | 12 |
 | Partition sign-off | 26 min whole (ch-eco-1), 45 min as the release run, 40 min whole (ch-eco-3), 48 min whole (ch-eco-5) | 6 and 4 |
-| Top sign-off | 51 (DRC the longest check, 48) min | 12 |
+| Top sign-off | 51 min (top-swap-1; DRC the longest check, 48), 60 min (top-eco-3) | 12, 9 |
 | Own checks | about 46 min (flat timing 21 min, netlist simulations 22 min, the rest 3 min) | 2 to 3 |
 
 ## Building and testing
@@ -241,7 +242,7 @@ levels. It fails if either fails. Other targets:
 | `make wlr_top_views` | the partition's abstract and timing views, one corner a session |
 | `make wlr_top_place`, `wlr_top_cts`, `wlr_top_grt`, `wlr_top_route`, `wlr_top_final` | the top by stage into `build/wlr_top/` |
 | `make wlr_top_swap` | threshold swaps on the routed top (variant `swap`), release 1.0's hand-off |
-| `make wlr_top_eco` | the repair stage on the routed top (variant `eco`), which gives the top's hand-off (`runs/wlr_top_eco_2.rst`) |
+| `make wlr_top_eco` | the repair stage on the routed top (variant `eco`), which gives the top's hand-off (`runs/wlr_top_eco_3.rst`); a run stopped in detailed routing starts again from the router's database with `make wlr_top_eco WLR_ECO_RESUME=1` |
 | `make wlr_top_handoff` | GDS, LEF, Liberty, netlist, SPEF, per-mode SDC and scan chain descriptions of both levels into `build/handoff/` |
 | `make own_checks` | the own checks on the sign-off outputs of both levels (see `doc/own_checks.rst`) |
 | `make model` | the Murphi models with rumur (outside CI, about 15 minutes) |
