@@ -177,10 +177,10 @@ Open:
   partition's runs on ch-eco-3 and ch-eco-5 left the same four partition survivors.
 - The bench build and its runs take about 53 s in the sign-off check (runs
   alone about 12 s), over the 40 s aim; most of it is the Verilator build.
-- CI took 28.9 minutes on commit `fb2db3d` (25.5 on `5bb1c27`), from a
-  fresh clone with an empty home, with the top's detailed route running
-  beside it on 12 threads; over the aim of about 20. The mutant check is
-  13 of those minutes.
+- CI took 18.9 minutes on commit `e84575d`, from a fresh clone with an
+  empty home, beside sign-off runs of both levels (28.9 on `fb2db3d`, with
+  the top's detailed route beside it). The mutant check is 9 of those
+  minutes.
 
 ## Release 1.0
 
