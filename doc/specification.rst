@@ -709,10 +709,10 @@ Floorplan
 The floorplan was planned from estimates and then sized again from the
 synthesized netlists, because the unit came out about twice the estimated
 size. This section gives both levels as built. The partition is that of its
-hand-off run ch-eco-1, which keeps the floorplan of run ch-route-4. The top
-is that of run top-route-5, whose hand-off top-swap-1 changes only the
-threshold variants of 36 cells, and its measured figures are in the section
-"Top as built".
+hand-off run ch-eco-5, the repair stage of run ch-route-6, which keeps the
+floorplan of run ch-route-4. The top is that of run top-route-7, whose
+hand-off top-eco-3 is its repair stage, and its measured figures are in the
+section "Top as built".
 
 Size
 ~~~~
@@ -734,16 +734,16 @@ Size
      - ch-route-2
    * - Partition cell area
      - About 5,900 um2 of flip-flops and logic
-     - 9,715 um2 routed
-     - ch-eco-1
+     - 9,719 um2 routed
+     - ch-eco-5
    * - Top's own cells
      - About 16,000
      - 24,685 synthesized
-     - top-route-5
+     - top-route-7
    * - Whole unit
      - About 104,000 placed
      - 215,237 synthesized (four partitions and the top)
-     - ch-route-2, top-route-5
+     - ch-route-2, top-route-7
 
 The partition's flip-flops alone exceed the plan's count. The ingress queue
 keeps 16 lines of 512 bits with their addresses and tags, and the 64-entry
@@ -1010,7 +1010,9 @@ Power plan
 The top's grid on M8 and M9 is fed from bumps on a 50 um pitch over the
 whole outline, 19 x 3 sites on 950.400 x 194.130 um. Its M7 straps drop to
 each partition's M6 supply pins, and each partition's own grid reaches its
-cell rails on M1 and M2. The grid below is that of run top-route-5.
+cell rails on M1 and M2. The grid below is that of runs top-route-5 and
+top-route-7, whose grid scripts (``flow/wlr_top/pdn.tcl``,
+``rail_vias.tcl``) are the same.
 
 .. list-table::
    :header-rows: 1
@@ -1083,68 +1085,70 @@ not change with the top.
      - Limit
      - Run
    * - Build
-     - RTL of ``a9ea0ef``, flow of ``fe2fd39``, views and GDS of ch-eco-1
-       for flow and sign-off alike (top-route-5), then 36 threshold swaps
-       with no wire changed (``make wlr_top_swap``, flow of ``37915aa``)
+     - RTL of ``a9ea0ef``, flow of ``341990a`` on the views and GDS of
+       ch-eco-5 (top-route-7), then its repair stage (``make wlr_top_eco``,
+       flow of ``01721f8``, routing started again by ``f00326e``) with 72
+       threshold swaps
      -
-     - top-swap-1
+     - top-eco-3
    * - Top's own cells, synthesized
      - 24,685
      -
-     - top-swap-1, sign-off
+     - top-eco-3, sign-off
    * - Design area, utilization
-     - 112,438 um2 with the partitions, 61%
+     - 112,541 um2 with the partitions, 61%
      -
-     - top-route-5
+     - top-eco-3
    * - Global route
-     - No overflow, 25.9% of all tracks, M4 the fullest at 33.0%
+     - No overflow after 6 overflow passes
      -
-     - top-route-5
+     - top-route-7
    * - Detailed route
-     - No violations after 12 passes
+     - No violations after 9 passes (top-route-7); after the repair stage,
+       every net routed again, no violations after 14 passes
      -
-     - top-route-5
-   * - Clock tree step, after repair, slow / fast
-     - Setup -14.9 / +202.7 ps, hold +16.0 / -2.9 ps, 582 hold buffers
+     - top-route-7, top-eco-3
+   * - Clock tree step, after repair, slow
+     - Setup -24.8 ps, 4,255 hold buffers
      -
-     - top-route-5
+     - top-route-7
    * - Mean ``clk`` arrival at the port registers, SS / TT / FF
-     - 835.4 / 625.6 / 508.0 ps
+     - 847.5 / 634.0 / 514.4 ps
      -
-     - top-swap-1, sign-off
+     - top-eco-3, sign-off
    * - Largest distance of a ``clk`` port register from that mean, SS /
        TT / FF
-     - 60.1 / 60.4 / 61.7 ps
+     - 127.5 / 114.8 / 106.6 ps
      - 50 ps
-     - top-swap-1, sign-off
+     - top-eco-3, sign-off
    * - Partition registers against the top's mean
-     - -34.4 to +9.5 ps at slow, -9.2 to +28.8 ps at fast
+     - -47.0 to +30.7 ps at slow, -25.1 to +60.6 ps at fast
      - 50 ps
-     - top-swap-1 with ch-eco-1, own check
+     - top-eco-3 with ch-eco-5, own check
    * - Register clock-pin slew at TT
-     - 135 ps, 40 pins over
+     - 149.5 ps, 2 pins over
      - 60 ps
-     - top-swap-1, sign-off
+     - top-eco-3, sign-off
    * - ``reg_clk`` and ``tck`` arrival at their registers
      - Not measured
      -
      -
    * - Setup at SS
-     - -38.9 ps (98 endpoints)
+     - -55.2 ps (21 endpoints)
      - 0
-     - top-swap-1, sign-off
+     - top-eco-3, sign-off
    * - Hold at FF
-     - -30.7 ps (29 endpoints)
+     - -30.5 ps (68 endpoints)
      - 0
-     - top-swap-1, sign-off
+     - top-eco-3, sign-off
    * - Static drop of the top
      - Within its limit, worst 1.10% on VDD at ``u_channel3``
      - 1.8%
-     - top-swap-1, sign-off
+     - top-eco-3, sign-off
    * - Static drop of both levels summed
      - At most 1.44% (VDD at ``u_channel3``)
      - 2.4%
-     - top-swap-1 with ch-eco-1, own check
+     - top-eco-3 with ch-eco-5, own check
 
 The drops, and the slack of every path through an SRAM, rest on the
 typical-only SRAM models and are estimates.
