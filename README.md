@@ -24,7 +24,9 @@ off.
   `build/` on the flow files of commit `e91720f`, and its repair stage by
   `make wlr_channel_eco` on the flow files of commit `b68aa35`
   (`runs/wlr_channel_eco_5.rst`). Its whole sign-off run gives **SIGNOFF
-  PASS**, 28 checks passed (`runs/signoff_wlr_channel_eco_5.txt`): setup
+  PASS**, 28 checks passed (`runs/signoff_wlr_channel_eco_5.txt`), and so
+  does its release run, 29 checks passed
+  (`runs/signoff_wlr_channel_eco_5_release.txt`): setup
   +7.5 ps at SS, hold +7.3 ps at FF, port-register skew 43.8 ps. Its base
   flow no longer sets the flow-only fanout limit, its SDC lets the media
   response's tag and valid arrive 60 ps early for hold, which the top's
