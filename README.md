@@ -59,7 +59,8 @@ stage ran on those of commit `b68aa35`
 (`runs/signoff_wlr_channel_eco_5.txt`). The top's figures are from the
 whole sign-off run of its hand-off top-eco-3 on commit `43a0d07`
 (`runs/signoff_wlr_top_eco_3.txt`, SIGNOFF OPEN: 26 checks passed, slack,
-clocks and electrical open), with ch-eco-5 inside; the top-eco-3 build is
+clocks and electrical open), with ch-eco-5 inside; its release run gives
+SIGNOFF FAIL on those three (`runs/signoff_wlr_top_eco_3_release.txt`); the top-eco-3 build is
 the repair stage of top-route-7 (`runs/wlr_top_eco_3.rst`). Figures of
 release 1.0 (top-swap-1 with ch-eco-1) are named as such.
 
