@@ -111,7 +111,13 @@ set_dont_use $::env(DONT_USE_CELLS)
 # Read the routed wires' parasitics from the final report's extraction
 # Extracting here would drop the router's patches from the database, and the
 # detailed router then finds broken wires on thousands of nets.
-set base_spef [file join [file dirname $::env(RESULTS_DIR)] base 6_final.spef]
+# A second round names the first round's extraction in WLR_ECO_SPEF.
+if {[info exists ::env(WLR_ECO_SPEF)]} {
+  set base_spef $::env(WLR_ECO_SPEF)
+} else {
+  set base_spef [file join [file dirname $::env(RESULTS_DIR)] base 6_final.spef]
+}
+puts "ECO: routed parasitics from $base_spef"
 foreach corner {slow fast} {
   read_spef -corner $corner $base_spef
 }
@@ -305,12 +311,17 @@ proc clock_branch {net} {
 set clock_moves 0
 set far_pins {}
 set split_clocks [expr {[info exists ::env(WLR_ECO_CLOCK_SPLIT)] && $::env(WLR_ECO_CLOCK_SPLIT)}]
+set branch_clocks [expr {[info exists ::env(WLR_ECO_BRANCH_CLOCK_SLEW)] && $::env(WLR_ECO_BRANCH_CLOCK_SLEW)}]
 foreach entry $slow_clocks {
   lassign $entry pin slew
   set iterm [sta::sta_to_db_pin $pin]
   set inst [$iterm getInst]
   set leaf [$iterm getNet]
-  if {[clock_branch $leaf]} {
+  # A level that routes every net again may let pins on branch nets move or
+  # get a leaf buffer too (WLR_ECO_BRANCH_CLOCK_SLEW): the branch net then
+  # loses only that pin. On top-eco-3 u_regfile.cfg_rdata_seen[0] hung on a
+  # branch net at 149.5 ps of slew at TT, and stayed.
+  if {[clock_branch $leaf] && !$branch_clocks} {
     puts "ECO: [get_full_name $pin] at [format %.1f $slew] ps hangs on the branch net [$leaf getName] and stays"
     continue
   }
@@ -540,6 +551,113 @@ if {[info exists ::env(WLR_ECO_FAST_GATES)]} {
 }
 puts "ECO: $fast_swaps clock cells swapped to faster variants"
 
+# The register cells on port paths, which port budgets count from
+proc port_register_cells {} {
+  set skip {clk reg_clk tck scan_en test_mode rst_n reg_rst_n trst_n}
+  set inputs [lmap port [all_inputs] {expr {[get_full_name $port] in $skip ? [continue] : $port}}]
+  set cells {}
+  foreach cell [concat [get_fanout -from $inputs -endpoints_only -flat -only_cells] \
+                   [get_fanin -to [all_outputs] -startpoints_only -flat -only_cells]] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+    dict set cells [$inst getName] 1
+  }
+  return $cells
+}
+
+# Delay the clock pins of the partitions that the level names
+# The top's clock tree stage balances each partition to the top's registers
+# with the placement's estimate. On top-eco-3 sign-off's extraction put the
+# registers of u_channel0 and u_channel2 47 and 46 ps ahead of the top's at
+# slow (6 and 25 ps at fast), and their media tag inputs, counted from the
+# top's mean, missed setup by 36 ps at SS; u_channel1 sat 22 ps ahead and
+# missed by 12. Each pair in the list is a partition and its number of
+# clock buffers, which go in one after another ahead of its clock pin.
+set partition_buffers 0
+if {[info exists ::env(WLR_ECO_PARTITION_DELAY)]} {
+  foreach {name count} $::env(WLR_ECO_PARTITION_DELAY) {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} {
+      error "eco.tcl: no partition $name"
+    }
+    set clock_iterm [$inst findITerm clk]
+    for {set n 0} {$n < $count} {incr n} {
+      set driver [[$clock_iterm getNet] getFirstOutput]
+      if {$driver eq "NULL"} {
+        error "eco.tcl: the clock pin of $name has no driver"
+      }
+      lassign [[$driver getInst] getLocation] x y
+      incr partition_buffers
+      insert_buffer -buffer_cell $clock_buffer -load_pins [get_pins $name/clk] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name "eco_partition_delay_$partition_buffers" -net_name "eco_partition_delay_net_$partition_buffers"
+    }
+    puts "ECO: $count clock buffers ahead of $name/clk"
+  }
+}
+puts "ECO: $partition_buffers clock buffers ahead of partitions"
+
+# Move the late port registers onto an earlier leaf nearby
+# The early step below can only delay. On top-eco-3 the late port registers
+# sat up to 127.5 ps behind the mean at SS (u_completion.skid_tag on a leaf
+# behind an extra delay buffer, u_completion.host_cpl_tag on two leaves 100
+# to 113 ps late, four chain-end lockup latches on branch nets of a slow
+# subtree), while leaves of the same tree within a few um sat near the mean.
+# Where the level names a bound, each port register over it at slow or fast
+# moves to the nearest leaf of its own tree within 20 um whose registers sit
+# within the bound of the mean at both corners, once every move has been
+# chosen.
+set late_moves 0
+if {[info exists ::env(WLR_ECO_LATE_PORT)]} {
+  set bound $::env(WLR_ECO_LATE_PORT)
+  set port_cells [port_register_cells]
+  sta::worst_slack_cmd max
+  set offsets [clk_offsets]
+  # Each leaf's mean offset at both corners
+  set leaf_means {}
+  dict for {name pair} $offsets {
+    set iterm [sta::sta_to_db_pin [get_pins $name]]
+    dict lappend leaf_means [[$iterm getNet] getName] $pair
+  }
+  set moves {}
+  set late 0
+  dict for {name pair} $offsets {
+    set iterm [sta::sta_to_db_pin [get_pins $name]]
+    set inst [$iterm getInst]
+    if {![dict exists $port_cells [$inst getName]]} continue
+    if {[tcl::mathfunc::max {*}$pair] <= $bound} continue
+    incr late
+    set own [$iterm getNet]
+    set best ""
+    set best_distance 20001
+    foreach candidate [clock_leaves [clock_root $own]] {
+      if {$candidate eq $own || [clock_branch $candidate] || ![dict exists $leaf_means [$candidate getName]]} continue
+      set pairs [dict get $leaf_means [$candidate getName]]
+      set slow [expr {[tcl::mathop::+ {*}[lmap p $pairs {lindex $p 0}]] / [llength $pairs]}]
+      set fast [expr {[tcl::mathop::+ {*}[lmap p $pairs {lindex $p 1}]] / [llength $pairs]}]
+      if {abs($slow) > $bound || abs($fast) > $bound} continue
+      set d [distance $inst $candidate]
+      if {$d < $best_distance} {
+        set best $candidate
+        set best_distance $d
+      }
+    }
+    if {$best eq ""} {
+      puts [format "ECO: late port register %s (%+.1f, %+.1f ps) has no leaf near the mean within 20 um" $name {*}$pair]
+      continue
+    }
+    puts [format "ECO: late port register %s (%+.1f, %+.1f ps) moves from %s to %s (%.1f um)" \
+      $name {*}$pair [$own getName] [$best getName] [expr {$best_distance / 1000.0}]]
+    lappend moves $iterm $best
+  }
+  foreach {iterm net} $moves {
+    $iterm disconnect
+    $iterm connect $net
+    incr late_moves
+  }
+  puts "ECO: $late_moves of $late late port registers moved"
+}
+
 # Delay the early port registers
 # Port budgets count from the mean clock arrival of the clk registers, and
 # the specification holds each register on a port path within 50 ps of it.
@@ -559,15 +677,7 @@ set skew_buffers 0
 set branch_skew [expr {[info exists ::env(WLR_ECO_BRANCH_PORT_SKEW)] && $::env(WLR_ECO_BRANCH_PORT_SKEW)}]
 if {[info exists ::env(WLR_ECO_PORT_SKEW)]} {
   set bound $::env(WLR_ECO_PORT_SKEW)
-  set skip {clk reg_clk tck scan_en test_mode rst_n reg_rst_n trst_n}
-  set inputs [lmap port [all_inputs] {expr {[get_full_name $port] in $skip ? [continue] : $port}}]
-  set port_cells {}
-  foreach cell [concat [get_fanout -from $inputs -endpoints_only -flat -only_cells] \
-                   [get_fanin -to [all_outputs] -startpoints_only -flat -only_cells]] {
-    set inst [sta::sta_to_db_inst $cell]
-    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
-    dict set port_cells [$inst getName] 1
-  }
+  set port_cells [port_register_cells]
   sta::worst_slack_cmd max
   set offsets [clk_offsets]
   set early {}
@@ -604,6 +714,31 @@ if {[info exists ::env(WLR_ECO_PORT_SKEW)]} {
   }
 }
 puts "ECO: $skew_buffers clock buffers ahead of early port registers"
+
+# Buffer the input ports that the level names at their pins
+# On top-eco-3 the worst setup path at SS ran from host_rsp_ready into the
+# host gate's enable (-55.2 ps): the port's driving cell charged 18.8 fF of
+# wire to the first repeater, 77.6 ps with 157 ps of slew. A strong buffer
+# beside the pin takes that wire over.
+set port_buffer_count 0
+if {[info exists ::env(WLR_ECO_PORT_BUFFER)]} {
+  foreach port $::env(WLR_ECO_PORT_BUFFER) {
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL" || [$bterm getIoType] ne "INPUT"} {
+      error "eco.tcl: no input port $port"
+    }
+    set loads [lmap iterm [[$bterm getNet] getITerms] {
+      expr {[$iterm isInputSignal] ? "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" : [continue]}
+    }]
+    set box [$bterm getBBox]
+    incr port_buffer_count
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins [get_pins $loads] \
+      -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
+      -buffer_name "eco_port_buffer_$port_buffer_count" -net_name "eco_port_buffer_net_$port_buffer_count"
+    puts "ECO: $port buffered at its pin for [llength $loads] loads"
+  }
+}
+puts "ECO: $port_buffer_count input ports buffered"
 
 # Size up each buffer whose loads are over the slew target
 # The kit limits slew to 320 ps at the slow corner, and 15% is kept for the

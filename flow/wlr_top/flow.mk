@@ -42,7 +42,7 @@ WLR_TOP_VIEW_RUN = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   RUN_SCRIPT=$(WLR_TOP_MK_DIR)/views.tcl
 
 .PHONY: wlr_top_views wlr_top_synth wlr_top_plan wlr_top_floorplan wlr_top_place wlr_top_report wlr_top_band wlr_top_clean \
-  wlr_top_cts wlr_top_grt wlr_top_route wlr_top_final wlr_top_eco wlr_top_swap wlr_top_scan_check wlr_top_handoff
+  wlr_top_cts wlr_top_grt wlr_top_route wlr_top_final wlr_top_eco wlr_top_eco2 wlr_top_swap wlr_top_scan_check wlr_top_handoff
 
 wlr_top_views:
 	@test -n "$(WLR_PARTITION_DB)" || { echo "wlr_top_views: no partition database under $(WLR_PARTITION_RESULTS)"; exit 1; }
@@ -169,6 +169,49 @@ wlr_top_eco: wlr_top_final
 	  $(WLR_TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds; \
 	else \
 	  echo "wlr_top_eco: $(WLR_TOP_ECO)/6_final.gds is up to date"; \
+	fi
+
+# Second round of the repair, in the variant eco2, on the first round's
+# routed and extracted result (top-eco-3): the first round timed its new nets
+# without parasitics, and sign-off then found 68 hold misses at FF (-30.5 ps
+# on a chain-end lockup latch whose clock pin it had moved 104 um), 30 slew
+# misses at SS and -55.2 ps of setup. This round reads the first round's
+# extraction, so only its own new nets lack parasitics, and:
+# - repairs hold with an 8 ps margin, the media tag and valid inputs of
+#   u_channel0 to u_channel2 left out as before; u_channel3's are repaired,
+#   since they missed hold at FF (-9.6 ps) with 21 ps of setup to spare;
+# - lets clock pins on branch nets move or get a leaf buffer, with the bound
+#   raised to 90 ps at SS: sign-off found two pins over the specification's
+#   60 ps at TT (u_regfile.cfg_rdata_seen[0] at 149.5 ps, 158.4 at SS), and
+#   at 65 ps the stage's first attempt also gave three late chain-end
+#   lockup latches (76 to 78 ps at SS, under 60 at TT) a buffer of their
+#   own, which took them 33 ps later;
+# - gives u_channel0 to u_channel2 one clock buffer each ahead of their clock
+#   pins (47, 22 and 46 ps ahead of the top's registers at slow, their media
+#   tag inputs 12 to 36 ps short of setup at SS);
+# - moves port registers over 40 ps late to a leaf near the mean within 20 um;
+# - buffers host_rsp_ready at its pin (the host gate's enable, -55.2 ps).
+WLR_TOP_ECO2 = $(WLR_TOP_WORK)/results/asap7/wlr_top/eco2
+WLR_TOP_ECO2_ARGS = WLR_ECO_HOLD_MARGIN=8 WLR_ECO_CLOCK_SLEW=90 WLR_ECO_CLOCK_SPLIT=1 WLR_ECO_BRANCH_CLOCK_SLEW=1 \
+  WLR_ECO_PORT_SKEW=40 WLR_ECO_LATE_PORT=40 WLR_ECO_PARTITION_DELAY='u_channel0 1 u_channel1 1 u_channel2 1' \
+  WLR_ECO_PORT_BUFFER=host_rsp_ready WLR_ECO_HOLD_CELL_SETUP=5 WLR_ECO_SETUP_REPAIR=5 WLR_ECO_ROUTE_ALL=1 \
+  WLR_ECO_HOLD_EXCLUDE='media0_rsp_tag[*] media1_rsp_tag[*] media2_rsp_tag[*] media0_rsp_valid media1_rsp_valid media2_rsp_valid' \
+  WLR_ECO_SPEF=$(WLR_TOP_ECO)/6_final.spef \
+  RUN_SCRIPT=$(WLR_TOP_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+wlr_top_eco2: wlr_top_eco
+	@if [ ! -f $(WLR_TOP_ECO2)/6_final.gds ] || [ $(WLR_TOP_ECO)/6_final.odb -nt $(WLR_TOP_ECO2)/6_final.gds ] \
+	    || [ $(WLR_TOP_ROOT)/flow/eco.tcl -nt $(WLR_TOP_ECO2)/6_final.gds ]; then \
+	  mkdir -p $(WLR_TOP_ECO2) && \
+	  cp $(WLR_TOP_ECO)/6_final.odb $(WLR_TOP_ECO2)/5_eco_in.odb && \
+	  cp $(WLR_TOP_ECO)/6_final.sdc $(WLR_TOP_ECO2)/5_eco_in.sdc && \
+	  cp $(WLR_TOP_ECO)/scan_chains.txt $(WLR_TOP_ECO)/scan_chains_cts.txt $(WLR_TOP_ECO2)/ && \
+	  $(WLR_TOP_ORFS) FLOW_VARIANT=eco2 NUM_CORES=$(WLR_TOP_ROUTE_CORES) $(WLR_TOP_ECO2_ARGS) run && \
+	  cp $(WLR_TOP_ECO2)/6_1_fill.sdc $(WLR_TOP_ECO2)/6_final.sdc && \
+	  $(WLR_TOP_ORFS) FLOW_VARIANT=eco2 do-6_report && \
+	  $(WLR_TOP_ORFS) FLOW_VARIANT=eco2 $(WLR_TOP_ECO_SWAP_ARGS) run && \
+	  $(WLR_TOP_ORFS) FLOW_VARIANT=eco2 do-6_report do-gds; \
+	else \
+	  echo "wlr_top_eco2: $(WLR_TOP_ECO2)/6_final.gds is up to date"; \
 	fi
 
 # Threshold swaps on the routed top, in the variant swap, which was the top's
