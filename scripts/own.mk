@@ -15,9 +15,11 @@ OWN_CHANNEL_DEF ?= $(OWN_CHANNEL_RUN)/layout/final.def
 
 # Chain descriptions from the flows. Each level's clock tree step reorders
 # its chains and writes the final order to scan_chains_cts.txt.
-WLR_TOP_RESULTS ?= $(OWN_ROOT)/build/wlr_top/results/asap7/wlr_top/eco2
+# The top's hand-off variant, under a name of its own: flow/wlr_top/flow.mk
+# sets WLR_TOP_RESULTS to the base run.
+OWN_TOP_RESULTS ?= $(OWN_ROOT)/build/wlr_top/results/asap7/wlr_top/eco2
 OWN_CHANNEL_RESULTS ?= $(OWN_ROOT)/build/wlr_channel/results/asap7/wlr_channel/eco
-OWN_TOP_CHAINS ?= $(WLR_TOP_RESULTS)/scan_chains_cts.txt
+OWN_TOP_CHAINS ?= $(OWN_TOP_RESULTS)/scan_chains_cts.txt
 OWN_CHANNEL_CHAINS ?= $(OWN_CHANNEL_RESULTS)/scan_chains_cts.txt
 OWN_PARTITION_CHAINS = --chains u_channel0:0:$(OWN_CHANNEL_CHAINS) --chains u_channel1:11:$(OWN_CHANNEL_CHAINS) \
   --chains u_channel2:22:$(OWN_CHANNEL_CHAINS) --chains u_channel3:33:$(OWN_CHANNEL_CHAINS)
