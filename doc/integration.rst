@@ -9,9 +9,9 @@ it must provide and what it receives. The ports and registers are described
 in *Etawah-WLR interface* and the behaviour in *Etawah-WLR specification*.
 
 The partition is signed off in its hand-off run ch-eco-5 (and was in
-release 1.0's ch-eco-1). The top's hand-off is run top-eco-3, the repair
-stage (flow variant ``eco``) of the routed top top-route-7, built on
-ch-eco-5's views; it is routed to GDS but not signed off, and its open
+release 1.0's ch-eco-1). The top's hand-off is run top-eco-4, the second
+round of the repair stage (flow variant ``eco2``) on top-eco-3, the first
+round on the routed top top-route-7, built on ch-eco-5's views; it is routed to GDS but not signed off, and its open
 figures are in the section "Measured figures of the top". Only that table
 and the builds named under "Hand-off files" change when the top is built
 again.
@@ -468,14 +468,15 @@ Hand-off files
 ``make wlr_top_handoff`` writes the hand-off of both levels into
 ``build/handoff/wlr_channel/`` and ``build/handoff/wlr_top/``. It takes the
 partition's repaired routed database (flow variant ``eco``) and the top's
-repaired routed database (flow variant ``eco``, after its threshold swaps),
+repaired routed database after the repair stage's second round and its
+threshold swaps (flow variant ``eco2``),
 and it fails if any file is missing or empty. It stops when the partition's
 views are older than the partition's routed database. Note that the target
 first brings every stage of the top up to date, so it can start a full top
-build; ``make -o wlr_top_eco wlr_top_handoff`` takes the built databases as
-they are.
+build; ``make -o wlr_top_eco2 -o wlr_top_eco wlr_top_handoff`` takes the built
+databases as they are.
 
-The partition's files come from run ch-eco-5, the top's from run top-eco-3.
+The partition's files come from run ch-eco-5, the top's from run top-eco-4.
 In the table, ``LEVEL`` is ``wlr_channel`` or ``wlr_top``.
 
 .. list-table::
@@ -534,13 +535,15 @@ touched only the top.
      - Flow of ``e91720f`` for ch-route-6 (from an empty build), repair
        stage of ``b68aa35``
    * - ``wlr_top``
-     - top-eco-3, the repair stage of run top-route-7, on ch-eco-5's views
-     - Flow of ``341990a`` for top-route-7, repair stage of ``01721f8``,
-       started again from its router's database by ``f00326e``
-       (``runs/wlr_top_eco_3.rst``)
+     - top-eco-4, the second round of the repair stage on top-eco-3, which
+       repaired run top-route-7, on ch-eco-5's views
+     - Flow of ``341990a`` for top-route-7, first round of ``01721f8``
+       (started again from its router's database by ``f00326e``), second
+       round of ``d10ea19`` (``runs/wlr_top_eco_3.rst``,
+       ``runs/wlr_top_eco_4.rst``)
 
-The hand-off target was run on these builds (``make -o wlr_top_eco
-wlr_top_handoff``, 13.3 minutes) and wrote all 24 files; it checks only
+The hand-off target was run on these builds (``make -o wlr_top_eco2 -o
+wlr_top_eco wlr_top_handoff``, about 15 minutes beside a sign-off run) and wrote all 24 files; it checks only
 that each is there and not empty. The netlist simulations (memory BIST from
 the TAP, scan shift of every chain, the four-state reset check) passed on
 these netlists (``runs/netlist_sims.rst``).
@@ -566,68 +569,68 @@ partition's outline do.
      - RTL of ``a9ea0ef``, flow of ``341990a`` on the views and GDS of
        ch-eco-5 (top-route-7), then its repair stage (``make wlr_top_eco``,
        flow of ``01721f8``, routing started again by ``f00326e``) with 72
-       threshold swaps
+       threshold swaps (top-eco-3), then the stage's second round (``make
+       wlr_top_eco2``, flow of ``d10ea19``) with 11 threshold swaps
      -
-     - top-eco-3
+     - top-eco-4
    * - Mean ``clk`` arrival at the port registers, SS / TT / FF
-     - 847.5 / 634.0 / 514.4 ps
+     - 847.3 / 633.7 / 514.2 ps
      -
-     - top-eco-3, sign-off
+     - top-eco-4, sign-off
    * - Largest distance of a ``clk`` port register from that mean, SS /
        TT / FF
-     - 127.5 / 114.8 / 106.6 ps (50, 47 and 57 of 1,195 port registers
+     - 128.7 / 114.0 / 104.9 ps (51, 47 and 55 of 1,195 port registers
        over, all of them late)
      - 50 ps
-     - top-eco-3, sign-off
+     - top-eco-4, sign-off
    * - Partition registers against the top's mean
-     - -47.0 to +30.7 ps at slow, -25.1 to +60.6 ps at fast (``u_channel3``
+     - -24.7 to +30.9 ps at slow, -10.2 to +60.7 ps at fast (``u_channel3``
        the latest)
      - 50 ps
-     - top-eco-3 with ch-eco-5, own check
+     - top-eco-4 with ch-eco-5, own check
    * - Register clock-pin slew at TT
-     - 149.5 ps, 2 pins over
+     - Within the limit (149.5 ps on 2 pins on top-eco-3)
      - 60 ps
-     - top-eco-3, sign-off
+     - top-eco-4, sign-off
    * - ``reg_clk`` and ``tck`` arrival at their registers
      - Not measured
      -
      -
    * - Setup at SS
-     - -55.2 ps, 21 endpoints (``host_rsp_ready`` into the enable of the
+     - -29.5 ps, 11 endpoints (``host_rsp_ready`` into the enable of the
        response's host clock gate; the media response tags into
-       ``u_channel0`` and ``u_channel2`` among the rest)
+       ``u_channel0`` and ``u_channel2`` the rest, -13.7 ps at worst)
      - 0
-     - top-eco-3, sign-off
+     - top-eco-4, sign-off
    * - Hold at FF
-     - -30.5 ps, 68 endpoints (a chain-end lockup latch the worst; the media
-       inputs into ``u_channel3`` up to -9.6 ps); -5.2 ps at TT on 1; met at
-       SS
+     - -24.3 ps, 64 endpoints (a chain-end lockup latch the worst; 54 media
+       data inputs into ``u_channel1`` at -2.5 ps or less); met at TT and SS
      - 0
-     - top-eco-3, sign-off
+     - top-eco-4, sign-off
    * - Setup at slow and hold at fast, flat across both levels
-     - -52.8 ps and -30.5 ps in every mode; hold -2.5 ps at slow
+     - -69.2 ps and -24.3 ps in every mode; hold -2.8 ps at slow
      - 0
-     - top-eco-3 with ch-eco-5, own check
+     - top-eco-4 with ch-eco-5, own check
    * - Pins over the 320 ps slew limit at SS
-     - 30, worst 579.8 ps
+     - 9, worst 420.6 ps
      - None
-     - top-eco-3, sign-off
+     - top-eco-4, sign-off
    * - Static drop of the top
      - Within its limit, worst 1.10% (7.71 mV) on VDD at ``u_channel3``,
        1.02% on VSS at ``u_channel0``
      - 1.8%
-     - top-eco-3, sign-off
+     - top-eco-4, sign-off
    * - Static drop of both levels summed
      - At most 1.44% (VDD at ``u_channel3``), VSS at most 1.36% at
        ``u_channel0``
      - 2.4%
-     - top-eco-3 with ch-eco-5, own check
+     - top-eco-4 with ch-eco-5, own check
    * - Routing and LVS
      - No router violations, LVS passes
      -
-     - top-eco-3, sign-off
+     - top-eco-4, sign-off
    * - DRC
-     - Passes in the 384 windows of 1,920 that the deck samples; 424,972
+     - Passes in the 384 windows of 1,920 that the deck samples; 424,438
        markers in 19 rules that stock blocks break too are not judged
      - The kit's deck, no class beyond a stock block's
-     - top-eco-3, sign-off
+     - top-eco-4, sign-off

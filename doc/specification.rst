@@ -711,8 +711,8 @@ synthesized netlists, because the unit came out about twice the estimated
 size. This section gives both levels as built. The partition is that of its
 hand-off run ch-eco-5, the repair stage of run ch-route-6, which keeps the
 floorplan of run ch-route-4. The top is that of run top-route-7, whose
-hand-off top-eco-3 is its repair stage, and its measured figures are in the
-section "Top as built".
+hand-off top-eco-4 is the second round of its repair stage (the first was
+top-eco-3), and its measured figures are in the section "Top as built".
 
 Size
 ~~~~
@@ -1088,67 +1088,69 @@ not change with the top.
      - RTL of ``a9ea0ef``, flow of ``341990a`` on the views and GDS of
        ch-eco-5 (top-route-7), then its repair stage (``make wlr_top_eco``,
        flow of ``01721f8``, routing started again by ``f00326e``) with 72
-       threshold swaps
+       threshold swaps (top-eco-3), then the stage's second round (``make
+       wlr_top_eco2``, flow of ``d10ea19``) with 11 threshold swaps
      -
-     - top-eco-3
+     - top-eco-4
    * - Top's own cells, synthesized
      - 24,685
      -
-     - top-eco-3, sign-off
+     - top-eco-4, sign-off
    * - Design area, utilization
-     - 112,541 um2 with the partitions, 61%
+     - 112,565 um2 with the partitions, 61%
      -
-     - top-eco-3
+     - top-eco-4
    * - Global route
      - No overflow after 6 overflow passes
      -
      - top-route-7
    * - Detailed route
-     - No violations after 9 passes (top-route-7); after the repair stage,
-       every net routed again, no violations after 14 passes
+     - No violations after 9 passes (top-route-7); after each round of the
+       repair stage, every net routed again, no violations after 14 passes
+       (top-eco-3) and 9 (top-eco-4)
      -
-     - top-route-7, top-eco-3
+     - top-route-7, top-eco-3, top-eco-4
    * - Clock tree step, after repair, slow
      - Setup -24.8 ps, 4,255 hold buffers
      -
      - top-route-7
    * - Mean ``clk`` arrival at the port registers, SS / TT / FF
-     - 847.5 / 634.0 / 514.4 ps
+     - 847.3 / 633.7 / 514.2 ps
      -
-     - top-eco-3, sign-off
+     - top-eco-4, sign-off
    * - Largest distance of a ``clk`` port register from that mean, SS /
        TT / FF
-     - 127.5 / 114.8 / 106.6 ps
+     - 128.7 / 114.0 / 104.9 ps
      - 50 ps
-     - top-eco-3, sign-off
+     - top-eco-4, sign-off
    * - Partition registers against the top's mean
-     - -47.0 to +30.7 ps at slow, -25.1 to +60.6 ps at fast
+     - -24.7 to +30.9 ps at slow, -10.2 to +60.7 ps at fast
      - 50 ps
-     - top-eco-3 with ch-eco-5, own check
+     - top-eco-4 with ch-eco-5, own check
    * - Register clock-pin slew at TT
-     - 149.5 ps, 2 pins over
+     - Within the limit
      - 60 ps
-     - top-eco-3, sign-off
+     - top-eco-4, sign-off
    * - ``reg_clk`` and ``tck`` arrival at their registers
      - Not measured
      -
      -
    * - Setup at SS
-     - -55.2 ps (21 endpoints)
+     - -29.5 ps (11 endpoints)
      - 0
-     - top-eco-3, sign-off
+     - top-eco-4, sign-off
    * - Hold at FF
-     - -30.5 ps (68 endpoints)
+     - -24.3 ps (64 endpoints)
      - 0
-     - top-eco-3, sign-off
+     - top-eco-4, sign-off
    * - Static drop of the top
      - Within its limit, worst 1.10% on VDD at ``u_channel3``
      - 1.8%
-     - top-eco-3, sign-off
+     - top-eco-4, sign-off
    * - Static drop of both levels summed
      - At most 1.44% (VDD at ``u_channel3``)
      - 2.4%
-     - top-eco-3 with ch-eco-5, own check
+     - top-eco-4 with ch-eco-5, own check
 
 The drops, and the slack of every path through an SRAM, rest on the
 typical-only SRAM models and are estimates.

@@ -413,3 +413,19 @@ extraction. A dash means that the stage did not produce the figure.
        misses
      - 112,541 (design)
      - ``wlr_top_eco_3.rst``
+   * - top-eco-4
+     - ``wlr_top``
+     - GDS (variant ``eco2``) from top-eco-3: the repair stage's second
+       round on the first round's extraction, one clock buffer ahead of each
+       of ``u_channel0`` to ``u_channel2``, ``host_rsp_ready`` buffered at
+       its pin, two slow clock pins on leaf buffers of their own, 251 hold
+       buffers, every net routed again, 11 threshold swaps; the top's
+       hand-off
+     - -35.1 (flow's final report after swaps)
+     - -180
+     - 3 endpoints, -24.3 (a chain-end lockup latch)
+     - \-
+     - 0 router violations after 9 passes (143.0 min, 38.7 GB); 9 slew
+       misses
+     - 112,565 (design)
+     - ``wlr_top_eco_4.rst``

@@ -1,8 +1,74 @@
 Netlist simulations of the hand-off
 ===================================
 
-Hand-off of this commit (ch-eco-5, top-eco-3)
+Hand-off of this commit (ch-eco-5, top-eco-4)
 ---------------------------------------------
+
+The same three ran on the final netlists of the current hand-off: the
+partition's repair stage ch-eco-5 and the second round of the top's repair
+stage, top-eco-4 (``wlr_top_eco_4.rst``), as ``make own_netlist_sims``
+gives them: the netlists from the whole sign-off run's layout folder and the
+chain descriptions from the flows. Its copies are byte for byte the
+hand-off's files (``build/handoff``, from ``make wlr_top_handoff``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Taken from
+     - SHA-256, first 16 digits
+   * - Partition netlist
+     - sign-off's ``wlr_channel/layout/final.v`` (ch-eco-5)
+     - ``fd5d74c744d4d50d``
+   * - Partition chain description
+     - ``wlr_channel/eco/scan_chains_cts.txt``
+     - ``ff7d3ea34c100a4e``
+   * - Top netlist
+     - sign-off's ``wlr_top/layout/final.v`` (top-eco-4)
+     - ``3858f88dcc69b8a0``
+   * - Top chain description
+     - ``wlr_top/base/scan_chains_cts.txt``, the same bytes as the
+       ``eco2`` variant's copy (see below)
+     - ``b2374bc1b8c4f19b``
+
+The top's chain description came from the base run's folder: the flow's
+``WLR_TOP_RESULTS`` (the base run) took precedence over the own checks'
+setting of the same name. The repair stage copies that file unchanged, so
+the content is the same; the own checks now name the hand-off's variant
+under a name of their own (``OWN_TOP_RESULTS``).
+
+It ran on three threads beside the top's sign-off run and flat timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Simulation
+     - Result
+   * - Memory BIST from the TAP, no fault
+     - Pass, 27 of 27 macros, 5,683 cycles from the request against 50,000
+   * - Memory BIST, ``rd_out[5]`` of macro 13 stuck at 1
+     - Macro 13 alone reads fail, its signature alone changed, 26 pass
+   * - Scan shift, partition alone
+     - Pass, 11 of 11 chains, 14,126 elements
+   * - Scan shift, top
+     - Pass, 48 of 48 chains, 65,832 elements, in 279,793 cells
+   * - Four-state reset check
+     - Pass, no control output unknown in 1,390 cycles
+
+::
+
+  own_netlist_bist: fault-free run: 27 macros pass, 5,683 cycles from the request to the end of BIST_ACTIVE, limit 50,000
+  BIST FAULT FOUND: macro 13 alone reads fail, 26 pass, the run took 5683 cycles
+  own_netlist_bist: fault in macro 13: its fail bit alone reads 1, its signature alone changed (c3d758dd to f4d2b0fa)
+  own_netlist_bist: PASS: 27 macros, 1 planted fault found (10.3 min)
+  own_scan_shift: PASS: 11 chains, 14126 elements (2.4 min)
+  own_scan_shift: PASS: 48 chains, 65832 elements (8.4 min)
+  XCHECK PASS: no control output unknown after reset, 1390 cycles
+  own_xcheck: PASS (2.1 min)
+  own_netlist_sims: PASS
+
+Hand-off top-eco-3 (ch-eco-5, top-eco-3)
+----------------------------------------
 
 Memory BIST from the TAP (with a stuck read bit planted in macro 13), scan
 shift through the partition's 11 chains alone and the top's 48, and the

@@ -10,7 +10,7 @@ hardened in ASAP7 at 1.0 GHz in two levels: the channel partition
 `wlr_channel`, placed four times, and the top `wlr_top`, with scan, memory
 BIST of its 27 SRAM macros and an IEEE 1149.1 TAP.
 
-![Routed top of run top-route-5, whose hand-off top-swap-1 has the same layout, cells coloured by kind: the four partitions and three SRAMs (dark), the clock tree (red) in the centre column and along the north band with its taps down to each partition, the request bus repeaters (blue) along the band's bottom rows above the partitions' north-edge pins, hold buffers (green), repair buffers (orange) and logic (grey)](runs/wlr_top_route.png)
+![Routed and repaired top of run top-eco-4, the top's current hand-off, cells coloured by kind: the four partitions and three SRAMs (dark), the clock tree (red) in the centre column and along the north band with its taps down to each partition, the request bus repeaters (blue) along the band's bottom rows above the partitions' north-edge pins, hold buffers (green), repair buffers (orange) and logic (grey)](runs/wlr_top_eco_4.png)
 
 **Status: the channel partition is signed off on this commit's flow; the
 top is not.** Release 1.0 (see "Release 1.0" below) was made with the top's
@@ -41,13 +41,14 @@ off.
 - The top built again on the signed-off partition's views (top-route-7,
   flow variant `base`, the flow files of commit `341990a`;
   `runs/wlr_top_route_7.rst`) was routed with no router violations, and
-  its repair stage (top-eco-3, flow variant `eco`, the top's hand-off;
-  `runs/wlr_top_eco_3.rst`) routed every net again with no violations. The
-  flow's final report on top-eco-3 reads -60.6 ps of setup at slow (22
-  endpoints, from -96.7 ps on top-route-7), 27 hold misses at fast (from
-  1,230; worst -32.4 ps) and 30 slew misses (from 27). Its whole sign-off
-  run is under "Targets and results". The top of this commit is not signed
-  off.
+  repaired in two rounds, each routing every net again with no violations:
+  top-eco-3 (flow variant `eco`, `runs/wlr_top_eco_3.rst`) and, on its
+  result, top-eco-4 (flow variant `eco2`, `make wlr_top_eco2` on the flow
+  files of commit `d10ea19`; `runs/wlr_top_eco_4.rst`), which is the top's
+  hand-off. The flow's final report on top-eco-4 reads -35.1 ps of setup
+  at slow (12 endpoints; -60.6 on top-eco-3, -96.7 on top-route-7), 3 hold
+  misses (27, 1,230) and 9 slew misses (30, 27). Its whole sign-off run is
+  under "Targets and results". The top of this commit is not signed off.
 - `signoff/pending` lists every open check with its figure and reason.
 
 ## Targets and results
@@ -57,29 +58,30 @@ its whole sign-off run on ch-eco-5, whose base was built on this machine
 from an empty build on the flow files of commit `e91720f` and whose repair
 stage ran on those of commit `b68aa35`
 (`runs/signoff_wlr_channel_eco_5.txt`). The top's figures are from the
-whole sign-off run of its hand-off top-eco-3 on commit `43a0d07`
-(`runs/signoff_wlr_top_eco_3.txt`, SIGNOFF OPEN: 26 checks passed, slack,
-clocks and electrical open), with ch-eco-5 inside; its release run gives
-SIGNOFF FAIL on those three (`runs/signoff_wlr_top_eco_3_release.txt`); the top-eco-3 build is
-the repair stage of top-route-7 (`runs/wlr_top_eco_3.rst`). Figures of
-release 1.0 (top-swap-1 with ch-eco-1) are named as such.
+whole sign-off run of its hand-off top-eco-4 on commit `836f0ea`
+(`runs/signoff_wlr_top_eco_4.txt`, SIGNOFF OPEN: slack, clocks and
+electrical open, every other check passed), with ch-eco-5 inside; the
+top-eco-4 build is the second round of the repair stage, on top-eco-3,
+which repaired top-route-7 (`runs/wlr_top_eco_4.rst`). The own checks ran
+on that run's netlists and parasitics. Figures of top-eco-3 and of release
+1.0 (top-swap-1 with ch-eco-1) are named as such.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | Throughput, uniform writes with gap moves | at least 1.0 request a cycle | 1.00 | bench `+test=workload` |
 | Host request to media command | at most 14 cycles | 11 | bench `+test=latency` |
-| Setup at SS, 5% OCV, 30 ps uncertainty | no negative slack | partition +7.5 ps (ch-eco-5); top -55.2 ps in func, capture and mbist, 21 endpoints, worst `host_rsp_ready` into the enable of the response's host clock gate, then the media response tags into `u_channel0` and `u_channel2`; TT and FF met (top-eco-3; -96.7 ps on 100 endpoints before the repair stage, top-route-7); flat across both levels -52.8 ps at slow (`scan_in[43]` into a scan input of `u_channel3`; `make own_flat_timing`) | `runs/signoff_wlr_channel_eco_5.txt`, `runs/signoff_wlr_top_eco_3.txt` |
-| Hold at SS and FF, 8 ps uncertainty | no negative slack | partition +7.3 ps at FF, the media tag and valid held to a -60 ps budget (ch-eco-5); top met at SS, -5.2 ps at TT on 1 endpoint and -30.5 ps at FF on 68, worst `u_retirement_log.write_pointer[0]` into the chain-end lockup `scan_lockup_45_1` (top-eco-3; -68.2 ps on 902 before the repair stage); flat -2.5 ps at slow and -30.5 ps at fast in every mode | same |
-| Slew | the kit's 320 ps | partition none over (ch-eco-5); top 30 pins over at SS, 8 at TT, 6 at FF, worst 579.8 ps on `_29529_/A` (top-eco-3; 27 at SS before the repair stage) | same |
-| Clocks | port registers within 50 ps of their mean, clock-pin slew at most 60 ps at TT | partition port-register skew 43.8 ps, clock-pin slew 58.0 ps at TT (ch-eco-5); top port-register skew 127.5 ps at SS, 114.8 ps at TT, 106.6 ps at FF (50, 47 and 57 of 1,195 registers over, all late ones), clock-pin slew 149.5 ps at TT on 2 pins (top-eco-3) | same |
-| Routing, DRC, LVS | clean | partition clean, DRC in the 55 of 273 windows that the deck samples (ch-eco-5); top routed with 0 router violations, LVS passes, DRC passes in the 384 windows of 1,920 that the deck samples (424,972 markers in 19 rules that stock blocks break too are not judged) (top-eco-3) | same |
-| Static IR drop | 3% at 1.25 times the heaviest draw (top 1.8%, partition 0.6%) | partition 0.34% against its 0.6% (ch-eco-5); top 1.10% on VDD at `u_channel3` and 1.02% on VSS at `u_channel0` against its 1.8% (top-eco-3); summed at the partitions at most 1.44% (VDD at `u_channel3`) against 2.40% (top-eco-3 with ch-eco-5) | same, `make own_ir` |
-| SLVT share | at most 28% of cells, each level | partition 7.9% of 56,559 cells (ch-eco-5); top 4.8% of 53,258 (top-eco-3) | `make own_levels` |
-| Clock across levels | the partitions' registers within 50 ps of the top's | -47.0 to +30.7 ps at slow; -25.1 to +60.6 ps at fast in func, capture and mbist, `u_channel3` over the bar by 10.6 ps (top-eco-3 with ch-eco-5) | `make own_levels` |
-| Scan | at most 48 chains within 5% | 48 chains of 1,364 to 1,370 flops (partition chains continue through top segments); shift simulation passes through all 48 at the top and the partition's 11 alone (top-eco-3 with ch-eco-5) | `make own_netlist_sims`, `runs/netlist_sims.rst` |
-| Memory BIST | all 27 macros pass from the TAP within 50,000 cycles on the final netlist | 27 of 27 pass, 5,683 cycles from the request; a stuck read bit planted in macro 13 reads back as its fail alone (top-eco-3 with ch-eco-5) | same |
-| Four-state reset | no control output unknown after reset | passes (1,390 cycles; top-eco-3 with ch-eco-5) | same |
-| Size | about 22,000 cells a partition, 104,000 placed | partition 47,632 cells synthesized (`REGIONS` 8), 56,559 placed (ch-eco-5); top 112,541 um2 of cells with the partitions (61%, top-eco-3) | `runs/wlr_channel_eco_5.rst`, `runs/wlr_top_eco_3.rst` |
+| Setup at SS, 5% OCV, 30 ps uncertainty | no negative slack | partition +7.5 ps (ch-eco-5); top -29.5 ps in func, capture and mbist, 11 endpoints, worst `host_rsp_ready` into the enable of the response's host clock gate, then the media response tags into `u_channel0` and `u_channel2` (-13.7 to -1.4 ps); TT and FF met (top-eco-4; -55.2 ps on 21 endpoints on top-eco-3, -96.7 ps on 100 before the repair stage, top-route-7); flat across both levels -69.2 ps at slow (`scan_in[43]` into a scan input of `u_channel3`; `make own_flat_timing`) | `runs/signoff_wlr_channel_eco_5.txt`, `runs/signoff_wlr_top_eco_4.txt` |
+| Hold at SS and FF, 8 ps uncertainty | no negative slack | partition +7.3 ps at FF, the media tag and valid held to a -60 ps budget (ch-eco-5); top met at SS and TT, -24.3 ps at FF on 64 endpoints, worst `u_retirement_log.write_pointer[0]` into the chain-end lockup `scan_lockup_45_1`, then 54 media data inputs into `u_channel1` at -2.5 ps or less (top-eco-4; -30.5 ps on 68 on top-eco-3); flat -2.8 ps at slow and -24.3 ps at fast in every mode | same |
+| Slew | the kit's 320 ps | partition none over (ch-eco-5); top 9 pins over at SS, 4 at TT, 4 at FF, worst 420.6 ps on `u_response.g_channel[2].data[76]/D` (top-eco-4; 30 at SS on top-eco-3) | same |
+| Clocks | port registers within 50 ps of their mean, clock-pin slew at most 60 ps at TT | partition port-register skew 43.8 ps, clock-pin slew 58.0 ps at TT (ch-eco-5); top port-register skew 128.7 ps at SS, 114.0 ps at TT, 104.9 ps at FF (51, 47 and 55 of 1,195 registers over, all late ones), clock-pin slew at TT passes (top-eco-4; 149.5 ps on 2 pins on top-eco-3) | same |
+| Routing, DRC, LVS | clean | partition clean, DRC in the 55 of 273 windows that the deck samples (ch-eco-5); top routed with 0 router violations, LVS passes, DRC passes in the 384 windows of 1,920 that the deck samples (424,438 markers in 19 rules that stock blocks break too are not judged) (top-eco-4) | same |
+| Static IR drop | 3% at 1.25 times the heaviest draw (top 1.8%, partition 0.6%) | partition 0.34% against its 0.6% (ch-eco-5); top 1.10% on VDD at `u_channel3` and 1.02% on VSS at `u_channel0` against its 1.8% (top-eco-4); summed at the partitions at most 1.44% (VDD at `u_channel3`) against 2.40% (top-eco-4 with ch-eco-5) | same, `make own_ir` |
+| SLVT share | at most 28% of cells, each level | partition 7.9% of 56,559 cells (ch-eco-5); top 4.8% of 53,530 (top-eco-4) | `make own_levels` |
+| Clock across levels | the partitions' registers within 50 ps of the top's | -24.7 to +30.9 ps at slow; -10.2 to +60.7 ps at fast in func, capture and mbist, `u_channel3` over the bar by 10.7 ps (top-eco-4 with ch-eco-5; -47.0 to +60.6 ps on top-eco-3) | `make own_levels` |
+| Scan | at most 48 chains within 5% | 48 chains of 1,365 to 1,372 elements with their lockup latches (partition chains continue through top segments); shift simulation passes through all 48 at the top and the partition's 11 alone (top-eco-4 with ch-eco-5) | `make own_netlist_sims`, `runs/netlist_sims.rst` |
+| Memory BIST | all 27 macros pass from the TAP within 50,000 cycles on the final netlist | 27 of 27 pass, 5,683 cycles from the request; a stuck read bit planted in macro 13 reads back as its fail alone (top-eco-4 with ch-eco-5) | same |
+| Four-state reset | no control output unknown after reset | passes (1,390 cycles; top-eco-4 with ch-eco-5) | same |
+| Size | about 22,000 cells a partition, 104,000 placed | partition 47,632 cells synthesized (`REGIONS` 8), 56,559 placed (ch-eco-5); top 112,565 um2 of cells with the partitions (61%, top-eco-4) | `runs/wlr_channel_eco_5.rst`, `runs/wlr_top_eco_4.rst` |
 | Spare-table capacity | stated from the project's own simulation | median 778 random retirements to the first refused install | `model/spare_capacity.py` |
 | Coverage | 90% of lines and branches | 98.9% of lines, 98.6% of branches | signoff coverage |
 | Mutants | 26 of 30 and 14 of 20 in control logic | top 29 of 30 and 18 of 20; partition 26 of 30 and 20 of 20; every survivor argued equivalent in `runs/bench_mutants_s5.rst` | signoff mutants |
@@ -94,7 +96,7 @@ testbench, whose runs pass on the RTL with 98.9% line and 98.6% branch
 coverage and catch the mutant bars at both levels; per-mode constraints of
 both levels; the partition from an empty build through its repair stage with
 no router violations and SIGNOFF PASS (ch-eco-5); the hand-off files of
-both levels from ch-eco-5 and top-eco-3 (`make wlr_top_handoff`, 24 files)
+both levels from ch-eco-5 and top-eco-4 (`make wlr_top_handoff`, 24 files)
 and the netlist simulations on them (memory BIST from the TAP with a
 planted fault, scan shift through all 48 chains and the partition's 11,
 the four-state reset check; `runs/netlist_sims.rst`);
@@ -106,58 +108,73 @@ to fail on bad inputs (see `doc/own_checks.rst`).
 
 Open:
 
-- The top is routed and repaired on this commit's flow (top-eco-3) but not
+- The top is routed and repaired on this commit's flow (top-eco-4) but not
   signed off: its whole sign-off run leaves slack, clocks and electrical
-  open (`runs/signoff_wlr_top_eco_3.txt`). The route that it repairs
+  open (`runs/signoff_wlr_top_eco_4.txt`). The route that it repairs
   (top-route-7, `runs/wlr_top_route_7.rst`) found the SRAMs of the top
   clocked up to 220 ps after the registers that drive their addresses at
   the fast corner on the router's wires, because the trunk's east half
   detours around the band's full M4 and each SRAM's buffer hangs on a
-  level-4 net far from its driver; the global route's hold repair leaves
-  the SRAM inputs out, and its HB4 delay cells cost setup after routing
-  (-96.7 ps on the BIST start bit behind a 201 ps cell). The repair stage
-  shortened five of those cells, repaired setup and then hold (1,660
-  buffers, the SRAM inputs included), delayed 994 early port registers and
-  routed every net again (`runs/wlr_top_eco_3.rst`). What it leaves:
-  - setup -55.2 ps at SS on 21 endpoints: the enable of the response's
-    host clock gate from `host_rsp_ready` (400 ps of input budget and a
-    path with no faster stage), and the media response tags into
-    `u_channel0` and `u_channel2`, which the top's hold repair leaves to
+  level-4 net far from its driver. The repair stage's first round
+  (top-eco-3, `runs/wlr_top_eco_3.rst`) shortened five HB4 delay cells,
+  repaired setup and hold (1,660 buffers), delayed 994 early port registers
+  and routed every net again; its second (top-eco-4,
+  `runs/wlr_top_eco_4.rst`) read the first round's extraction, gave
+  `u_channel0` to `u_channel2` one clock buffer each, buffered
+  `host_rsp_ready` at its pin, gave two slow clock pins a leaf buffer of
+  their own, repaired hold with 251 buffers and routed every net again.
+  What it leaves:
+  - setup -29.5 ps at SS on 11 endpoints: the enable of the response's
+    host clock gate from `host_rsp_ready` (400 ps of input budget, 73 ps of
+    the ICG's setup and a gate clock 300 ps ahead of its registers; no
+    faster stage left), and the media response tags into `u_channel0` and
+    `u_channel2` (-13.7 ps at worst), which the top's hold repair leaves to
     the partition;
-  - hold -30.5 ps at FF on 68 endpoints and -5.2 ps at TT on one, worst
-    into the chain-end lockup `scan_lockup_45_1`;
-  - 30 slew misses at SS (worst 579.8 ps): the stage's repairs timed the
-    nets they changed without parasitics, and some new hold buffers came
-    out on long wires;
-  - port-register skew 127.5 ps at SS against 50, from late port registers
-    (`u_completion.skid_tag`, `u_response.credits_owed`), which the stage
-    does not move, since it only delays early ones; clock-pin slew 149.5 ps
-    at TT on 2 pins on branch nets of the register tree.
-  The SRAMs' clock needs a fix in the tree itself, and a second round of
-  the repair stage on the routed result would meet the slew and hold that
-  are left; neither was run. The late-gate step stays behind
-  `WLR_TOP_LATE_GATES=1`, off by default (`runs/wlr_top_route_6.rst`).
+  - hold -24.3 ps at FF on 64 endpoints: the chain-end lockup
+    `scan_lockup_45_1`, whose clock pin the first round moved 104 um and
+    the second gave a leaf buffer of its own, both timed without the new
+    wire; and 54 media data inputs into `u_channel1` at -2.5 ps or less,
+    whose partition clock the round delayed by one buffer, likewise timed
+    without that buffer's wire;
+  - 9 slew misses at SS (worst 420.6 ps on a 125 um net from a BUFx24
+    that neither round buffered);
+  - port-register skew 128.7 ps at SS against 50, from late port registers
+    on the east half of the register tree (`scan_lockup_42`,
+    `u_completion.skid_tag`, `u_response.credits_owed`): the stage's step
+    that moves late registers to a leaf near the mean found none within
+    20 um, and the stage can only delay.
+  Each round routes every net again (110.6 and 143.0 minutes), because
+  routing only the changed nets stopped on a pin without an access point
+  (DRT-1231). The SRAMs' clock and the east half's late leaves need a fix
+  in the tree itself, and a third round, with the new nets' wires
+  estimated, would take the small hold misses; none of these was run. The
+  late-gate step stays behind `WLR_TOP_LATE_GATES=1`, off by default
+  (`runs/wlr_top_route_6.rst`).
 - The media response's tag and valid into each partition have a hold
   budget of -60 ps, which the partition meets (ch-eco-5, +7.3 ps at FF),
   so that the top's clock may lead a partition's registers by up to 60 ps
-  on those inputs. On top-eco-3 they still miss hold at FF, by up to 9.6 ps
+  on those inputs. On top-eco-3 they missed hold at FF by up to 9.6 ps
   (`media3_rsp_tag[2]` into `u_channel3`), where release 1.0 missed by
-  30.7 ps.
+  30.7 ps; top-eco-4 repairs `u_channel3`'s at the top and leaves one at
+  -3.7 ps (`media3_rsp_tag[1]`).
 - Release 1.0's top (top-swap-1) had setup -38.9 ps at SS, hold -30.7 ps
   at FF, 38 slew misses, port-register skew of about 60 ps and clock-pin
   slew of 135 ps at TT; its release run gave SIGNOFF FAIL on slack, clocks
-  and electrical (`runs/signoff_wlr_top_release.txt`). top-eco-3 has about the
-  same worst hold at FF (-30.5 ps, on 68 endpoints against 29) and is
-  worse in setup, slew and port skew.
+  and electrical (`runs/signoff_wlr_top_release.txt`). top-eco-4 is better
+  in setup (-29.5 ps), hold at FF (-24.3 ps, on 64 endpoints against 29)
+  and slew (9 misses), and worse in port skew (128.7 ps).
 - DRC of the top runs on the 384 of its 1,920 windows that the sign-off
   command draws; the rest of the die is not checked.
-- The own checks on the hand-off's final netlists (top-eco-3 with ch-eco-5,
-  on the sign-off run of `43a0d07`): summed IR, the scan exception proof,
+- The own checks on the hand-off's final netlists (top-eco-4 with ch-eco-5,
+  on the sign-off run of `836f0ea`): summed IR, the scan exception proof,
   the SLVT share, the scan chain counts and the netlist simulations pass;
-  flat timing fails (setup -52.8 ps at slow, hold -30.5 ps at fast) and so
-  does the clock across levels, with `u_channel3`'s registers 60.6 ps after
-  the top's mean at fast against 50 (+30.7 ps at slow), because the top
-  delays that partition's clock pin by whole buffers.
+  flat timing fails (setup -69.2 ps at slow on `scan_in[43]` into a scan
+  input of `u_channel3`, -52.8 ps on top-eco-3, not traced further; hold
+  -24.3 ps at fast) and so does the clock across levels, with
+  `u_channel3`'s registers 60.7 ps after the top's mean at fast against 50
+  (+30.9 ps at slow): the top's feed to that partition's pin runs on two
+  long wires, 67 to 78 ps after the other partitions', and an earlier pin
+  would cost its inputs' setup, which keep 16.7 ps at SS.
 - `make signoff` has not been run in one go from a clean checkout. Its
   stages add up to more than eight hours on this machine (see "Release
   1.0"), longer than one working day here, so it has only been run stage by
@@ -221,8 +238,9 @@ been run in one go. The stages' times measured on this machine (15 cores,
 | Top, synthesis to GDS (top-route-5) | 199 min, 102 of them in detailed routing | 8, routing 12 |
 | Top threshold swaps with final report and GDS (top-swap-1) | about 22 min | 2 |
 | Top repair stage with its reports, swaps and GDS (top-eco-3, every net routed again) | 19 min of edits, 110.6 min of routing, 26 min of reports, swaps and GDS | 12 |
+| Its second round (top-eco-4, every net routed again) | 3 min of edits, 143.0 min of routing, 25 min of reports, swaps and GDS | 12 |
 | Partition sign-off | 26 min whole (ch-eco-1), 45 min as the release run, 40 min whole (ch-eco-3), 48 min whole (ch-eco-5) | 6 and 4 |
-| Top sign-off | 51 min (top-swap-1; DRC the longest check, 48), 60 min (top-eco-3) | 12, 9 |
+| Top sign-off | 51 min (top-swap-1; DRC the longest check, 48), 60 min (top-eco-3), 61 min (top-eco-4) | 12, 9, 10 |
 | Own checks | about 46 min (flat timing 21 min, netlist simulations 22 min, the rest 3 min) | 2 to 3 |
 
 ## Building and testing
@@ -245,7 +263,8 @@ levels. It fails if either fails. Other targets:
 | `make wlr_top_views` | the partition's abstract and timing views, one corner a session |
 | `make wlr_top_place`, `wlr_top_cts`, `wlr_top_grt`, `wlr_top_route`, `wlr_top_final` | the top by stage into `build/wlr_top/` |
 | `make wlr_top_swap` | threshold swaps on the routed top (variant `swap`), release 1.0's hand-off |
-| `make wlr_top_eco` | the repair stage on the routed top (variant `eco`), which gives the top's hand-off (`runs/wlr_top_eco_3.rst`); a run stopped in detailed routing starts again from the router's database with `make wlr_top_eco WLR_ECO_RESUME=1` |
+| `make wlr_top_eco` | the repair stage on the routed top (variant `eco`, `runs/wlr_top_eco_3.rst`); a run stopped in detailed routing starts again from the router's database with `make wlr_top_eco WLR_ECO_RESUME=1` |
+| `make wlr_top_eco2` | the repair stage's second round on the first round's result (variant `eco2`), which gives the top's hand-off (`runs/wlr_top_eco_4.rst`); `make -o wlr_top_eco wlr_top_eco2` takes the first round as it is |
 | `make wlr_top_handoff` | GDS, LEF, Liberty, netlist, SPEF, per-mode SDC and scan chain descriptions of both levels into `build/handoff/` |
 | `make own_checks` | the own checks on the sign-off outputs of both levels (see `doc/own_checks.rst`) |
 | `make model` | the Murphi models with rumur (outside CI, about 15 minutes) |
