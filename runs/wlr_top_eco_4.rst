@@ -19,8 +19,8 @@ parasitics (EST-0027: the resizer takes wire load models for them). Its
 whole sign-off run found what that left: 68 hold misses at FF, the worst
 -30.5 ps on the chain-end lockup ``scan_lockup_45_1``, whose clock pin the
 round had moved 104 um to ``clknet_leaf_146_clk_regs``; 30 slew misses at
-SS, most of them the round's own hold buffers (BUFx2) on nets of 30 to
-60 um; and setup -55.2 ps. This round reads the first round's own
+SS, half of the worst twelve driven by the round's own hold buffers (BUFx2)
+on nets of 20 to 60 um; and setup -55.2 ps. This round reads the first round's own
 extraction (``WLR_ECO_SPEF``), so only the nets that it changes lack
 parasitics.
 
@@ -218,8 +218,8 @@ most), 4 media data inputs and 1 tag into ``u_channel3`` (-3.7 ps),
 (-24.3 ps). The lockup's clock now comes through the round's own leaf
 buffer, which sits beside it about 100 um from its leaf's driver: 58.8 ps
 at FF on that wire and buffer, which the round's hold repair, without the
-new net's parasitics, did not see; its three new hold buffers (hold42655,
-hold42656 and one more) fell short. ``u_channel1``'s inputs missed in the
+new net's parasitics, did not see; its two new hold buffers (hold42655 and
+hold42656, beside the first round's hold42610 and hold42247) fell short. ``u_channel1``'s inputs missed in the
 same way: the new clock buffer ahead of its pin was timed without its
 wires. The setup misses on the media tags into ``u_channel0`` and
 ``u_channel2`` fell from -36 to -14 ps, as the one clock buffer each
