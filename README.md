@@ -197,9 +197,10 @@ Open:
   partition's runs on ch-eco-3 and ch-eco-5 left the same four partition survivors.
 - The bench build and its runs take about 53 s in the sign-off check (runs
   alone about 12 s), over the 40 s aim; most of it is the Verilator build.
-- CI took 18.9 minutes on commit `e84575d`, from a fresh clone with an
-  empty home, beside sign-off runs of both levels (28.9 on `fb2db3d`, with
-  the top's detailed route beside it). The mutant check is 9 of those
+- CI took 27.3 minutes on commit `6768318`, from a fresh clone with an
+  empty home, beside the top's release run (18.9 minutes on `e84575d`
+  beside sign-off runs of both levels, 28.9 on `fb2db3d` with the top's
+  detailed route beside it). The mutant check is 9 to 12 of those
   minutes.
 
 ## Release 1.0
