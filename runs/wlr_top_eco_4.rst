@@ -175,7 +175,7 @@ Sign-off and own checks
 -----------------------
 
 The whole sign-off run on the hand-off (``signoff run signoff/wlr_top.toml
--j 10 --record`` on commit ``836f0ea``, 61 minutes, excerpt in
+-j 10 --record`` on commit ``3abf1aa``, 61 minutes, excerpt in
 ``signoff_wlr_top_eco_4.txt``) gives SIGNOFF OPEN: 26 checks pass (DRC in
 the 384 windows it draws, LVS, routing, IR, and the rest), and slack,
 clocks and electrical stay open. A first start of the same run, beside a
@@ -234,7 +234,11 @@ to +30.9 ps from the top's mean at slow and -10.2 to +60.7 ps at fast,
 from -47.0 to +60.6 ps on top-eco-3), the summed IR passes (1.44% at most,
 VDD at ``u_channel3``, against 2.40%), the scan exception proof, the SLVT
 share (4.8% of the top's 53,530 cells) and the chain counts pass, and the
-netlist simulations pass (``netlist_sims.rst``). The hand-off files were
+netlist simulations pass (``netlist_sims.rst``). The release run
+(``signoff run signoff/wlr_top.toml --release -j 13``, 56.6 minutes,
+``signoff_wlr_top_eco_4_release.txt``) gives SIGNOFF FAIL on slack,
+clocks and electrical, the three that the pending list holds open, with 27
+checks passed. The hand-off files were
 written by ``make -o wlr_top_eco2 -o wlr_top_eco wlr_top_handoff`` (24
 files).
 

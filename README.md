@@ -58,9 +58,11 @@ its whole sign-off run on ch-eco-5, whose base was built on this machine
 from an empty build on the flow files of commit `e91720f` and whose repair
 stage ran on those of commit `b68aa35`
 (`runs/signoff_wlr_channel_eco_5.txt`). The top's figures are from the
-whole sign-off run of its hand-off top-eco-4 on commit `836f0ea`
+whole sign-off run of its hand-off top-eco-4 on commit `3abf1aa`
 (`runs/signoff_wlr_top_eco_4.txt`, SIGNOFF OPEN: slack, clocks and
-electrical open, every other check passed), with ch-eco-5 inside; the
+electrical open, every other check passed), with ch-eco-5 inside; its
+release run gives SIGNOFF FAIL on those three, 27 checks passed
+(`runs/signoff_wlr_top_eco_4_release.txt`); the
 top-eco-4 build is the second round of the repair stage, on top-eco-3,
 which repaired top-route-7 (`runs/wlr_top_eco_4.rst`). The own checks ran
 on that run's netlists and parasitics. Figures of top-eco-3 and of release
@@ -166,7 +168,7 @@ Open:
 - DRC of the top runs on the 384 of its 1,920 windows that the sign-off
   command draws; the rest of the die is not checked.
 - The own checks on the hand-off's final netlists (top-eco-4 with ch-eco-5,
-  on the sign-off run of `836f0ea`): summed IR, the scan exception proof,
+  on the sign-off run of `3abf1aa`): summed IR, the scan exception proof,
   the SLVT share, the scan chain counts and the netlist simulations pass;
   flat timing fails (setup -69.2 ps at slow on `scan_in[43]` into a scan
   input of `u_channel3`, -52.8 ps on top-eco-3, not traced further; hold
@@ -241,7 +243,7 @@ been run in one go. The stages' times measured on this machine (15 cores,
 | Top repair stage with its reports, swaps and GDS (top-eco-3, every net routed again) | 19 min of edits, 110.6 min of routing, 26 min of reports, swaps and GDS | 12 |
 | Its second round (top-eco-4, every net routed again) | 3 min of edits, 143.0 min of routing, 25 min of reports, swaps and GDS | 12 |
 | Partition sign-off | 26 min whole (ch-eco-1), 45 min as the release run, 40 min whole (ch-eco-3), 48 min whole (ch-eco-5) | 6 and 4 |
-| Top sign-off | 51 min (top-swap-1; DRC the longest check, 48), 60 min (top-eco-3), 61 min (top-eco-4) | 12, 9, 10 |
+| Top sign-off | 51 min (top-swap-1; DRC the longest check, 48), 60 min (top-eco-3), 61 min (top-eco-4); release runs 91 min (top-eco-3, beside the partition's) and 57 min (top-eco-4, beside CI) | 12, 9, 10; 6, 13 |
 | Own checks | about 46 min (flat timing 21 min, netlist simulations 22 min, the rest 3 min) | 2 to 3 |
 
 ## Building and testing
