@@ -36,7 +36,7 @@ off.
 - Release 1.0's hand-offs (ch-eco-1 and top-swap-1) were lost with the
   machine, and the flow of this commit builds neither of them again: the
   partition's SDC and base flow changed, and the top's hand-off is now its
-  repair stage's variant `eco`. Release 1.0's own figures stay in
+  repair stage's second round, variant `eco2`. Release 1.0's own figures stay in
   `runs/signoff_wlr_top.txt` and `runs/signoff_wlr_top_release.txt`.
 - The top built again on the signed-off partition's views (top-route-7,
   flow variant `base`, the flow files of commit `341990a`;
