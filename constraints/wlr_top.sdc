@@ -200,9 +200,18 @@ if {$mode ne "shift"} {
 # proof that each such flop's SE follows scan_en is make own_scan_exception.
 # Both exceptions stay within clk, so the lockup crossings keep their bounds.
 # The chains are stitched after global placement, as the latches show.
+# With the partitions' timing views the partition's scan input is a path's
+# end; in a flat reading of both levels' netlists it is a hierarchical pin
+# that the path passes on its way to a flop's SI inside the partition, and
+# there only -through names it (flat timing of top-eco-4 timed
+# scan_in[43] into u_channel3's ingress at -69.2 ps at slow in func).
 if {$mode ne "shift" && [llength [get_pins -quiet scan_lockup_*/Q]]} {
   set_false_path -setup -through [get_pins {u_channel*/scan_out[*]}] -to [get_clocks clk]
   set_false_path -setup -from [get_clocks clk] -to [get_pins {u_channel*/scan_in[*]}]
+  set partition_scan_in [get_pins {u_channel*/scan_in[*]}]
+  if {[get_property [lindex $partition_scan_in 0] is_hierarchical]} {
+    set_false_path -setup -from [get_clocks clk] -through $partition_scan_in -to [get_clocks clk]
+  }
 }
 
 # Resets. Each is asynchronous and enters through its domain's reset

@@ -122,6 +122,22 @@ foreach corner {slow fast} {
   read_spef -corner $corner $base_spef
 }
 
+# Estimate the wires of the nets that the edits change, where the level asks
+# With only the extraction read, a net that an edit changes loses its
+# parasitics and is timed with no wire at all. On top-eco-4 the lockup
+# scan_lockup_45_1 then missed hold by 24.3 ps at FF behind the round's own
+# leaf buffer 100 um away, and the media inputs of u_channel1 by 2.5 ps
+# behind the new buffer ahead of its clock pin, which the round's hold
+# repair had taken as met. Naming the placement as the parasitics' source,
+# without estimating, keeps the extraction on every unchanged net and gives
+# each changed net a placement estimate when it is next timed. A trial on
+# top-eco-4 (a clock buffer ahead of u_channel0's pin) timed that pin 2.1 ps
+# later than with no wire.
+if {[info exists ::env(WLR_ECO_ESTIMATE_NEW)] && $::env(WLR_ECO_ESTIMATE_NEW)} {
+  est::set_parasitics_src placement
+  puts "ECO: changed nets are timed with placement estimates"
+}
+
 # Read the level's own constraints again where it names them
 # The routed flow wrote its constraints out with each budget's reference pin
 # fixed, so a budget that the level's SDC gained after its route comes in
@@ -781,6 +797,65 @@ foreach inst [$block getInsts] {
 }
 puts "ECO: $sized buffers sized up"
 
+# Put a repeater half-way along each net whose routed wire sets the slew
+# Sizing up ends at BUFx24, and the slew repair below builds its buffering
+# from an estimate of the wire that a routed detour exceeds: on top-eco-4
+# nine pins stayed over 320 ps at SS in sign-off, the worst (420.6 ps) at
+# the end of a 125 um net from a BUFx24 (place30071), which the flow's own
+# extraction had put at 412 ps and both earlier rounds had left. Where the
+# level names a target, each signal net with a load over it at the slow
+# corner gets one strong buffer half-way from its driver to the centre of
+# its loads, driving all of them: a wire's own delay and slew grow with the
+# square of its length, so each half keeps about a quarter. The step runs
+# after the sizing above and names each net.
+proc net_centre {iterms} {
+  set x 0.0
+  set y 0.0
+  foreach iterm $iterms {
+    set box [$iterm getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
+}
+set repeaters 0
+if {[info exists ::env(WLR_ECO_WIRE_REPEAT)]} {
+  set target $::env(WLR_ECO_WIRE_REPEAT)
+  set long_nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inputs [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
+    if {$inputs == 0} continue
+    set pins [get_pins -quiet -of_objects [get_nets -quiet [$net getName]] -filter "direction==input"]
+    if {[llength $pins] != $inputs} {
+      error "eco.tcl: the timer finds [llength $pins] of the $inputs loads of [$net getName]"
+    }
+    set worst 0
+    foreach pin $pins {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    if {$worst > $target} {
+      lappend long_nets $net $driver $worst
+    }
+  }
+  foreach {net driver worst} $long_nets {
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set pins [get_pins -of_objects [get_nets [$net getName]] -filter "direction==input"]
+    lassign [net_centre [list $driver]] dx dy
+    lassign [net_centre $loads] lx ly
+    incr repeaters
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins $pins \
+      -location [list [expr {($dx + $lx) / 2.0 / $dbu}] [expr {($dy + $ly) / 2.0 / $dbu}]] \
+      -buffer_name "eco_repeater_$repeaters" -net_name "eco_repeater_net_$repeaters"
+    puts [format "ECO: repeater on %s (driver %s, %d loads, worst load slew %.1f ps, %.1f um to the loads' centre)" \
+      [$net getName] [[$driver getInst] getName] [llength $loads] $worst \
+      [expr {(abs($lx - $dx) + abs($ly - $dy)) / $dbu}]]
+  }
+  puts "ECO: $repeaters repeaters on long nets"
+}
+
 # Repair the rest of slew and load with margin
 # Nets that this repair changes lose their parasitics, so the margin covers
 # their wires too.
@@ -871,7 +946,7 @@ foreach inst [$block getInsts] {
     error "eco.tcl: new cell [$inst getName] is the delay cell [[$inst getMaster] getName]"
   }
 }
-eco_report "after repair, new nets without parasitics"
+eco_report [expr {[info exists ::env(WLR_ECO_ESTIMATE_NEW)] && $::env(WLR_ECO_ESTIMATE_NEW) ? "after repair, new nets on placement estimates" : "after repair, new nets without parasitics"}]
 
 # A trial of the edits stops here, before anything is placed or routed
 if {[info exists ::env(WLR_ECO_TRIAL)] && $::env(WLR_ECO_TRIAL)} {

@@ -42,7 +42,7 @@ WLR_TOP_VIEW_RUN = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   RUN_SCRIPT=$(WLR_TOP_MK_DIR)/views.tcl
 
 .PHONY: wlr_top_views wlr_top_synth wlr_top_plan wlr_top_floorplan wlr_top_place wlr_top_report wlr_top_band wlr_top_clean \
-  wlr_top_cts wlr_top_grt wlr_top_route wlr_top_final wlr_top_eco wlr_top_eco2 wlr_top_swap wlr_top_scan_check wlr_top_handoff
+  wlr_top_cts wlr_top_grt wlr_top_route wlr_top_final wlr_top_eco wlr_top_eco2 wlr_top_eco3 wlr_top_swap wlr_top_scan_check wlr_top_handoff
 
 wlr_top_views:
 	@test -n "$(WLR_PARTITION_DB)" || { echo "wlr_top_views: no partition database under $(WLR_PARTITION_RESULTS)"; exit 1; }
@@ -212,6 +212,56 @@ wlr_top_eco2: wlr_top_eco
 	  $(WLR_TOP_ORFS) FLOW_VARIANT=eco2 do-6_report do-gds; \
 	else \
 	  echo "wlr_top_eco2: $(WLR_TOP_ECO2)/6_final.gds is up to date"; \
+	fi
+
+# Third round of the repair, in the variant eco3, on the second round's
+# routed and extracted result (top-eco-4). Sign-off found there setup -29.5
+# ps at SS (host_rsp_ready into the host gate's enable, then the media tags
+# of u_channel0 and u_channel2, -13.7 and -11.3 ps), hold -24.3 ps at FF on
+# 64 endpoints (the lockup scan_lockup_45_1 behind the second round's leaf
+# buffer, the media inputs of u_channel1 behind its new clock buffer, a few
+# of u_channel3's and host_cpl_ready), and 9 pins over 320 ps of slew. This
+# round:
+# - times the nets that its edits change with placement estimates, not with
+#   no wire, which is how the second round's hold repair missed the lockup
+#   and u_channel1's inputs;
+# - gives the host gate two more clock buffers ahead of its clock pin: its
+#   521 registers, all of them port registers, sat 19 to 109 ps ahead of the
+#   mean at SS (about 33 on average) and 17 to 72 at FF, and its enable
+#   gains the same time; the worst hold into them at FF was 17.3 ps and the
+#   worst setup out of them 404 ps at SS;
+# - gives u_channel0 and u_channel2 one more clock buffer each (their media
+#   tags -13.7 and -11.3 ps at SS, their registers 24.7 and 21.9 ps ahead of
+#   the top's at slow; the media data of u_channel0 keep 63 ps of setup at
+#   SS for the hold padding that follows at FF);
+# - lets early port registers on branch nets get a buffer of their own
+#   (host_rsp_data[272] sat 109 ps ahead on a branch of the host gate's tree);
+# - puts a repeater half-way along each net whose load slew at SS is over
+#   272 ps after sizing (the nine sign-off misses were all long routed nets
+#   from strong drivers);
+# - repairs hold with the same 8 ps margin and the same inputs left out.
+WLR_TOP_ECO3 = $(WLR_TOP_WORK)/results/asap7/wlr_top/eco3
+WLR_TOP_ECO3_ARGS = WLR_ECO_ESTIMATE_NEW=1 WLR_ECO_HOLD_MARGIN=8 WLR_ECO_CLOCK_SLEW=90 WLR_ECO_CLOCK_SPLIT=1 \
+  WLR_ECO_BRANCH_CLOCK_SLEW=1 WLR_ECO_PORT_SKEW=40 WLR_ECO_BRANCH_PORT_SKEW=1 WLR_ECO_LATE_PORT=40 \
+  WLR_ECO_GATE_DELAY='u_response.u_host_gate.u_icg 2' WLR_ECO_PARTITION_DELAY='u_channel0 1 u_channel2 1' \
+  WLR_ECO_WIRE_REPEAT=272 WLR_ECO_HOLD_CELL_SETUP=5 WLR_ECO_SETUP_REPAIR=5 WLR_ECO_ROUTE_ALL=1 \
+  WLR_ECO_HOLD_EXCLUDE='media0_rsp_tag[*] media1_rsp_tag[*] media2_rsp_tag[*] media0_rsp_valid media1_rsp_valid media2_rsp_valid' \
+  WLR_ECO_SPEF=$(WLR_TOP_ECO2)/6_final.spef \
+  RUN_SCRIPT=$(WLR_TOP_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+wlr_top_eco3: wlr_top_eco2
+	@if [ ! -f $(WLR_TOP_ECO3)/6_final.gds ] || [ $(WLR_TOP_ECO2)/6_final.odb -nt $(WLR_TOP_ECO3)/6_final.gds ] \
+	    || [ $(WLR_TOP_ROOT)/flow/eco.tcl -nt $(WLR_TOP_ECO3)/6_final.gds ]; then \
+	  mkdir -p $(WLR_TOP_ECO3) && \
+	  cp $(WLR_TOP_ECO2)/6_final.odb $(WLR_TOP_ECO3)/5_eco_in.odb && \
+	  cp $(WLR_TOP_ECO2)/6_final.sdc $(WLR_TOP_ECO3)/5_eco_in.sdc && \
+	  cp $(WLR_TOP_ECO2)/scan_chains.txt $(WLR_TOP_ECO2)/scan_chains_cts.txt $(WLR_TOP_ECO3)/ && \
+	  $(WLR_TOP_ORFS) FLOW_VARIANT=eco3 NUM_CORES=$(WLR_TOP_ROUTE_CORES) $(WLR_TOP_ECO3_ARGS) run && \
+	  cp $(WLR_TOP_ECO3)/6_1_fill.sdc $(WLR_TOP_ECO3)/6_final.sdc && \
+	  $(WLR_TOP_ORFS) FLOW_VARIANT=eco3 do-6_report && \
+	  $(WLR_TOP_ORFS) FLOW_VARIANT=eco3 $(WLR_TOP_ECO_SWAP_ARGS) run && \
+	  $(WLR_TOP_ORFS) FLOW_VARIANT=eco3 do-6_report do-gds; \
+	else \
+	  echo "wlr_top_eco3: $(WLR_TOP_ECO3)/6_final.gds is up to date"; \
 	fi
 
 # Threshold swaps on the routed top, in the variant swap, which was the top's
