@@ -674,6 +674,96 @@ if {[info exists ::env(WLR_ECO_LATE_PORT)]} {
   puts "ECO: $late_moves of $late late port registers moved"
 }
 
+# Lift the late port registers one level up their clock tree
+# On top-eco-4 no leaf near the mean lay within 20 um of the late port
+# registers: they sit on the east half of the register tree, whose levels
+# run from x 474 um east to 601 um and back to 516 um, 60 to 70 ps a level
+# at SS. Chain-end lockups hung on the level-4 nets clknet_4_12_0 and
+# 4_13_0 sat beside those nets' drivers, 117 to 128 ps late, while the
+# level-3 net reaching the same drivers arrived near the mean. Where the
+# level names a bound, each clock net with port registers over it at slow or
+# fast is lifted once: registers on a branch net move to the net that feeds
+# its driver, and a leaf buffer takes its input from the net one level above
+# its own. The lift stays where every port register that it moves ends
+# within the bound of the mean at both corners, or closer to it than before
+# by more than 10 ps and not more than the bound early; otherwise it is
+# undone. Changed clock nets are timed with placement estimates at the clock
+# tree stage's wire setting (M5).
+set lifts 0
+if {[info exists ::env(WLR_ECO_LATE_LIFT)]} {
+  set bound $::env(WLR_ECO_LATE_LIFT)
+  set_wire_rc -clock -layer M5
+  set port_cells [port_register_cells]
+  sta::worst_slack_cmd max
+  set offsets [clk_offsets]
+  set late {}
+  dict for {name pair} $offsets {
+    set iterm [sta::sta_to_db_pin [get_pins $name]]
+    if {![dict exists $port_cells [[$iterm getInst] getName]]} continue
+    if {[tcl::mathfunc::max {*}$pair] <= $bound} continue
+    dict lappend late [[$iterm getNet] getName] $name
+  }
+  puts "ECO: late port registers on [dict size $late] clock nets"
+  dict for {net_name names} $late {
+    set net [$block findNet $net_name]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} {
+      puts "ECO: $net_name has no buffer driving it, its registers stay"
+      continue
+    }
+    set parent [[signal_iterm [$driver getInst] 1] getNet]
+    if {[clock_branch $net]} {
+      set moved [lmap name $names {sta::sta_to_db_pin [get_pins $name]}]
+      set target $parent
+      set what "[llength $names] registers from the branch net $net_name to [$parent getName]"
+    } else {
+      set parent_driver [$parent getFirstOutput]
+      if {$parent_driver eq "NULL" || ![is_buffer [$parent_driver getInst]]} {
+        puts "ECO: the leaf $net_name has no buffered net above it, its registers stay"
+        continue
+      }
+      set moved [list [signal_iterm [$driver getInst] 1]]
+      set target [[signal_iterm [$parent_driver getInst] 1] getNet]
+      set what "the leaf buffer [[$driver getInst] getName] of $net_name from [$parent getName] to [$target getName]"
+      # Every port register on the leaf moves with it
+      set names [lmap iterm [$net getITerms] {
+        expr {[$iterm isInputSignal] && [dict exists $port_cells [[$iterm getInst] getName]]
+              && [dict exists $offsets [string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+              ? [string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] : [continue]}
+      }]
+    }
+    set before [lmap name $names {dict get $offsets $name}]
+    set sources {}
+    foreach iterm $moved {
+      lappend sources [$iterm getNet]
+      $iterm disconnect
+      $iterm connect $target
+    }
+    sta::worst_slack_cmd max
+    set trial [clk_offsets]
+    set after [lmap name $names {dict get $trial $name}]
+    set old_worst [tcl::mathfunc::max {*}[lmap pair $before {tcl::mathfunc::max {*}[lmap v $pair {expr {abs($v)}}]}]]
+    set new_late [tcl::mathfunc::max {*}[lmap pair $after {tcl::mathfunc::max {*}$pair}]]
+    set new_early [tcl::mathfunc::min {*}[lmap pair $after {tcl::mathfunc::min {*}$pair}]]
+    set new_worst [expr {max($new_late, -$new_early)}]
+    if {$new_early >= -$bound && ($new_late <= $bound || $new_worst < $old_worst - 10)} {
+      incr lifts
+      set offsets $trial
+      puts [format "ECO: lifted %s: its %d port registers from %.1f to %.1f ps at the worst (%.1f to %.1f)" \
+        $what [llength $names] $old_worst $new_worst $new_early $new_late]
+    } else {
+      foreach iterm $moved source $sources {
+        $iterm disconnect
+        $iterm connect $source
+      }
+      sta::worst_slack_cmd max
+      puts [format "ECO: not lifted %s: its %d port registers would go from %.1f to %.1f ps at the worst (%.1f to %.1f)" \
+        $what [llength $names] $old_worst $new_worst $new_early $new_late]
+    }
+  }
+  puts "ECO: $lifts clock nets lifted"
+}
+
 # Delay the early port registers
 # Port budgets count from the mean clock arrival of the clk registers, and
 # the specification holds each register on a port path within 50 ps of it.
@@ -976,7 +1066,15 @@ puts "ECO: [llength $new_cells] new cells, $resized resized"
 if {[llength $new_cells]} {
   set_placement_padding -instances [get_cells [lmap inst $new_cells {$inst getName}]] -left 1 -right 1
 }
-detailed_placement
+# The legalizer looks 500 sites and 100 rows (about 27 um) about each cell.
+# On top-eco-4 the third round's 580 hold buffers left one (hold43463) with
+# no free site that near, after two rounds' buffers had filled the space in
+# front of the partitions' pins. A cell that fails is tried again over
+# 100 um; the legalizer takes the nearest free site in either case.
+if {[catch {detailed_placement} failure]} {
+  puts "ECO: legalization within the default reach failed ($failure), tried again over 100 um"
+  detailed_placement -max_displacement {100 100}
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
