@@ -419,8 +419,7 @@ extraction. A dash means that the stage did not produce the figure.
        round on the first round's extraction, one clock buffer ahead of each
        of ``u_channel0`` to ``u_channel2``, ``host_rsp_ready`` buffered at
        its pin, two slow clock pins on leaf buffers of their own, 251 hold
-       buffers, every net routed again, 11 threshold swaps; the top's
-       hand-off
+       buffers, every net routed again, 11 threshold swaps
      - -35.1 (flow's final report after swaps)
      - -180
      - 3 endpoints, -24.3 (a chain-end lockup latch)
@@ -429,3 +428,19 @@ extraction. A dash means that the stage did not produce the figure.
        misses
      - 112,565 (design)
      - ``wlr_top_eco_4.rst``
+   * - top-eco-5
+     - ``wlr_top``
+     - GDS (variant ``eco3``) from top-eco-4: the third round, changed nets
+       on placement estimates, two clock buffers ahead of the host gate,
+       one more ahead of ``u_channel0`` and ``u_channel2``, early port
+       registers on branch nets buffered, 23 repeaters on long nets, 580
+       hold buffers, every net routed again, 15 threshold swaps; the top's
+       hand-off
+     - -1.8 (flow's final report after swaps)
+     - -2
+     - 1 endpoint, -5.3 at fast
+     - \-
+     - 0 router violations after 10 passes (184 min, 38.7 GB); no slew
+       miss
+     - 112,618 (design)
+     - ``wlr_top_eco_5.rst``

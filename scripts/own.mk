@@ -17,7 +17,7 @@ OWN_CHANNEL_DEF ?= $(OWN_CHANNEL_RUN)/layout/final.def
 # its chains and writes the final order to scan_chains_cts.txt.
 # The top's hand-off variant, under a name of its own: flow/wlr_top/flow.mk
 # sets WLR_TOP_RESULTS to the base run.
-OWN_TOP_RESULTS ?= $(OWN_ROOT)/build/wlr_top/results/asap7/wlr_top/eco2
+OWN_TOP_RESULTS ?= $(OWN_ROOT)/build/wlr_top/results/asap7/wlr_top/eco3
 OWN_CHANNEL_RESULTS ?= $(OWN_ROOT)/build/wlr_channel/results/asap7/wlr_channel/eco
 OWN_TOP_CHAINS ?= $(OWN_TOP_RESULTS)/scan_chains_cts.txt
 OWN_CHANNEL_CHAINS ?= $(OWN_CHANNEL_RESULTS)/scan_chains_cts.txt
@@ -122,7 +122,7 @@ own_test:
 signoff_all:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) wlr_channel_eco
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) wlr_top_views
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) wlr_top_eco2
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) wlr_top_eco3
 	@cd $(OWN_ROOT); failed=""; \
 	$(SIGNOFF) run signoff/wlr_channel.toml --out build/signoff/wlr_channel || failed="$$failed wlr_channel"; \
 	$(SIGNOFF) run signoff/wlr_top.toml --out build/signoff/wlr_top || failed="$$failed wlr_top"; \

@@ -3,12 +3,12 @@ include = "signoff/wlr_top.limits.toml"
 design = "design.json"
 patience = 6
 
-# The flow variant judged: eco2, the routed top after the second round of
+# The flow variant judged: eco3, the routed top after the third round of
 # its repair stage and threshold swaps, is the hand-off. Another variant
-# (base, eco, swap) is judged with -D variant=NAME. Synthesis is the base
+# (base, eco, eco2, swap) is judged with -D variant=NAME. Synthesis is the base
 # run's in every variant.
 [vars]
-variant = "eco2"
+variant = "eco3"
 
 [files]
 synth = "build/wlr_top/results/asap7/wlr_top/base/1_2_yosys.v"

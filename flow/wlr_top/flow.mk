@@ -306,11 +306,11 @@ wlr_top_band: wlr_top_place
 # Hand-off of both levels: GDS, abstract, Liberty at each corner, final
 # netlist, extracted wires, constraints of each mode and the chain
 # descriptions, from the partition's repaired routed database (its eco
-# variant) and the top's repaired routed one after the repair stage's second
-# round (its eco2 variant). The partition's views must have been written
+# variant) and the top's repaired routed one after the repair stage's third
+# round (its eco3 variant). The partition's views must have been written
 # from its routed database, and every file must be there at the end.
 WLR_HANDOFF ?= $(WLR_TOP_ROOT)/build/handoff
-WLR_HANDOFF_TOP ?= $(WLR_TOP_ECO2)
+WLR_HANDOFF_TOP ?= $(WLR_TOP_ECO3)
 WLR_HANDOFF_MODES = func shift capture mbist
 WLR_HANDOFF_CORNERS = slow fast typical
 WLR_HANDOFF_RUN = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
@@ -322,7 +322,7 @@ WLR_HANDOFF_FILES = $(foreach level,wlr_channel wlr_top,$(addprefix $(WLR_HANDOF
   $(foreach corner,$(WLR_HANDOFF_CORNERS),$(level)_$(corner).lib) \
   $(foreach mode,$(WLR_HANDOFF_MODES),$(level)_$(mode).sdc)))
 
-wlr_top_handoff: wlr_top_eco2
+wlr_top_handoff: wlr_top_eco3
 	@test -f $(WLR_PARTITION_RESULTS)/6_final.odb || { echo "wlr_top_handoff: no routed partition in $(WLR_PARTITION_RESULTS)"; exit 1; }
 	@test $(WLR_TOP_VIEWS)/wlr_channel_slow.lib -nt $(WLR_PARTITION_RESULTS)/6_final.odb || \
 	  { echo "wlr_top_handoff: the partition views are older than its routed database; make wlr_top_views and the top again"; exit 1; }

@@ -10,7 +10,7 @@ hardened in ASAP7 at 1.0 GHz in two levels: the channel partition
 `wlr_channel`, placed four times, and the top `wlr_top`, with scan, memory
 BIST of its 27 SRAM macros and an IEEE 1149.1 TAP.
 
-![Routed and repaired top of run top-eco-4, the top's current hand-off, cells coloured by kind: the four partitions and three SRAMs (dark), the clock tree (red) in the centre column and along the north band with its taps down to each partition, the request bus repeaters (blue) along the band's bottom rows above the partitions' north-edge pins, hold buffers (green), repair buffers (orange) and logic (grey)](runs/wlr_top_eco_4.png)
+![Routed and repaired top of run top-eco-5, the top's current hand-off, cells coloured by kind: the four partitions and three SRAMs (dark), the clock tree (red) in the centre column and along the north band with its taps down to each partition, the request bus repeaters (blue) along the band's bottom rows above the partitions' north-edge pins, hold buffers (green), repair buffers (orange) and logic (grey)](runs/wlr_top_eco_5.png)
 
 **Status: the channel partition is signed off on this commit's flow; the
 top is not.** Release 1.0 (see "Release 1.0" below) was made with the top's
@@ -49,6 +49,16 @@ off.
   at slow (12 endpoints; -60.6 on top-eco-3, -96.7 on top-route-7), 3 hold
   misses (27, 1,230) and 9 slew misses (30, 27). Its whole sign-off run is
   under "Targets and results". The top of this commit is not signed off.
+- A third round of the repair stage (top-eco-5, flow variant `eco3`,
+  `make -o wlr_top_eco -o wlr_top_eco2 wlr_top_eco3` on the flow files of
+  commits `4a14029` and `e9193dd`; `runs/wlr_top_eco_5.rst`) is now the
+  top's hand-off variant. It routed every net again with no router
+  violations (184 minutes), and the flow's final report reads -1.8 ps of
+  setup at slow (one media tag input into `u_channel0`, no faster stage),
+  one hold miss of -5.3 ps at fast and no slew miss. Its whole sign-off
+  run had not ended when this commit was made, so every sign-off figure
+  below is still top-eco-4's, and `signoff/pending` holds top-eco-4's
+  figures.
 - `signoff/pending` lists every open check with its figure and reason.
 
 ## Targets and results
@@ -145,7 +155,14 @@ Open:
     `u_completion.skid_tag`, `u_response.credits_owed`): the stage's step
     that moves late registers to a leaf near the mean found none within
     20 um, and the stage can only delay.
-  Each round routes every net again (110.6 and 143.0 minutes), because
+  A third round (top-eco-5, `runs/wlr_top_eco_5.rst`) times its changed
+  nets with placement estimates, delays the host gate by two clock buffers
+  and `u_channel0` and `u_channel2` by one more each, buffers early port
+  registers on branch nets and puts repeaters on 23 long nets; the flow
+  reads -1.8 ps of setup, -5.3 ps of hold at fast and no slew miss on it,
+  and its sign-off figures are not yet in this commit. Port-register skew
+  is not addressed by it.
+  Each round routes every net again (110.6, 143.0 and 184 minutes), because
   routing only the changed nets stopped on a pin without an access point
   (DRT-1231). The SRAMs' clock and the east half's late leaves need a fix
   in the tree itself, and a third round, with the new nets' wires
@@ -171,7 +188,11 @@ Open:
   on the sign-off run of `3abf1aa`): summed IR, the scan exception proof,
   the SLVT share, the scan chain counts and the netlist simulations pass;
   flat timing fails (setup -69.2 ps at slow on `scan_in[43]` into a scan
-  input of `u_channel3`, -52.8 ps on top-eco-3, not traced further; hold
+  input of `u_channel3`, -52.8 ps on top-eco-3; the top's SDC did not
+  reach that scan input as a hierarchical pin, and now names it with
+  `-through`, after which func at slow on the same netlists reads -42.4 ps
+  on `media0_rsp_tag[1]` into `u_channel0`, 28.3 ps worse than its timing
+  view, `runs/wlr_top_eco_5.rst`; hold
   -24.3 ps at fast) and so does the clock across levels, with
   `u_channel3`'s registers 60.7 ps after the top's mean at fast against 50
   (+30.9 ps at slow): the top's feed to that partition's pin runs on two
@@ -199,10 +220,12 @@ Open:
   partition's runs on ch-eco-3 and ch-eco-5 left the same four partition survivors.
 - The bench build and its runs take about 53 s in the sign-off check (runs
   alone about 12 s), over the 40 s aim; most of it is the Verilator build.
-- CI took 27.3 minutes on commit `6768318`, from a fresh clone with an
+- CI took 26.1 minutes on commit `e9193dd`, from a fresh clone with an
+  empty home, beside the top's final report and threshold swaps (27.3
+  minutes on commit `6768318`, from a fresh clone with an
   empty home, beside the top's release run (18.9 minutes on `e84575d`
   beside sign-off runs of both levels, 28.9 on `fb2db3d` with the top's
-  detailed route beside it). The mutant check is 9 to 12 of those
+  detailed route beside it)). The mutant check is 9 to 12 of those
   minutes.
 
 ## Release 1.0
@@ -242,6 +265,7 @@ been run in one go. The stages' times measured on this machine (15 cores,
 | Top threshold swaps with final report and GDS (top-swap-1) | about 22 min | 2 |
 | Top repair stage with its reports, swaps and GDS (top-eco-3, every net routed again) | 19 min of edits, 110.6 min of routing, 26 min of reports, swaps and GDS | 12 |
 | Its second round (top-eco-4, every net routed again) | 3 min of edits, 143.0 min of routing, 25 min of reports, swaps and GDS | 12 |
+| Its third round (top-eco-5, every net routed again) | about 6 min of edits, 184 min of routing, about 40 min of reports, swaps and GDS beside CI | 12 |
 | Partition sign-off | 26 min whole (ch-eco-1), 45 min as the release run, 40 min whole (ch-eco-3), 48 min whole (ch-eco-5) | 6 and 4 |
 | Top sign-off | 51 min (top-swap-1; DRC the longest check, 48), 60 min (top-eco-3), 61 min (top-eco-4); release runs 91 min (top-eco-3, beside the partition's) and 57 min (top-eco-4, beside CI) | 12, 9, 10; 6, 13 |
 | Own checks | about 46 min (flat timing 21 min, netlist simulations 22 min, the rest 3 min) | 2 to 3 |
@@ -267,7 +291,8 @@ levels. It fails if either fails. Other targets:
 | `make wlr_top_place`, `wlr_top_cts`, `wlr_top_grt`, `wlr_top_route`, `wlr_top_final` | the top by stage into `build/wlr_top/` |
 | `make wlr_top_swap` | threshold swaps on the routed top (variant `swap`), release 1.0's hand-off |
 | `make wlr_top_eco` | the repair stage on the routed top (variant `eco`, `runs/wlr_top_eco_3.rst`); a run stopped in detailed routing starts again from the router's database with `make wlr_top_eco WLR_ECO_RESUME=1` |
-| `make wlr_top_eco2` | the repair stage's second round on the first round's result (variant `eco2`), which gives the top's hand-off (`runs/wlr_top_eco_4.rst`); `make -o wlr_top_eco wlr_top_eco2` takes the first round as it is |
+| `make wlr_top_eco2` | the repair stage's second round on the first round's result (variant `eco2`, `runs/wlr_top_eco_4.rst`); `make -o wlr_top_eco wlr_top_eco2` takes the first round as it is |
+| `make wlr_top_eco3` | the third round on the second's result (variant `eco3`), the top's hand-off variant (`runs/wlr_top_eco_5.rst`); `make -o wlr_top_eco -o wlr_top_eco2 wlr_top_eco3` takes the earlier rounds as they are |
 | `make wlr_top_handoff` | GDS, LEF, Liberty, netlist, SPEF, per-mode SDC and scan chain descriptions of both levels into `build/handoff/` |
 | `make own_checks` | the own checks on the sign-off outputs of both levels (see `doc/own_checks.rst`) |
 | `make model` | the Murphi models with rumur (outside CI, about 15 minutes) |
