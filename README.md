@@ -56,9 +56,16 @@ off.
   violations (184 minutes), and the flow's final report reads -1.8 ps of
   setup at slow (one media tag input into `u_channel0`, no faster stage),
   one hold miss of -5.3 ps at fast and no slew miss. Its whole sign-off
-  run had not ended when this commit was made, so every sign-off figure
-  below is still top-eco-4's, and `signoff/pending` holds top-eco-4's
-  figures.
+  run (`signoff run signoff/wlr_top.toml -j 13 --record`, started on
+  `66a69af`) had not ended when this commit was made; the checks that it
+  had printed by then: setup met in every mode and corner, hold -5.3 ps at
+  FF on 2 endpoints and -0.6 ps at TT on 1
+  (`u_randomizer.steer_data[0]` into `u_request_bus.req_data[0]`), no pin
+  over the slew limit (the electrical check's only failure was the
+  pending row that no longer held, now removed), and LVS, IR, macros,
+  power and parasitics passing. Clocks and DRC had not reported. The
+  table below still gives top-eco-4's figures, and `signoff/pending`
+  top-eco-5's slack and top-eco-4's clocks.
 - `signoff/pending` lists every open check with its figure and reason.
 
 ## Targets and results
