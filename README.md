@@ -63,9 +63,11 @@ off.
   (`u_randomizer.steer_data[0]` into `u_request_bus.req_data[0]`), no pin
   over the slew limit (the electrical check's only failure was the
   pending row that no longer held, now removed), and LVS, IR, macros,
-  power and parasitics passing. Clocks and DRC had not reported. The
-  table below still gives top-eco-4's figures, and `signoff/pending`
-  top-eco-5's slack and top-eco-4's clocks.
+  power and parasitics passing; clocks open on port-register skew alone
+  (126.9 ps at SS, 112.8 at TT, 103.6 at FF against 50; 48, 44 and 40 of
+  1,195 registers over, all late ones on the east half of the register
+  tree), clock-pin slew passing. DRC had not reported. The table below
+  still gives top-eco-4's figures; `signoff/pending` gives top-eco-5's.
 - `signoff/pending` lists every open check with its figure and reason.
 
 ## Targets and results
