@@ -24,16 +24,16 @@ wlr_top,bench_move_in_flight_share_ch1,0.8755
 wlr_top,bench_move_in_flight_share_ch2,0.8385
 wlr_top,bench_move_in_flight_share_ch3,0.879
 wlr_top,bench_request_to_command_cycles,11
-wlr_top,cell_area_um2,8203.32
+wlr_top,cell_area_um2,8256.1
 wlr_top,core_area_um2,183308
 wlr_top,die_area_um2,184501
 wlr_top,excepted_endpoints,3294
 wlr_top,exceptions,32
-wlr_top,hold_slack_ns,-0.024299
+wlr_top,hold_slack_ns,-0.005256
 wlr_top,max_delays_ns,35
 wlr_top,period_ns,1
-wlr_top,power_mw,223.275
-wlr_top,setup_slack_ns,-0.029517
+wlr_top,power_mw,223.496
+wlr_top,setup_slack_ns,0.000289
 wlr_top,synth_cells,24685
 wlr_top,timed_endpoints,98180
-wlr_top,wire_length_um,1.73247e+06
+wlr_top,wire_length_um,1.73237e+06

@@ -152,13 +152,20 @@ Sign-off
 --------
 
 The whole sign-off run of top-eco-5 (``signoff run signoff/wlr_top.toml -j
-13 --record``) was started after the GDS; its figures are in
-``signoff_wlr_top_eco_5.txt`` where that file exists. Until then top-eco-5
-has the flow's figures above only, and the sign-off figures of the
-hand-off are top-eco-4's.
+13 --record`` on commit ``66a69af``, 63 minutes, excerpt in
+``signoff_wlr_top_eco_5.txt``) gives SIGNOFF FAIL with 26 checks passed
+(DRC in its windows, LVS, routing, IR and the rest). Setup is met in every
+mode and corner (top-eco-4: -29.5 ps at SS); hold misses by 5.3 ps at FF on
+2 endpoints and 0.6 ps at TT on 1, ``u_randomizer.steer_data[0]`` into
+``u_request_bus.req_data[0]`` (top-eco-4: -24.3 ps on 64); no pin is over
+the slew limit (9 on top-eco-4), and the electrical check failed only
+because its pending row no longer held; clocks stay open on port-register
+skew alone, 126.9 ps at SS, 112.8 at TT and 103.6 at FF (48, 44 and 40 of
+1,195 registers over; 128.7, 114.0 and 104.9 on top-eco-4), with clock-pin
+slew passing. The own checks, netlist simulations and hand-off files were
+not run again on top-eco-5.
 
-Still open after this round, by the analysis above and not yet measured
-by sign-off on top-eco-5: port-register skew (50 late port registers on
+Still open after this round: the two hold misses, port-register skew (50 late port registers on
 the east half of the register tree, which no step of this round moves;
 ``WLR_ECO_LATE_LIFT``, committed in ``e9193dd``, is written for it and not
 run), ``u_channel3``'s registers 60.7 ps after the top's at fast, and the

@@ -56,18 +56,19 @@ off.
   violations (184 minutes), and the flow's final report reads -1.8 ps of
   setup at slow (one media tag input into `u_channel0`, no faster stage),
   one hold miss of -5.3 ps at fast and no slew miss. Its whole sign-off
-  run (`signoff run signoff/wlr_top.toml -j 13 --record`, started on
-  `66a69af`) had not ended when this commit was made; the checks that it
-  had printed by then: setup met in every mode and corner, hold -5.3 ps at
-  FF on 2 endpoints and -0.6 ps at TT on 1
-  (`u_randomizer.steer_data[0]` into `u_request_bus.req_data[0]`), no pin
-  over the slew limit (the electrical check's only failure was the
-  pending row that no longer held, now removed), and LVS, IR, macros,
-  power and parasitics passing; clocks open on port-register skew alone
-  (126.9 ps at SS, 112.8 at TT, 103.6 at FF against 50; 48, 44 and 40 of
-  1,195 registers over, all late ones on the east half of the register
-  tree), clock-pin slew passing. DRC had not reported. The table below
-  still gives top-eco-4's figures; `signoff/pending` gives top-eco-5's.
+  run (`signoff run signoff/wlr_top.toml -j 13 --record` on `66a69af`,
+  63 minutes, `runs/signoff_wlr_top_eco_5.txt`) gives SIGNOFF FAIL with 26
+  checks passed, DRC, LVS and IR among them: setup met in every mode and
+  corner; hold -5.3 ps at FF on 2 endpoints and -0.6 ps at TT on 1
+  (`u_randomizer.steer_data[0]` into `u_request_bus.req_data[0]`); no pin
+  over the slew limit (electrical failed only on its pending row, which
+  no longer held and is now removed); clocks open on port-register skew
+  alone (126.9 ps at SS, 112.8 at TT, 103.6 at FF against 50; 48, 44 and
+  40 of 1,195 registers over, all late ones on the east half of the
+  register tree), clock-pin slew passing. The table below still gives
+  top-eco-4's figures and was not rewritten for top-eco-5;
+  `signoff/pending` gives top-eco-5's. The own checks, netlist
+  simulations and hand-off files were not run again on top-eco-5.
 - `signoff/pending` lists every open check with its figure and reason.
 
 ## Targets and results
