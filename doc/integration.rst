@@ -458,9 +458,10 @@ one wherever a chain changes clock. The chain description in the hand-off
 gives each chain's elements in shift order and its length.
 
 Memory BIST is run through the TAP with the instructions of *Etawah-WLR
-interface*. A run destroys the SRAM contents, so firmware must restore the
-keys, region state, spare table and free list before it enables the unit
-again.
+interface*. A run initializes the spare tables, the free list and the
+retirement log as after a core reset, and keeps the keys, ``GAP_INTERVAL``,
+the region state, ``DROPPED`` and ``ERROR``. Restore the spare tables and the
+free list before you enable the unit again.
 
 Hand-off files
 --------------

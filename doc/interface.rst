@@ -106,7 +106,8 @@ taken. ``host_req_ready`` is low while the unit is disabled (``CTRL.ENABLE``
 is 0), during the 256 cycles of initialization, during a BIST run, and while
 any channel has fewer free request credits than the top needs for requests
 already accepted and not yet steered. It does not depend on
-``host_req_valid``.
+``host_req_valid``. A request that has not been taken may be withdrawn or
+changed.
 
 Host read response port
 -----------------------
@@ -165,8 +166,10 @@ Host write completion port
 
 A write is completed once both of its beats have been issued to the media.
 Either lane may carry any completion. Responses and completions are not
-ordered with respect to each other or across channels. Within one host
-address, the order is as follows.
+ordered with respect to each other or across channels. The host must take
+read responses and write completions independently of each other, because
+holding either can stop the other. Within one host address, the order is as
+follows.
 
 .. list-table::
    :header-rows: 1
@@ -268,7 +271,9 @@ beat 1, on consecutive or later cycles with nothing else of the channel in
 between. A read is one command, and the media controller returns beat 0 and
 then beat 1 on consecutive cycles. The media controller must execute a
 channel's commands in issue order, so that a read issued after a write to the
-same media address returns the written data. A line written with operation 2
+same media address returns the written data. Reads of different tags may
+return in any order, each with its data as of its place in the issue order.
+A line written with operation 2
 is stored as bad: every later read of it returns both beats with
 ``mediaN_rsp_error`` high until it is written again with operation 1.
 
@@ -278,7 +283,9 @@ command credits from the fifth ``clk`` edge after ``rst_n`` rises (with
 each partition leaves reset through the top's reset synchronizer and then its
 own. The media controller returns its command credits, at most 64, one a
 cycle, and the first of them no earlier than that edge. A credit returned
-earlier is lost. Once initialization is done, the unit returns 8 response credits and,
+earlier is lost. A write's beat 1 that waits for a credit is issued on the
+third ``clk`` edge after the edge that samples that credit at
+``mediaN_cmd_credit``. Once initialization is done, the unit returns 8 response credits and,
 while it is enabled, 4 dead-line credits. The unit returns a
 response credit for each beat that it has passed on, and a dead-line credit
 for each report that it has taken from its queue, but only while the unit is
@@ -344,16 +351,16 @@ translated through the spare table. A pending move takes priority over host
 requests for the mapping pipeline, so it starts as soon as a line buffer is
 free, whatever the host traffic. A write to a region whose count would
 reach ``GAP_INTERVAL`` again while its previous move is still pending is held
-until that move has completed.
+until that move's last write beat has issued.
 
 Retirement
 ~~~~~~~~~~
 
-A dead-line report names a media address. A report in the spare area, or of
-a spare line in use, sets ``ERROR.SPARE_DEAD`` and is logged, and the mapping
-is left as it is. A report in the data or gap area names the slot of that
-address. If that slot is already retired, or its retirement is in flight, the
-report is dropped and counted in ``DROPPED``. Otherwise the unit first finds
+A dead-line report names a media address. A report of a spare line, in use
+or not, leaves the mapping as it is. It sets ``ERROR.SPARE_DEAD``, is logged,
+and is not counted in ``DROPPED``. A report in the data or gap area names the
+slot of that address. If that slot is already retired, or its retirement is
+in flight, the report is dropped and counted in ``DROPPED``. Otherwise the unit first finds
 and reserves a place for the slot in the spare table, relocating at most one
 entry. If no place can be found, the install is refused: ``ERROR.INSTALL``
 is set, a record is logged, and no spare ID is taken. Otherwise the unit
@@ -412,7 +419,8 @@ reads 0 and is acknowledged, and a write to it changes nothing.
        state write while not idle), bit 1 ``INSTALL`` (a refused spare-table
        install), bit 2 ``POOL_EMPTY``, bit 3 ``SPARE_DEAD``, bit 4 ``PARITY``
        (a spare-table entry with bad parity was read), bit 5 ``ECC`` (an
-       uncorrectable free-list entry was read).
+       uncorrectable free-list entry was read). A bit that an event sets in
+       the cycle of its clear stays set.
    * - 0x004
      - ``GAP_INTERVAL``
      - RW, idle only
@@ -446,7 +454,8 @@ reads 0 and is acknowledged, and a write to it changes nothing.
      - RW
      - 0
      - Selects the state that ``IND_DATA`` reaches: bits [31:28] target,
-       bits [25:24] channel, bits [11:0] index.
+       bits [25:24] channel, bits [11:0] index. The channel field is ignored
+       for targets 4 to 7.
    * - 0x021
      - ``IND_DATA``
      - RW
@@ -455,10 +464,14 @@ reads 0 and is acknowledged, and a write to it changes nothing.
        a target marked idle only is refused while the unit is not idle: it
        changes nothing and sets ``ERROR.REFUSED``.
 
+Bits outside the listed fields of ``CTRL`` and ``IND_SELECT`` read 0.
+
 Every write to ``GAP_INTERVAL`` or a key is refused in the same way while the
 unit is not idle. The unit is idle when ``CTRL.ENABLE`` is 0, initialization
-is done, no BIST run is active, and every request queue, pipeline, in-flight
-table, move and retirement is empty. Dead-line reports waiting while the unit
+is done, no BIST run is active, every request queue, pipeline, in-flight
+table, move and retirement is empty, and no media read is outstanding. A
+read response or write completion that waits for the host does not count.
+Dead-line reports waiting while the unit
 is disabled do not keep it from being idle.
 
 .. list-table::
@@ -585,26 +598,39 @@ refused, ``refused`` reads 1 until the next accepted run, and nothing else
 changes. During a run, ``host_req_ready`` is low and ``STATUS.BIST_ACTIVE``
 is 1. Every macro is tested in parallel with March C-, once with a solid and
 once with a checkerboard background, and its read data is compacted in a
-32-bit MISR. The run destroys every macro's contents. Afterwards the unit
-initializes its SRAMs as after a core reset, so you must restore the mapping
-state before you enable the unit again. ``done`` then reads 1.
+32-bit MISR. The run destroys every macro's contents. A run initializes the
+spare tables, the free list and the retirement log as after a core reset, and
+keeps the keys, ``GAP_INTERVAL``, the region state, ``DROPPED`` and
+``ERROR``. ``done`` is set once this initialization is over. Restore the
+spare tables and the free list before you enable the unit again.
 
 Macros are numbered as follows. Fail bit ``m`` is bit ``4+m`` of
-``BIST_STATUS``.
+``BIST_STATUS``. The signature column gives what ``BIST_SIGNATURE`` reads
+after a run on a macro without faults.
 
 .. list-table::
    :header-rows: 1
 
    * - Macro number
      - Macro
+     - Size
+     - Signature
    * - ``6N`` and ``6N+1``
      - Line buffers 0 and 1 of channel ``N``
+     - 64x256
+     - 0xC3D758DD
    * - ``6N+2`` to ``6N+5``
      - Spare-table banks 0 to 3 of channel ``N``
+     - 256x32
+     - 0x5C2B97DD
    * - 24 and 25
      - Free-list SRAMs 0 and 1
+     - 256x64
+     - 0x5B3D7723
    * - 26
      - Retirement log
+     - 256x32
+     - 0x5C2B97DD
 
 Scan and test
 -------------
@@ -656,7 +682,7 @@ ports are those of its channel, named ``media_`` in place of ``mediaN_``.
    * - Response beats
      - ``rsp_valid``, ``rsp_beat``, ``rsp_tag[7:0]``, ``rsp_data[255:0]``,
        ``rsp_error`` out, ``rsp_credit`` in
-     - One credit a beat. The top returns 4 credits once the partition's
+     - One credit a beat. The top returns 6 credits once the partition's
        initialization is done. Beats 0 and 1 of a read are sent on
        consecutive cycles.
    * - Completion lane

@@ -565,8 +565,10 @@ the RTL must take the same ones or show that its choice is equivalent.
    * - How long does a pacing hold keep host requests off edge 4?
      - Until the pending move commits.
    * - When is a report that met a live move tried again?
-     - Whenever edge 4 takes it. It goes back to the queue until the move is
-       released.
+     - The models look it up again whenever edge 4 takes it. In the RTL it
+       stays at the head of the queue, and the reports behind it wait, until
+       that move is released. It is then looked up again. Either way its
+       outcome is decided only after the release.
 
 Directed testbench cases
 ------------------------

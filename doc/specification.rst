@@ -346,8 +346,8 @@ R6 Move pacing
    once R3 allows them, but never come between the two beats of a write.
    A write that would bring the count of a region to ``GAP_INTERVAL``
    while that region's move is still pending is not counted. It is held at
-   edge 8 and replayed as in R4, and host requests wait until that move's
-   entry is released.
+   edge 8 and replayed as in R4, and host requests wait until that move
+   commits.
 
 R7 Dead-line reports
    Reports wait in a queue of 4, the number of dead-line credits. The queue
@@ -357,13 +357,15 @@ R7 Dead-line reports
    meanwhile. Only one retirement is handled at a time, so the next report is
    looked up once the previous one's in-flight entry has been released, or
    once it has ended without a copy.
-   A report in the spare area sets ``ERROR.SPARE_DEAD``, is logged and is
-   dropped. Any other report is converted to a slot address (``{region,
-   slot}`` in the data area, ``{region, N}`` in the gap area) and looked up
-   through edges 4 to 8. At edge 8 it is dropped and counted when the slot
-   is already in the spare table or is the source of a live retirement. When
-   the slot is the source or destination of a live move, the report goes
-   back to the queue and is tried again after that move is released.
+   A report of a spare line names no slot. It sets ``ERROR.SPARE_DEAD``, is
+   logged, and is not counted in ``DROPPED``. Any other report is converted
+   to a slot address (``{region, slot}`` in the data area, ``{region, N}``
+   in the gap area) and looked up through edges 4 to 8. At edge 8 it is
+   dropped and counted when the slot is already in the spare table or is
+   the source of a live retirement. When
+   the slot is the source or destination of a live move, the report stays at
+   the head of the queue, and the reports behind it wait, until that move is
+   released. It is then looked up again.
    Otherwise the partition first reserves a place in the spare table, with
    one relocation if needed. If no place exists, the install is refused,
    ``ERROR.INSTALL`` is set, a record is logged and no spare ID is taken.
@@ -383,7 +385,8 @@ R9 Reset and idle
    again. Initialization clears the four spare-table banks in 256 cycles and
    then returns the 16 request credits. A partition is idle when it is not
    enabled, initialization is done, no BIST run is active, and its queue,
-   pipeline, in-flight table, copy engine and retirement path are empty.
+   pipeline, in-flight table, copy engine and retirement path are empty and
+   no media read is outstanding.
    Reports that wait in the dead-line queue while the unit is disabled do
    not count.
 
@@ -497,6 +500,19 @@ traffic an entry is held about 13 cycles at a quarter of a request a cycle,
 so about 3.3 entries are in use. The queue fills only when the media
 controller withholds command credits, when writes queue for the command
 port, or when a hold replays requests.
+
+The top's response credits follow from the same kind of loop. A read beat
+leaves the partition's output register, passes the top's beat register, is
+written into a line slot, and when its line is granted and loaded into the
+host register, the top counts two credits for the partition and returns them
+from its credit register. The partition registers each credit and counts it
+before the next beat can use it. This loop is about 10 cycles, so a channel
+with C credits passes at most C / 10 beats a cycle. Uniform reads at one
+request a cycle need a quarter of a read, or half a beat, a channel a cycle
+on average, and uniform addresses reach one channel in bursts above that
+mean. The top therefore holds three line slots a channel and returns 6
+credits, which let a channel pass 0.6 beats a cycle. The partition counts
+up to 7 credits, so four slots would need a wider counter there.
 
 Clocks and modes
 ----------------
