@@ -35,6 +35,12 @@ lef = "build/wlr_top/views/wlr_channel.lef"
 gds = "build/wlr_channel/results/asap7/wlr_channel/eco/6_final.gds"
 lib = { slow = "build/wlr_top/views/wlr_channel_slow.lib", fast = "build/wlr_top/views/wlr_channel_fast.lib", typical = "build/wlr_top/views/wlr_channel_typical.lib" }
 
+# Power from the workload's full-rate writes, a move in flight in every
+# channel; the read and mixed phases that follow are left out
+[power]
+from_ns = "power_window_start_ns"
+to_ns = "power_window_end_ns"
+
 # Modes
 [[mode]]
 name = "func"

@@ -91,6 +91,12 @@ module wlr_tb;
     pin_trst_n = trst_n;
   end
 
+  // Copy trst_n on clk edges as well while a test times it in clk cycles
+  always @(clk) begin
+    #0.1;
+    if (trst_by_clk) pin_trst_n = trst_n;
+  end
+
   wlr_top dut (
     .clk                (clk),
     .rst_n              (pin_rst_n),

@@ -433,7 +433,9 @@ module wlr_tb_media
     end else begin
       unit_command_credits--;
     end
-    credit_return_due.push_back(cycle + random_range(1, 3));
+    // Return a prompt credit in the next cycle
+    // A credit due on this edge is driven at once below, so the unit sees it one cycle after the command.
+    credit_return_due.push_back(command_credit_prompt[CHANNEL] ? cycle : cycle + random_range(1, 3));
     if (first_command_cycle[CHANNEL] < 0) first_command_cycle[CHANNEL] = cycle;
     if (!media_address_valid(cmd_addr)) fail($sformatf("ch%0d: media address %07h outside every area", CHANNEL, cmd_addr));
     if (cmd_op == 2'd3) begin

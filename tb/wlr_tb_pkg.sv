@@ -269,6 +269,7 @@ package wlr_tb_pkg;
   logic tdi = 1'b0;
   logic tdo;
   logic test_mode = 1'b0;
+  bit trst_by_clk = 1'b0;
 
   // Random numbers, reporting and run control
 
@@ -636,6 +637,7 @@ package wlr_tb_pkg;
   bit read_hold_line [bit [29:0]];
   int reads_at_line [bit [29:0]];
   int command_credit_spacing [CHANNELS] = '{default: 0};
+  bit command_credit_prompt [CHANNELS] = '{default: 1'b0};
   int command_credit_edge = COMMAND_CREDIT_EDGE;
   bit error_inject_valid [CHANNELS] = '{default: 1'b0};
   logic [27:0] error_inject_address [CHANNELS];
@@ -671,6 +673,10 @@ package wlr_tb_pkg;
   localparam int WORKLOAD_INTERVAL = 8;
   localparam int WORKLOAD_WARMUP = 1500;
   localparam int WORKLOAD_WINDOW = 4000;
+  localparam int MIX_WARMUP = 500;
+  localparam int MIX_TAIL = 1000;
+  localparam int READ_RATE_WINDOW = 4000;
+  localparam real READ_RATE_LEAST = 0.99;
 
   class wlr_tb_test;
 
@@ -780,20 +786,35 @@ package wlr_tb_pkg;
       tap_shift(1'b0, length, data_in, data_out);
     endtask
 
+    // Run one test program
+    // Sign-off takes twelve runs at most, so read_rate, retire_move_drop and
+    // bist_trst also run at the end of the program closest to each.
     task run(input string name);
       case (name)
         "workload":   test_workload();
-        "latency":    test_latency();
+        "latency": begin
+          test_latency();
+          test_read_rate();
+        end
         "mixed":      test_mixed();
         "hazards":    test_hazards();
         "copies":     test_copies();
-        "retire":     test_retire();
+        "retire": begin
+          test_retire();
+          test_retire_move_drop();
+        end
         "registers":  test_registers();
         "bist":       test_bist();
         "reset_core": test_reset_core();
         "reset_reg":  test_reset_reg();
-        "reset_tap":  test_reset_tap();
+        "reset_tap": begin
+          test_reset_tap();
+          test_bist_trst();
+        end
         "reset_all":  test_reset_all();
+        "read_rate":  test_read_rate();
+        "retire_move_drop": test_retire_move_drop();
+        "bist_trst":  test_bist_trst();
         default: fail($sformatf("unknown test %s", name));
       endcase
     endtask
@@ -1274,10 +1295,64 @@ package wlr_tb_pkg;
 
     // Workload
 
+    // Offer one mix of uniform requests and measure the rate
+    // Requests go to random addresses, so every channel and region is reached alike. The media returns each
+    // command credit in the next cycle and read data within a few, so the rate is the unit's own.
+    task measure_mix(input string mix, input int read_percent, input int window, output real rate);
+      longint busy_start [CHANNELS];
+      longint accepted_start;
+      int latency_min [CHANNELS];
+      int latency_max [CHANNELS];
+      string shares;
+
+      rsp_ready_percent = 100;
+      cpl_ready_percent = 100;
+      cpl_stall_max = 0;
+      for (int c = 0; c < CHANNELS; c++) begin
+        latency_min[c] = read_latency_min[c];
+        latency_max[c] = read_latency_max[c];
+        command_credit_prompt[c] = 1'b1;
+        read_latency_min[c] = 3;
+        read_latency_max[c] = 6;
+      end
+
+      // Queue more requests than the window takes
+      for (int i = 0; i < MIX_WARMUP + window + MIX_TAIL; i++) begin
+        logic [27:0] address = random_address();
+        if (random_range(0, 99) < read_percent) void'(read_line(address));
+        else void'(write_line(address));
+      end
+      note($sformatf("workload: %s queued, %0d%% reads", mix, read_percent));
+
+      // Measure after the warm-up
+      accepted_start = host_accepted;
+      while (host_accepted < accepted_start + MIX_WARMUP) cycles(1);
+      for (int c = 0; c < CHANNELS; c++) busy_start[c] = move_busy_cycles[c];
+      measured_accepted = 0;
+      measured_cycles = 0;
+      measuring = 1'b1;
+      cycles(window);
+      measuring = 1'b0;
+      rate = real'(measured_accepted) / real'(measured_cycles);
+      shares = "";
+      for (int c = 0; c < CHANNELS; c++) begin
+        shares = {shares, $sformatf(" %0.3f", real'(move_busy_cycles[c] - busy_start[c]) / real'(measured_cycles))};
+      end
+      note($sformatf("workload: %s, %0d requests in %0d cycles, move in flight in a share of%s", mix,
+                     measured_accepted, measured_cycles, shares));
+      drain({"workload ", mix});
+
+      for (int c = 0; c < CHANNELS; c++) begin
+        command_credit_prompt[c] = 1'b0;
+        read_latency_min[c] = latency_min[c];
+        read_latency_max[c] = latency_max[c];
+      end
+    endtask
 
     task test_workload();
       longint busy_start [CHANNELS];
       real rate;
+      real lowest;
       logic [27:0] written [$];
 
       power_on();
@@ -1299,12 +1374,16 @@ package wlr_tb_pkg;
 
       while (host_accepted < WORKLOAD_WARMUP) cycles(1);
       for (int c = 0; c < CHANNELS; c++) busy_start[c] = move_busy_cycles[c];
+      // Mark the full-rate writes as the power window
+      $display("FIGURE power_window_start_ns %0.1f", $realtime);
       measuring = 1'b1;
       cycles(WORKLOAD_WINDOW);
       measuring = 1'b0;
+      $display("FIGURE power_window_end_ns %0.1f", $realtime);
       rate = real'(measured_accepted) / real'(measured_cycles);
-      note($sformatf("workload: %0d requests in %0d cycles", measured_accepted, measured_cycles));
-      $display("FIGURE host_requests_per_cycle %0.4f", rate);
+      lowest = rate;
+      note($sformatf("workload: writes, %0d requests in %0d cycles", measured_accepted, measured_cycles));
+      $display("FIGURE host_requests_per_cycle_writes %0.4f", rate);
       for (int c = 0; c < CHANNELS; c++) begin
         $display("FIGURE move_in_flight_share_ch%0d %0.4f", c,
                  real'(move_busy_cycles[c] - busy_start[c]) / real'(measured_cycles));
@@ -1313,8 +1392,40 @@ package wlr_tb_pkg;
       drain("workload");
       note("workload: reading back a sample");
       foreach (written[i]) void'(read_line(written[i]));
+      drain("workload read-back");
+
+      // Measure reads and mixes
+      // Only writes are counted, so the read-only mix has no gap moves, and the mixes have fewer than the writes.
+      measure_mix("reads", 100, WORKLOAD_WINDOW, rate);
+      $display("FIGURE host_requests_per_cycle_reads %0.4f", rate);
+      if (rate < lowest) lowest = rate;
+      measure_mix("half reads", 50, WORKLOAD_WINDOW, rate);
+      $display("FIGURE host_requests_per_cycle_half_reads %0.4f", rate);
+      if (rate < lowest) lowest = rate;
+      measure_mix("three quarter reads", 75, WORKLOAD_WINDOW, rate);
+      $display("FIGURE host_requests_per_cycle_three_quarter_reads %0.4f", rate);
+      if (rate < lowest) lowest = rate;
+      $display("FIGURE host_requests_per_cycle %0.4f", lowest);
+
       check_quiet("workload");
       check_region_counts("workload", 2 * REGIONS);
+    endtask
+
+    // Uniform reads at full rate
+    task test_read_rate();
+      real rate;
+
+      // Step off the clock edge first
+      // An earlier program may leave the unit enabled, and the host monitor judges host_req_ready on this edge.
+      @(negedge clk);
+      power_on();
+      set_keys(14'(random32()), 14'(random32()), 14'(random32()));
+      set_gap_interval(WORKLOAD_INTERVAL);
+      enable_unit();
+      measure_mix("read rate", 100, READ_RATE_WINDOW, rate);
+      note($sformatf("read_rate: %0.4f requests a cycle", rate));
+      if (rate < READ_RATE_LEAST) fail($sformatf("read_rate: %0.4f requests a cycle, below %0.2f", rate, READ_RATE_LEAST));
+      check_quiet("read_rate");
     endtask
 
     // Latency and reference vectors
@@ -2833,6 +2944,146 @@ package wlr_tb_pkg;
       check_log("retire");
     endtask
 
+    // Reports during a move
+
+    // Report a slot while a gap move of its region is live
+    // Variant 0 retires the move's destination slot first and reports it again, variant 1 does the same with the
+    // source, and variant 2 reports the source twice with neither retired. Each gives one drop. With hold set,
+    // the media keeps the copy's source read until the reports have been looked up.
+    task move_drop_trial(input int trial, input int variant, input int delay, input bit hold);
+      int channel;
+      int region;
+      int gap;
+      int id;
+      longint taken;
+      logic [26:0] source;
+      logic [26:0] destination;
+      logic [26:0] reported;
+      logic [27:0] line;
+      logic [31:0] value;
+      int dropped_before;
+      int log_before;
+      int log_records;
+      longint report_cycle;
+      longint copy_read;
+      longint commit;
+      string what;
+
+      channel = trial % CHANNELS;
+      region = (3 * trial + 1) % REGIONS;
+      gap = 3000 + 16 * trial;
+      source = slot_address(region, gap - 1);
+      destination = slot_address(region, gap);
+      reported = (variant == 0) ? destination : source;
+      what = $sformatf("retire_move_drop: variant %0d, %0d cycles, ch%0d", variant, delay, channel);
+      if (hold) what = {what, ", copy held"};
+
+      // Set the region while idle
+      drain(what);
+      disable_unit();
+      wait_idle(what);
+      set_region(channel, region, OFFSET_BITS'(random32()), SLOT_BITS'(gap), 1);
+      enable_unit();
+      read_register(REG_DROPPED, value);
+      dropped_before = int'(value[8 * channel +: 8]);
+      read_register(REG_LOG_COUNT, value);
+      log_before = int'(value[15:0]);
+      log_records = 0;
+
+      // Retire the reported slot first
+      if (variant != 2) begin
+        dead_queue[channel].push_back(slot_media(reported));
+        wait_retired(channel, what);
+        drain(what);
+        log_records++;
+        cycles(20);
+        read_register(REG_DROPPED, value);
+        if (int'(value[8 * channel +: 8]) != dropped_before) begin
+          fail($sformatf("%s: DROPPED went from %0d to %0d on the first report", what, dropped_before,
+                         value[8 * channel +: 8]));
+        end
+      end
+
+      // Write one other line of the region, so its move falls due
+      if (hold) begin
+        read_hold_address[channel] = translate_slot(channel, source);
+        read_hold_valid[channel] = 1'b1;
+      end
+      do line = region_line(channel, region);
+      while (line == host_at_slot(channel, source) || line == host_at_slot(channel, destination));
+      id = write_line(line);
+      do @(posedge clk);
+      while (!result_accepted.exists(id) || cycle < result_accepted[id] + delay - 1);
+      taken = result_accepted[id];
+
+      // Report the slot while the copy is live
+      @(negedge clk);
+      dead_queue[channel].push_back(slot_media(reported));
+      if (variant == 2) dead_queue[channel].push_back(slot_media(reported));
+      while (dead_queue[channel].size() != 0) cycles(1);
+      report_cycle = cycle;
+      cycles(20);
+      read_hold_valid[channel] = 1'b0;
+      while (moves_due[channel][region] != 0) cycles(1);
+      copy_read = copy_read_cycle[channel];
+      commit = commit_cycle[channel];
+      if (variant == 2) begin
+        wait_retired(channel, what);
+        log_records++;
+      end
+      drain(what);
+      cycles(40);
+
+      // Count the drop and the records
+      read_register(REG_DROPPED, value);
+      note($sformatf("%s: report %0d cycles after the write, copy read %0d and commit %0d cycles after the report, DROPPED +%0d",
+                     what, report_cycle - taken, copy_read - report_cycle, commit - report_cycle,
+                     int'(value[8 * channel +: 8]) - dropped_before));
+      if (int'(value[8 * channel +: 8]) != dropped_before + 1) begin
+        fail($sformatf("%s: DROPPED of ch%0d went from %0d to %0d, one drop expected", what, channel, dropped_before,
+                       value[8 * channel +: 8]));
+      end
+      read_register(REG_LOG_COUNT, value);
+      if (int'(value[15:0]) != log_before + log_records) begin
+        fail($sformatf("%s: LOG_COUNT went from %0d to %0d, %0d records expected", what, log_before, value[15:0],
+                       log_records));
+      end
+      ind_expect(TARGET_LOG_RECORD, 0, (log_before + log_records - 1) % 256, {2'(channel), OUTCOME_RETIRED, reported},
+                 32'hFFFFFFFF, {what, ": record"});
+      if (region_gap[channel][region] != SLOT_BITS'(gap - 1)) begin
+        fail($sformatf("%s: the model's gap is %0d after the move", what, region_gap[channel][region]));
+      end
+    endtask
+
+    task test_retire_move_drop();
+      int trial = 0;
+      int delays [4] = '{7, 12, 20, 30};
+
+      // Step off the clock edge first
+      // An earlier program may leave the unit enabled, and the host monitor judges host_req_ready on this edge.
+      @(negedge clk);
+      power_on();
+      set_keys(14'(random32()), 14'(random32()), 14'(random32()));
+      set_gap_interval(2);
+      for (int c = 0; c < CHANNELS; c++) begin
+        read_latency_min[c] = 3;
+        read_latency_max[c] = 12;
+      end
+      enable_unit();
+
+      for (int hold = 1; hold >= 0; hold--) begin
+        for (int variant = 0; variant < 3; variant++) begin
+          foreach (delays[i]) begin
+            move_drop_trial(trial, variant, delays[i], hold[0]);
+            trial++;
+          end
+        end
+      end
+      check_quiet("retire_move_drop");
+      check_log("retire_move_drop");
+      check_region_counts("retire_move_drop");
+    endtask
+
     // Registers
 
     // Race an idle-only write with a BIST start
@@ -3612,6 +3863,78 @@ package wlr_tb_pkg;
       forget_host_data();
       log_expected.delete();
       traffic_after_reset("TAP resets", 600);
+    endtask
+
+    // TAP reset after a BIST start
+
+    // Request a run and reset the TAP some clk cycles after the edge that leaves Update-DR
+    // The request is either abandoned or taken as a run of an idle unit, so BIST_STATUS reads 0 or done and all
+    // passed, and never refused.
+    task bist_trst_trial(input int spacing, output bit started);
+      logic [31:0] status;
+      bit unused;
+      int polls = 0;
+      string what = $sformatf("bist_trst: TAP reset %0d clk cycles after Update-DR", spacing);
+
+      // Start from an idle unit
+      core_reset(16);
+      wait_init();
+      wait_idle(what);
+      bist_status(status);
+      if (status != 32'h0) fail($sformatf("%s: BIST_STATUS reads %08h before the request", what, status));
+
+      // Scan one bit into BIST_START
+      tap_instruction(IR_BIST_START);
+      tap_step(1'b1, 1'b0, unused);
+      tap_step(1'b0, 1'b0, unused);
+      tap_step(1'b0, 1'b0, unused);
+      tap_step(1'b1, 1'b1, unused);
+      tap_step(1'b1, 1'b0, unused);
+      tap_step(1'b0, 1'b0, unused);
+
+      // Pulse trst_n after the spacing, for four TCK cycles
+      trst_by_clk = 1'b1;
+      repeat (spacing) @(posedge clk);
+      tms = 1'b1;
+      trst_n = 1'b0;
+      @(negedge tck);
+      repeat (4) @(negedge tck);
+      trst_n = 1'b1;
+      cycles(2);
+      trst_by_clk = 1'b0;
+      tap_reset_by_tms();
+
+      // Wait for any run to end
+      bist_status(status);
+      while (status[0] && polls < 20) begin
+        cycles(polls == 0 ? 4500 : 500);
+        bist_status(status);
+        polls++;
+      end
+      started = status[1];
+      if (started) note($sformatf("%s: BIST_STATUS %08h, run", what, status));
+      else note($sformatf("%s: BIST_STATUS %08h, abandoned", what, status));
+      if (status != 32'h0 && status != 32'h0000000A) begin
+        fail($sformatf("%s: BIST_STATUS reads %08h, expected 0 or 0000000a", what, status));
+      end
+      wait_idle(what);
+    endtask
+
+    task test_bist_trst();
+      int spacings [8] = '{0, 12, 24, 40, 60, 80, 100, 400};
+      int runs = 0;
+
+      // Step off the clock edge first
+      // An earlier program may leave the unit enabled, and the host monitor judges host_req_ready on this edge.
+      @(negedge clk);
+      power_on();
+      foreach (spacings[i]) begin
+        bit started;
+        bist_trst_trial(spacings[i], started);
+        if (started) runs++;
+      end
+      note($sformatf("bist_trst: %0d of %0d requests ran", runs, $size(spacings)));
+      traffic_after_reset("bist_trst", 400);
     endtask
 
     task test_reset_all();
