@@ -267,7 +267,7 @@ module wlr_channel_retire
   assign send_record = (state == STATE_RECORD) && (ret_credits != 2'd0);
   assign send_parity = parity_pending && !send_record && (ret_credits != 2'd0);
   assign dead_pop = (start_report && (head_spare_dead || head_unmapped))
-                    || ((state == STATE_LOOKUP) && decision && !match_move);
+                    || ((state == STATE_LOOKUP) && decision && (s7_spare || match_retire || !match_move));
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
