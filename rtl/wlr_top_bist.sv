@@ -117,7 +117,7 @@ module wlr_top_bist
   // Answer each start request once. The acknowledge is reset with trst_n, not
   // rst_n, so a request already answered is never taken again after a core
   // reset, and one that arrives during a core reset is taken after it.
-  assign evaluate = start_seen && !start_ack && rst_n;
+  assign evaluate = start_seen && !start_ack && rst_n && handshake_rst_n;
 
   always_ff @(posedge clk) begin
     if (!handshake_rst_n) begin
