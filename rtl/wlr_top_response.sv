@@ -24,23 +24,26 @@ module wlr_top_response
   output logic                                      host_rsp_error
 );
 
-  localparam int SLOTS = 2;
-  localparam logic [2:0] INITIAL_CREDITS = 3'd4;
+  // Three line slots, two beat credits each, cover the credit loop of about
+  // 10 cycles at uniform read rate
+  localparam int SLOTS = 3;
+  localparam int SLOT_BITS = 2;
+  localparam logic [2:0] INITIAL_CREDITS = 3'(2 * SLOTS);
 
   // Beats as received
   logic [CHANNELS-1:0]                     beat_valid;
   logic [CHANNELS-1:0]                     beat_number;
   logic [CHANNELS-1:0]                     beat_clk;
 
-  // Two line slots per channel, with flat vectors indexed by 2 * channel + slot
+  // Line slots per channel, with flat vectors indexed by SLOTS * channel + slot
   logic [LINE_DATA_BITS-1:0]               slot_line [CHANNELS][SLOTS];
   logic [HOST_TAG_BITS-1:0]                slot_tag [CHANNELS][SLOTS];
   logic [SLOTS*CHANNELS-1:0]               slot_error;
   logic [SLOTS*CHANNELS-1:0]               slot_low_clk;
   logic [SLOTS*CHANNELS-1:0]               slot_high_clk;
   logic [SLOTS*CHANNELS-1:0]               slot_full;
-  logic [CHANNELS-1:0]                     write_slot;
-  logic [CHANNELS-1:0]                     read_slot;
+  logic [SLOT_BITS-1:0]                    write_slot [CHANNELS];
+  logic [SLOT_BITS-1:0]                    read_slot [CHANNELS];
 
   // Credits owed to each partition
   logic [CHANNELS-1:0]                     credits_given;
@@ -52,7 +55,7 @@ module wlr_top_response
   logic [SLOTS*CHANNELS-1:0]               slot_grant;
   logic [SLOTS*CHANNELS-1:0]               full_held;
   logic [SLOTS*CHANNELS-1:0]               full_taken;
-  logic [CHANNELS-1:0]                     read_taken;
+  logic [SLOT_BITS-1:0]                    read_taken [CHANNELS];
   logic [1:0]                              pointer_taken;
   logic [CHANNELS-1:0]                     grant_held;
   logic [CHANNELS-1:0]                     grant_taken;
@@ -107,14 +110,14 @@ module wlr_top_response
 
       wlr_clock_gate u_low_gate (
         .clk(clk),
-        .enable(beat_valid[channel] && !number && (write_slot[channel] == 1'(slot))),
+        .enable(beat_valid[channel] && !number && (write_slot[channel] == SLOT_BITS'(slot))),
         .test_enable(scan_en),
         .gated_clk(slot_low_clk[SLOTS * channel + slot])
       );
 
       wlr_clock_gate u_high_gate (
         .clk(clk),
-        .enable(beat_valid[channel] && number && (write_slot[channel] == 1'(slot))),
+        .enable(beat_valid[channel] && number && (write_slot[channel] == SLOT_BITS'(slot))),
         .test_enable(scan_en),
         .gated_clk(slot_high_clk[SLOTS * channel + slot])
       );
@@ -140,10 +143,15 @@ module wlr_top_response
   assign granted = (grant != '0);
   assign take = load && granted;
 
+  // The next slot of a channel, in turn
+  function automatic logic [SLOT_BITS-1:0] next_slot(input logic [SLOT_BITS-1:0] slot);
+    return (slot == SLOT_BITS'(SLOTS - 1)) ? '0 : SLOT_BITS'(slot + 1'b1);
+  endfunction
+
   // Pick the channel with a whole line in its read slot, round robin from the pointer
-  function automatic logic [3*CHANNELS-1:0] arbitrate(input logic [SLOTS*CHANNELS-1:0] full,
-                                                      input logic [CHANNELS-1:0] read,
-                                                      input logic [1:0] start);
+  function automatic logic [(SLOTS+1)*CHANNELS-1:0] arbitrate(input logic [SLOTS*CHANNELS-1:0] full,
+                                                              input logic [SLOT_BITS-1:0] read [CHANNELS],
+                                                              input logic [1:0] start);
     logic [CHANNELS-1:0]       ready;
     logic [CHANNELS-1:0]       chosen;
     logic [SLOTS*CHANNELS-1:0] chosen_slot;
@@ -159,8 +167,9 @@ module wlr_top_response
       end
     end
     for (int channel = 0; channel < CHANNELS; channel++) begin
-      chosen_slot[SLOTS * channel] = chosen[channel] && !read[channel];
-      chosen_slot[SLOTS * channel + 1] = chosen[channel] && read[channel];
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        chosen_slot[SLOTS * channel + slot] = chosen[channel] && (read[channel] == SLOT_BITS'(slot));
+      end
     end
     return {chosen_slot, chosen};
   endfunction
@@ -179,7 +188,7 @@ module wlr_top_response
     for (int channel = 0; channel < CHANNELS; channel++) begin
       if (grant[channel]) begin
         full_taken[SLOTS * channel + int'(read_slot[channel])] = 1'b0;
-        read_taken[channel] = !read_slot[channel];
+        read_taken[channel] = next_slot(read_slot[channel]);
         pointer_taken = 2'(channel + 1);
       end
     end
@@ -211,8 +220,6 @@ module wlr_top_response
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_full <= '0;
-      write_slot <= '0;
-      read_slot <= '0;
       credits_given <= '0;
       rsp_credit <= '0;
       pointer <= '0;
@@ -220,17 +227,21 @@ module wlr_top_response
       slot_grant <= '0;
       host_rsp_valid <= 1'b0;
       for (int channel = 0; channel < CHANNELS; channel++) begin
+        write_slot[channel] <= '0;
+        read_slot[channel] <= '0;
         credits_owed[channel] <= '0;
       end
     end else begin
       slot_full <= take ? full_taken : full_held;
-      read_slot <= take ? read_taken : read_slot;
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        read_slot[channel] <= take ? read_taken[channel] : read_slot[channel];
+      end
       pointer <= take ? pointer_taken : pointer;
       grant <= take ? grant_taken : grant_held;
       slot_grant <= take ? slot_grant_taken : slot_grant_held;
       for (int channel = 0; channel < CHANNELS; channel++) begin
         if (beat_valid[channel] && beat_number[channel]) begin
-          write_slot[channel] <= !write_slot[channel];
+          write_slot[channel] <= next_slot(write_slot[channel]);
         end
 
         // Return the initial credits once the partition has initialized, then two a line
