@@ -1224,7 +1224,7 @@ reasons are given in the section "Size".
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit ``a9ea0ef``. A later change to ``rtl/`` needs a
+The RTL is frozen at commit ``88b15b8``. A later change to ``rtl/`` needs a
 reason from a report, a review finding or a failing test, named in its
 commit.
 
@@ -1233,6 +1233,14 @@ report of the first routed top found the BIST controller's running flag, a
 decode of its state, entering the TAP's status synchronizer through logic,
 where it could glitch on the step from RUN to SETTLE. The flag is now a
 register in ``clk``.
+
+The second freeze, at ``a9ea0ef``, was followed by three changes, each with
+a bench case that failed before it. A dead-line report that edge 8 drops is
+now taken from the queue also when its slot belongs to a live move
+(``retire_move_drop``). The BIST controller evaluates a start request only
+while the ``clk``-side copy of ``trst_n`` is released (``bist_trst``). The
+top's response merge holds three line slots a channel and returns 6 credits
+(``read_rate``), as derived under "Throughput and queue depth".
 
 Reference model
 ---------------
