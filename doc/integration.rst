@@ -8,6 +8,12 @@ and the four media channel controllers. This note gives what the chip around
 it must provide and what it receives. The ports and registers are described
 in *Etawah-WLR interface* and the behaviour in *Etawah-WLR specification*.
 
+The builds that this note names are of the RTL of ``a9ea0ef`` and no longer
+exist. The RTL is now frozen at ``88b15b8``, whose top holds three line
+slots a channel in its response merge, and its builds are under way and not
+signed off. Its top's plan gives an outline of 965.952 by 194.130 um. Ports,
+supplies, resets and the chip's obligations are unchanged.
+
 The partition is signed off in its hand-off run ch-eco-5 (and was in
 release 1.0's ch-eco-1). The top's hand-off is run top-eco-4, the second
 round of the repair stage (flow variant ``eco2``) on top-eco-3, the first
@@ -522,8 +528,7 @@ In the table, ``LEVEL`` is ``wlr_channel`` or ``wlr_top``.
        give the format.
      - The level's clock tree step (``scan_chains_cts.txt``)
 
-The builds are these. The RTL is frozen at ``a9ea0ef``, whose last change
-touched only the top.
+The builds are these, of the RTL of ``a9ea0ef``.
 
 .. list-table::
    :header-rows: 1

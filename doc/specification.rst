@@ -724,7 +724,8 @@ Floorplan
 
 The floorplan was planned from estimates and then sized again from the
 synthesized netlists, because the unit came out about twice the estimated
-size. This section gives both levels as built. The partition is that of its
+size. This section gives both levels as built on the RTL of ``a9ea0ef``;
+the builds of ``88b15b8`` are under way. The partition is that of its
 hand-off run ch-eco-5, the repair stage of run ch-route-6, which keeps the
 floorplan of run ch-route-4. The top is that of run top-route-7, whose
 hand-off top-eco-4 is the second round of its repair stage (the first was

@@ -444,3 +444,25 @@ extraction. A dash means that the stage did not produce the figure.
        miss
      - 112,618 (design)
      - ``wlr_top_eco_5.rst``
+   * - ch-route-7
+     - ``wlr_channel``
+     - GDS (variant ``base``) from an empty build, RTL of ``88b15b8``
+     - +7.8 (flow's final report)
+     - 0
+     - -39.6 (media tags into ``u_media.response_select``)
+     - 0
+     - 0 router violations after 8 passes (84.4 min, 26.4 GB)
+     - \-
+     - ``wlr_channel_eco_6.rst``
+   * - ch-eco-6
+     - ``wlr_channel``
+     - GDS (variant ``eco``): repair of ch-route-7, 2 buffers sized up,
+       hold repair stopped at -21.5 ps, every net routed again, two
+       threshold swaps
+     - +5.7 (flow's final report)
+     - 0
+     - -16.4 (media tags into ``u_media.response_select``)
+     - \-
+     - 0 router violations after 7 passes (66.9 min, 28.4 GB)
+     - \-
+     - ``wlr_channel_eco_6.rst``

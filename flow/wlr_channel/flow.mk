@@ -29,7 +29,8 @@ wlr_channel_stale = for hook in $(2); do \
     rm -f $(WLR_CHANNEL_RESULTS)/$(1); fi; done
 
 .PHONY: wlr_channel_synth wlr_channel_floorplan wlr_channel_place wlr_channel_report \
-  wlr_channel_check wlr_channel_clean wlr_channel_cts wlr_channel_grt wlr_channel_route wlr_channel_final wlr_channel_eco
+  wlr_channel_check wlr_channel_clean wlr_channel_cts wlr_channel_grt wlr_channel_route wlr_channel_final wlr_channel_eco \
+  wlr_channel_eco2
 
 wlr_channel_synth:
 	$(WLR_CHANNEL_ORFS) synth
@@ -109,6 +110,38 @@ wlr_channel_eco: wlr_channel_final
 	  $(WLR_CHANNEL_ECO_RUN) do-6_report do-gds; \
 	else \
 	  echo "wlr_channel_eco: $(WLR_CHANNEL_ECO)/6_final.gds is up to date"; \
+	fi
+
+# Second round of the repair, in the variant eco2, on the first round's routed
+# and extracted result. On ch-eco-6 the first round's hold repair stopped at
+# -21.5 ps on the media tags into u_media.response_select (-16.4 ps routed,
+# at fast), timing its new buffers' nets with no wire. This round reads the
+# first round's extraction and times its changed nets on placement estimates;
+# a trial of it (WLR_ECO_TRIAL=1) met hold with two buffers, +5.9 ps, with
+# setup at +6.9 ps. Its results are then the partition's hand-off; make -o
+# wlr_channel_eco wlr_channel_eco2 takes the first round as it is.
+WLR_CHANNEL_ECO2 = $(WLR_CHANNEL_WORK)/results/asap7/wlr_channel/eco2
+WLR_CHANNEL_ECO2_RUN = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(WLR_CHANNEL_MK_DIR)/config.mk WORK_HOME=$(WLR_CHANNEL_WORK) \
+  FLOW_VARIANT=eco2 DONT_USE_CELLS='$(WLR_CHANNEL_DONT_USE)' NUM_CORES=$(WLR_CHANNEL_LAYOUT_CORES)
+WLR_CHANNEL_ECO2_ARGS = $(WLR_CHANNEL_ECO_ARGS) WLR_ECO_ESTIMATE_NEW=1 \
+  WLR_ECO_SPEF=$(WLR_CHANNEL_ECO)/6_final.spef
+
+wlr_channel_eco2: wlr_channel_eco
+	@if [ ! -f $(WLR_CHANNEL_ECO2)/6_final.gds ] || [ $(WLR_CHANNEL_ECO)/6_final.odb -nt $(WLR_CHANNEL_ECO2)/6_final.gds ] \
+	    || [ $(WLR_CHANNEL_ROOT)/flow/eco.tcl -nt $(WLR_CHANNEL_ECO2)/6_final.gds ]; then \
+	  mkdir -p $(WLR_CHANNEL_ECO2) && \
+	  cp $(WLR_CHANNEL_ECO)/6_final.odb $(WLR_CHANNEL_ECO2)/5_eco_in.odb && \
+	  cp $(WLR_CHANNEL_ECO)/6_final.sdc $(WLR_CHANNEL_ECO2)/5_eco_in.sdc && \
+	  cp $(WLR_CHANNEL_ECO)/1_2_yosys.v $(WLR_CHANNEL_ECO2)/1_2_yosys.v && \
+	  cp $(WLR_CHANNEL_ECO)/scan_chains.txt $(WLR_CHANNEL_ECO)/scan_chains_cts.txt $(WLR_CHANNEL_ECO2)/ && \
+	  $(WLR_CHANNEL_ECO2_RUN) $(WLR_CHANNEL_ECO2_ARGS) run && \
+	  cp $(WLR_CHANNEL_ECO2)/6_1_fill.sdc $(WLR_CHANNEL_ECO2)/6_final.sdc && \
+	  $(WLR_CHANNEL_ECO2_RUN) do-6_report && \
+	  $(WLR_CHANNEL_ECO2_RUN) $(WLR_CHANNEL_ECO_SWAP_ARGS) run && \
+	  $(WLR_CHANNEL_ECO2_RUN) do-6_report do-gds; \
+	else \
+	  echo "wlr_channel_eco2: $(WLR_CHANNEL_ECO2)/6_final.gds is up to date"; \
 	fi
 
 # Report cells, utilization and slack of the placed partition in each mode

@@ -12,85 +12,63 @@ BIST of its 27 SRAM macros and an IEEE 1149.1 TAP.
 
 ![Routed and repaired top of run top-eco-5, the top's current hand-off, cells coloured by kind: the four partitions and three SRAMs (dark), the clock tree (red) in the centre column and along the north band with its taps down to each partition, the request bus repeaters (blue) along the band's bottom rows above the partitions' north-edge pins, hold buffers (green), repair buffers (orange) and logic (grey)](runs/wlr_top_eco_5.png)
 
-**Status: the channel partition is signed off on this commit's flow; the
-top is not.** Release 1.0 (see "Release 1.0" below) was made with the top's
-listed misses open. Since then the machine that held every database was
-replaced, the partition was built again from an empty build and signed off,
-and the top was built again on its views, routed and repaired, not signed
-off.
+**Status: the RTL changed after its freeze, and neither level is signed
+off on it yet.** Three repairs followed the freeze at `a9ea0ef`, each with a
+bench case that failed before it (`runs/bench_rtl_repairs.rst`): a
+dead-line report of a retired slot that meets a live move is counted once
+in `DROPPED` (partition), a BIST start request is no longer evaluated again
+after `trst_n` (top), and the top's response merge holds three line slots
+and returns 6 credits a channel, which brings uniform reads from 0.79 to
+1.00 requests a cycle (top). The RTL is frozen again at `88b15b8`.
+Sign-off's bench, coverage and mutant checks pass on it.
 
-- The channel partition's hand-off is run ch-eco-5 (flow variant `eco`):
-  its base ch-route-6 was built by `make wlr_channel_final` from an empty
-  `build/` on the flow files of commit `e91720f`, and its repair stage by
-  `make wlr_channel_eco` on the flow files of commit `b68aa35`
-  (`runs/wlr_channel_eco_5.rst`). Its whole sign-off run gives **SIGNOFF
-  PASS**, 28 checks passed (`runs/signoff_wlr_channel_eco_5.txt`), and so
-  does its release run, 29 checks passed
-  (`runs/signoff_wlr_channel_eco_5_release.txt`): setup
-  +7.5 ps at SS, hold +7.3 ps at FF, port-register skew 43.8 ps. Its base
-  flow no longer sets the flow-only fanout limit, its SDC lets the media
-  response's tag and valid arrive 60 ps early for hold, which the top's
-  clock needs, and its repair stage delays port registers more than 40 ps
-  ahead of the mean (ch-eco-3, without that step, missed port skew at 52.4
-  ps; ch-eco-4, with it, left one new clock net unrouted).
-- Release 1.0's hand-offs (ch-eco-1 and top-swap-1) were lost with the
-  machine, and the flow of this commit builds neither of them again: the
-  partition's SDC and base flow changed, and the top's hand-off is now its
-  repair stage's second round, variant `eco2`. Release 1.0's own figures stay in
-  `runs/signoff_wlr_top.txt` and `runs/signoff_wlr_top_release.txt`.
-- The top built again on the signed-off partition's views (top-route-7,
-  flow variant `base`, the flow files of commit `341990a`;
-  `runs/wlr_top_route_7.rst`) was routed with no router violations, and
-  repaired in two rounds, each routing every net again with no violations:
-  top-eco-3 (flow variant `eco`, `runs/wlr_top_eco_3.rst`) and, on its
-  result, top-eco-4 (flow variant `eco2`, `make wlr_top_eco2` on the flow
-  files of commit `d10ea19`; `runs/wlr_top_eco_4.rst`), which is the top's
-  hand-off. The flow's final report on top-eco-4 reads -35.1 ps of setup
-  at slow (12 endpoints; -60.6 on top-eco-3, -96.7 on top-route-7), 3 hold
-  misses (27, 1,230) and 9 slew misses (30, 27). Its whole sign-off run is
-  under "Targets and results". The top of this commit is not signed off.
-- A third round of the repair stage (top-eco-5, flow variant `eco3`,
-  `make -o wlr_top_eco -o wlr_top_eco2 wlr_top_eco3` on the flow files of
-  commits `4a14029` and `e9193dd`; `runs/wlr_top_eco_5.rst`) is now the
-  top's hand-off variant. It routed every net again with no router
-  violations (184 minutes), and the flow's final report reads -1.8 ps of
-  setup at slow (one media tag input into `u_channel0`, no faster stage),
-  one hold miss of -5.3 ps at fast and no slew miss. Its whole sign-off
-  run (`signoff run signoff/wlr_top.toml -j 13 --record` on `66a69af`,
-  63 minutes, `runs/signoff_wlr_top_eco_5.txt`) gives SIGNOFF FAIL with 26
-  checks passed, DRC, LVS and IR among them: setup met in every mode and
-  corner; hold -5.3 ps at FF on 2 endpoints and -0.6 ps at TT on 1
-  (`u_randomizer.steer_data[0]` into `u_request_bus.req_data[0]`); no pin
-  over the slew limit (electrical failed only on its pending row, which
-  no longer held and is now removed); clocks open on port-register skew
-  alone (126.9 ps at SS, 112.8 at TT, 103.6 at FF against 50; 48, 44 and
-  40 of 1,195 registers over, all late ones on the east half of the
-  register tree), clock-pin slew passing. The table below still gives
-  top-eco-4's figures and was not rewritten for top-eco-5;
-  `signoff/pending` gives top-eco-5's. The own checks, netlist
-  simulations and hand-off files were not run again on top-eco-5.
+- The machine that held every database was replaced, so the layouts of
+  the RTL of `a9ea0ef` are gone: the partition's hand-off ch-eco-5, which
+  was signed off, and the top's top-eco-5, which was not. Their records
+  stay in `runs/`, and the figures of those builds below are named as
+  such.
+- The partition on `88b15b8`: run ch-route-7 (`make wlr_channel_final`
+  from an empty build) was routed with no router violations and reads
+  +7.8 ps of setup and -39.6 ps of hold at fast in the flow's final report
+  (the media tags into `u_media.response_select`, which its SDC's -60 ps
+  budget leaves to the repair stage). Its repair stage ch-eco-6 (`make
+  wlr_channel_eco`) routed every net again with no violations and left
+  hold at -16.4 ps at fast on those tags, because its hold repair timed
+  its new buffers' nets with no wire. A second round, ch-eco-7 (`make -o
+  wlr_channel_eco wlr_channel_eco2`, variant `eco2`), reads ch-eco-6's
+  extraction and times its changed nets on placement estimates; its trial
+  met hold with two buffers. Its results are under way and not in this
+  commit (`runs/wlr_channel_eco_6.rst`).
+- The top on `88b15b8`: run top-route-8 (`make wlr_top_grt`) was built on
+  the views of ch-route-7 up to its global route and is not routed. The
+  top's three repair rounds (`make wlr_top_eco`, `wlr_top_eco2`,
+  `wlr_top_eco3`) were written for top-route-7, the top of `a9ea0ef`, and
+  ran on the flow files of commits `01721f8`, `d10ea19` and `e9193dd`
+  (top-eco-5's last round at `89c67c3`). They stay in
+  `flow/wlr_top/flow.mk`, outside CI, and have not been run on the new
+  top.
 - `signoff/pending` lists every open check with its figure and reason.
 
 ## Targets and results
 
-The RTL is frozen at commit `a9ea0ef`. The partition's figures are from
-its whole sign-off run on ch-eco-5, whose base was built on this machine
-from an empty build on the flow files of commit `e91720f` and whose repair
-stage ran on those of commit `b68aa35`
-(`runs/signoff_wlr_channel_eco_5.txt`). The top's figures are from the
-whole sign-off run of its hand-off top-eco-4 on commit `3abf1aa`
-(`runs/signoff_wlr_top_eco_4.txt`, SIGNOFF OPEN: slack, clocks and
-electrical open, every other check passed), with ch-eco-5 inside; its
-release run gives SIGNOFF FAIL on those three, 27 checks passed
-(`runs/signoff_wlr_top_eco_4_release.txt`); the
-top-eco-4 build is the second round of the repair stage, on top-eco-3,
-which repaired top-route-7 (`runs/wlr_top_eco_4.rst`). The own checks ran
-on that run's netlists and parasitics. Figures of top-eco-3 and of release
-1.0 (top-swap-1 with ch-eco-1) are named as such.
+The bench figures (throughput, latency, coverage, mutants) are from the RTL
+of `88b15b8` (`signoff run signoff/wlr_top.toml --only
+lock,design,bench,coverage,mutants` on commit `7cacb23` with the RTL of
+`88b15b8`; `runs/bench_rtl_repairs.rst`). Every layout figure in this table
+is of the RTL of `a9ea0ef` and of builds that no longer exist: the
+partition's from its whole sign-off run on ch-eco-5
+(`runs/signoff_wlr_channel_eco_5.txt`), the top's from the whole sign-off
+run of top-eco-4 on commit `3abf1aa` (`runs/signoff_wlr_top_eco_4.txt`,
+SIGNOFF OPEN: slack, clocks and electrical open, every other check passed),
+with ch-eco-5 inside; top-eco-5's sign-off figures are in
+`runs/signoff_wlr_top_eco_5.txt` and `signoff/pending`. The own checks ran
+on top-eco-4's netlists and parasitics. Figures of top-eco-3 and of release
+1.0 (top-swap-1 with ch-eco-1) are named as such. None of them has been
+measured on the RTL of `88b15b8`.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Throughput, uniform writes with gap moves | at least 1.0 request a cycle | 1.00 | bench `+test=workload` |
+| Throughput, one 64-byte request a cycle at the host port under uniform traffic, gap moves included | at least 1.0 request a cycle | 1.00, the lowest of uniform writes 1.00, uniform reads 1.00, half reads 1.00 and three quarters reads 1.00 (reads alone advance no region, so the read-only mix has no gap moves; the mixes have a move in flight in about 20% and 10% of cycles) | bench `+test=workload` |
 | Host request to media command | at most 14 cycles | 11 | bench `+test=latency` |
 | Setup at SS, 5% OCV, 30 ps uncertainty | no negative slack | partition +7.5 ps (ch-eco-5); top -29.5 ps in func, capture and mbist, 11 endpoints, worst `host_rsp_ready` into the enable of the response's host clock gate, then the media response tags into `u_channel0` and `u_channel2` (-13.7 to -1.4 ps); TT and FF met (top-eco-4; -55.2 ps on 21 endpoints on top-eco-3, -96.7 ps on 100 before the repair stage, top-route-7); flat across both levels -69.2 ps at slow (`scan_in[43]` into a scan input of `u_channel3`; `make own_flat_timing`) | `runs/signoff_wlr_channel_eco_5.txt`, `runs/signoff_wlr_top_eco_4.txt` |
 | Hold at SS and FF, 8 ps uncertainty | no negative slack | partition +7.3 ps at FF, the media tag and valid held to a -60 ps budget (ch-eco-5); top met at SS and TT, -24.3 ps at FF on 64 endpoints, worst `u_retirement_log.write_pointer[0]` into the chain-end lockup `scan_lockup_45_1`, then 54 media data inputs into `u_channel1` at -2.5 ps or less (top-eco-4; -30.5 ps on 68 on top-eco-3); flat -2.8 ps at slow and -24.3 ps at fast in every mode | same |
@@ -113,24 +91,30 @@ on that run's netlists and parasitics. Figures of top-eco-3 and of release
 
 Closed: the specification, interface and design review documents; the
 reference model and the Murphi models of the ordering rules; the full RTL of
-both levels, frozen at `a9ea0ef` (`REGIONS` 8); the self-checking top-level
-testbench, whose runs pass on the RTL with 98.9% line and 98.6% branch
-coverage and catch the mutant bars at both levels; per-mode constraints of
-both levels; the partition from an empty build through its repair stage with
-no router violations and SIGNOFF PASS (ch-eco-5); the hand-off files of
-both levels from ch-eco-5 and top-eco-4 (`make wlr_top_handoff`, 24 files)
-and the netlist simulations on them (memory BIST from the TAP with a
-planted fault, scan shift through all 48 chains and the partition's 11,
-the four-state reset check; `runs/netlist_sims.rst`);
-release 1.0, whose partition ch-eco-1 was signed off and whose hand-off
-files, netlist simulations (memory BIST from the TAP with a planted fault,
-scan shift through all 48 chains, the four-state reset check) and own checks
-ran on top-swap-1 with ch-eco-1; the project's own checks, written and seen
-to fail on bad inputs (see `doc/own_checks.rst`).
+both levels, frozen at `88b15b8` (`REGIONS` 8); the self-checking top-level
+testbench, whose runs pass on that RTL with 98.9% line and 98.6% branch
+coverage and catch the mutant bars at the top, with uniform reads and read
+mixes in its sustained workload; per-mode constraints of both levels; the
+project's own checks, written and seen to fail on bad inputs (see
+`doc/own_checks.rst`). On the RTL of `a9ea0ef`, and no longer built: the
+partition from an empty build through its repair stage with SIGNOFF PASS
+(ch-eco-5); the hand-off files of both levels from ch-eco-5 and top-eco-4
+(`make wlr_top_handoff`, 24 files) and the netlist simulations on them
+(memory BIST from the TAP with a planted fault, scan shift through all 48
+chains and the partition's 11, the four-state reset check;
+`runs/netlist_sims.rst`); release 1.0, whose partition ch-eco-1 was signed
+off and whose hand-off files, netlist simulations and own checks ran on
+top-swap-1 with ch-eco-1.
 
 Open:
 
-- The top is routed and repaired on this commit's flow (top-eco-4) but not
+- Neither level is laid out and signed off on the RTL of `88b15b8` (see
+  the status above). The partition's second repair round, its sign-off,
+  the top's route and repair, the top's sign-off, the own checks, the
+  netlist simulations and the hand-off files all remain to be run on it.
+  What follows under this item describes the top of `a9ea0ef`, whose
+  faults the new top may or may not repeat.
+- The top of `a9ea0ef` was routed and repaired (top-eco-4) but not
   signed off: its whole sign-off run leaves slack, clocks and electrical
   open (`runs/signoff_wlr_top_eco_4.txt`). The route that it repairs
   (top-route-7, `runs/wlr_top_route_7.rst`) found the SRAMs of the top
@@ -219,6 +203,10 @@ Open:
   centre falls between the pair's two straps rather than on its own net's
   strap. Sign-off holds every M9 strap at an ideal supply, so the drop from
   a bump into its strap is not in the IR figures.
+- `STATUS.IDLE` reads 1 while a read response or write completion waits
+  for the host (a probe run held `host_rsp_ready` and `host_cpl_ready` low
+  and read IDLE 1 in 20 of 20 reads). The interface states that such a
+  wait does not count toward idle; the RTL is not changed for it.
 - After a core reset, a partition takes media command credits only from the
   fifth `clk` edge after `rst_n` rises (found by a bench case). The RTL is
   frozen, so the interface states it as a rule for the media controller.
@@ -307,7 +295,9 @@ levels. It fails if either fails. Other targets:
 | `make own_checks` | the own checks on the sign-off outputs of both levels (see `doc/own_checks.rst`) |
 | `make model` | the Murphi models with rumur (outside CI, about 15 minutes) |
 
-CI passed in 27.2 minutes on commit `d1947b1`, run from a fresh clone with
+CI passed in 21.8 minutes on commit `74e70fd`, from a fresh clone with an
+empty home directory, beside the partition's detailed route on 8 threads.
+Earlier, it passed in 27.2 minutes on commit `d1947b1`, run from a fresh clone with
 an empty home directory while the partition's repair stage held 8 of the 15
 cores (27.7 minutes on `e91720f` beside the partition's flow, 23.4 minutes
 on `4b09b87` beside a sign-off run, 17.5 minutes alone on `26a7fcc`).
