@@ -113,8 +113,17 @@ are not in this record.
 Sign-off of ch-eco-6
 --------------------
 
-``signoff run signoff/wlr_channel.toml -j 6`` on ch-eco-6 was started
-beside the second round; its result is not in this record.
+``signoff run signoff/wlr_channel.toml -j 6`` on ch-eco-6 (about 41
+minutes beside the second round and the top's global route;
+``signoff_wlr_channel_eco_6.txt``) gives SIGNOFF FAIL with 27 checks
+passed, DRC, LVS, IR, clocks, electrical and mutants among them. Slack
+fails on hold alone, -17.4 ps at FF in every mode on 12 endpoints (worst
+``media_rsp_tag[3]`` into ``u_media.response_select[44]``), and record on
+the figures that the new workload prints and that no run has recorded yet,
+on that hold and on power (47.4 mW, from 44.6 mW on ch-eco-5, now taken
+over the workload's full-rate writes alone). Setup keeps +6.6 ps. The four
+mutant survivors are those of ch-eco-5, argued in
+``bench_mutants_s5.rst``.
 
 Layout
 ------
