@@ -673,10 +673,11 @@ package wlr_tb_pkg;
   localparam int WORKLOAD_INTERVAL = 8;
   localparam int WORKLOAD_WARMUP = 1500;
   localparam int WORKLOAD_WINDOW = 4000;
-  localparam int MIX_WARMUP = 500;
+  // Reads and mixes are measured over 40,000 cycles after a warm-up of 1,000 requests: a window of 4,000
+  // cycles can miss the losses of a rate that is short of one request a cycle.
+  localparam int MIX_WINDOW = 40000;
+  localparam int MIX_WARMUP = 1000;
   localparam int MIX_TAIL = 1000;
-  localparam int READ_RATE_WINDOW = 4000;
-  localparam real READ_RATE_LEAST = 0.99;
 
   class wlr_tb_test;
 
@@ -1383,7 +1384,7 @@ package wlr_tb_pkg;
       rate = real'(measured_accepted) / real'(measured_cycles);
       lowest = rate;
       note($sformatf("workload: writes, %0d requests in %0d cycles", measured_accepted, measured_cycles));
-      $display("FIGURE host_requests_per_cycle_writes %0.4f", rate);
+      $display("FIGURE host_requests_per_cycle_writes %0.5f", rate);
       for (int c = 0; c < CHANNELS; c++) begin
         $display("FIGURE move_in_flight_share_ch%0d %0.4f", c,
                  real'(move_busy_cycles[c] - busy_start[c]) / real'(measured_cycles));
@@ -1396,22 +1397,23 @@ package wlr_tb_pkg;
 
       // Measure reads and mixes
       // Only writes are counted, so the read-only mix has no gap moves, and the mixes have fewer than the writes.
-      measure_mix("reads", 100, WORKLOAD_WINDOW, rate);
-      $display("FIGURE host_requests_per_cycle_reads %0.4f", rate);
+      measure_mix("reads", 100, MIX_WINDOW, rate);
+      $display("FIGURE host_requests_per_cycle_reads %0.5f", rate);
       if (rate < lowest) lowest = rate;
-      measure_mix("half reads", 50, WORKLOAD_WINDOW, rate);
-      $display("FIGURE host_requests_per_cycle_half_reads %0.4f", rate);
+      measure_mix("half reads", 50, MIX_WINDOW, rate);
+      $display("FIGURE host_requests_per_cycle_half_reads %0.5f", rate);
       if (rate < lowest) lowest = rate;
-      measure_mix("three quarter reads", 75, WORKLOAD_WINDOW, rate);
-      $display("FIGURE host_requests_per_cycle_three_quarter_reads %0.4f", rate);
+      measure_mix("three quarter reads", 75, MIX_WINDOW, rate);
+      $display("FIGURE host_requests_per_cycle_three_quarter_reads %0.5f", rate);
       if (rate < lowest) lowest = rate;
-      $display("FIGURE host_requests_per_cycle %0.4f", lowest);
+      $display("FIGURE host_requests_per_cycle %0.5f", lowest);
 
       check_quiet("workload");
       check_region_counts("workload", 2 * REGIONS);
     endtask
 
     // Uniform reads at full rate
+    // The requirement is one request a cycle, so a single lost cycle in the window fails.
     task test_read_rate();
       real rate;
 
@@ -1420,11 +1422,13 @@ package wlr_tb_pkg;
       @(negedge clk);
       power_on();
       set_keys(14'(random32()), 14'(random32()), 14'(random32()));
-      set_gap_interval(WORKLOAD_INTERVAL);
+      set_gap_interval(100);
       enable_unit();
-      measure_mix("read rate", 100, READ_RATE_WINDOW, rate);
-      note($sformatf("read_rate: %0.4f requests a cycle", rate));
-      if (rate < READ_RATE_LEAST) fail($sformatf("read_rate: %0.4f requests a cycle, below %0.2f", rate, READ_RATE_LEAST));
+      measure_mix("read rate", 100, MIX_WINDOW, rate);
+      note($sformatf("read_rate: %0d requests in %0d cycles, %0.5f a cycle", measured_accepted, measured_cycles, rate));
+      if (measured_accepted < measured_cycles)
+        fail($sformatf("read_rate: %0d requests in %0d cycles (%0.5f a cycle), below one a cycle",
+                       measured_accepted, measured_cycles, rate));
       check_quiet("read_rate");
     endtask
 
