@@ -682,7 +682,7 @@ ports are those of its channel, named ``media_`` in place of ``mediaN_``.
    * - Response beats
      - ``rsp_valid``, ``rsp_beat``, ``rsp_tag[7:0]``, ``rsp_data[255:0]``,
        ``rsp_error`` out, ``rsp_credit`` in
-     - One credit a beat. The top returns 6 credits once the partition's
+     - One credit a beat. The top returns 8 credits once the partition's
        initialization is done. Beats 0 and 1 of a read are sent on
        consecutive cycles.
    * - Completion lane

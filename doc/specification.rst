@@ -507,12 +507,22 @@ written into a line slot, and when its line is granted and loaded into the
 host register, the top counts two credits for the partition and returns them
 from its credit register. The partition registers each credit and counts it
 before the next beat can use it. This loop is about 10 cycles, so a channel
-with C credits passes at most C / 10 beats a cycle. Uniform reads at one
-request a cycle need a quarter of a read, or half a beat, a channel a cycle
-on average, and uniform addresses reach one channel in bursts above that
-mean. The top therefore holds three line slots a channel and returns 6
-credits, which let a channel pass 0.6 beats a cycle. The partition counts
-up to 7 credits, so four slots would need a wider counter there.
+with C credits passes at most C / 10 beats, or C / 20 lines, a cycle.
+
+Uniform reads at one request a cycle need the single host response port to
+send a line in every cycle. A cycle in which the host register frees and no
+channel has a whole line in its read slot is lost for good, so the mean of
+half a beat a channel a cycle is not the bound. Under uniform addresses the
+lines that wait for the host often gather in fewer channels: a given channel
+receives none of four consecutive requests with probability (3/4)^4, or
+about 0.32. The bound is therefore that any three channels together pass at
+least one line a cycle, 3 * C / 20 >= 1, so C >= 6.7. With whole lines of
+two credits that gives 8 credits, or four line slots a channel, and any three
+channels then pass 1.2 lines a cycle. Six credits give three channels 0.9
+lines a cycle, and lost 0.3 to 1.0% of cycles over windows of 40,000 cycles
+of uniform reads in the bench. The top therefore holds four line slots a channel and returns
+8 credits, and both the top's count of credits owed and the partition's
+count of credits held are 4 bits wide.
 
 Clocks and modes
 ----------------

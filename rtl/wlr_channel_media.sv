@@ -139,7 +139,7 @@ module wlr_channel_media
   logic                          top_two_credits;
   logic                          stash_claim;
   logic                          stash_filled_next;
-  logic [2:0]                    top_credits_next;
+  logic [3:0]                    top_credits_next;
   logic [HOST_TAG_BITS-1:0]      stash_tag [STASH_LINES];
   logic [1:0]                    stash_error [STASH_LINES];
   logic [2:0]                    stash_write_pointer;
@@ -153,7 +153,7 @@ module wlr_channel_media
   logic                          store_second;
   logic                          beat_to_top;
   logic                          rsp_credit_in;
-  logic [2:0]                    top_credits;
+  logic [3:0]                    top_credits;
   logic [3:0]                    response_credits_owed;
   logic                          response_credit_now;
   logic                          dead_in_valid;
@@ -442,7 +442,7 @@ module wlr_channel_media
   assign stash_read_start = stash_claim && !drain_first && !(response_valid && !response_beat)
                             && !(second_beat && !second_from_host);
   assign stash_filled_next = ((stash_write_pointer + 3'(store_second)) != (stash_read_pointer + 3'(stash_read_start)));
-  assign top_credits_next = top_credits + 3'(rsp_credit_in) - ((bypass_first || stash_read_start) ? 3'd2 : 3'd0);
+  assign top_credits_next = top_credits + 4'(rsp_credit_in) - ((bypass_first || stash_read_start) ? 4'd2 : 4'd0);
   assign stash_read_word = STASH_BASE + 6'(stash_read_pointer[1:0]);
   assign beat_to_top = bypass_first || bypass_second || drain_first || drain_second;
 
@@ -486,12 +486,12 @@ module wlr_channel_media
         stash_read_pointer <= stash_read_pointer + 1'b1;
       end
       stash_filled <= stash_filled_next;
-      stash_claim <= stash_filled_next && (top_credits_next > 3'd1) && !stash_read_start;
+      stash_claim <= stash_filled_next && (top_credits_next > 4'd1) && !stash_read_start;
       drain_first <= stash_read_start;
       drain_second <= drain_first;
       rsp_credit_in <= rsp_credit;
       top_credits <= top_credits_next;
-      top_two_credits <= (top_credits_next > 3'd1);
+      top_two_credits <= (top_credits_next > 4'd1);
       rsp_valid <= beat_to_top;
       if (bypass_first || bypass_second) begin
         rsp_beat <= response_beat;

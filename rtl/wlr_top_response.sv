@@ -24,11 +24,12 @@ module wlr_top_response
   output logic                                      host_rsp_error
 );
 
-  // Three line slots, two beat credits each, cover the credit loop of about
-  // 10 cycles at uniform read rate
-  localparam int SLOTS = 3;
+  // Four line slots, two beat credits each: any three channels pass over one
+  // line a cycle over the credit loop of about 10 cycles (specification,
+  // "Throughput and queue depth")
+  localparam int SLOTS = 4;
   localparam int SLOT_BITS = 2;
-  localparam logic [2:0] INITIAL_CREDITS = 3'(2 * SLOTS);
+  localparam logic [3:0] INITIAL_CREDITS = 4'(2 * SLOTS);
 
   // Beats as received
   logic [CHANNELS-1:0]                     beat_valid;
@@ -47,7 +48,7 @@ module wlr_top_response
 
   // Credits owed to each partition
   logic [CHANNELS-1:0]                     credits_given;
-  logic [2:0]                              credits_owed [CHANNELS];
+  logic [3:0]                              credits_owed [CHANNELS];
 
   // Merge into the host register
   logic [1:0]                              pointer;
@@ -251,8 +252,8 @@ module wlr_top_response
           credits_owed[channel] <= INITIAL_CREDITS;
         end else begin
           credits_owed[channel] <= credits_owed[channel]
-                                 + ((take && grant[channel]) ? 3'd2 : 3'd0)
-                                 - 3'(credits_owed[channel] != '0);
+                                 + ((take && grant[channel]) ? 4'd2 : 4'd0)
+                                 - 4'(credits_owed[channel] != '0);
         end
       end
       if (load) begin
