@@ -85,8 +85,12 @@ WLR_CHANNEL_ECO_RUN = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # alone unless told: here every net is routed again, so it may. (In ch-eco-4
 # one such buffer's net got no guide, because the stage opened its
 # incremental global route after the buffer went in; it now opens it first.)
+# The stage times the nets that it changes on placement estimates, since with
+# no wire at all their loads read too light for hold (EST-0027): on ch-eco-6
+# hold repair stopped at -21.5 ps on the media tags into u_media.response_select,
+# and a second round that estimated them met hold with two buffers.
 WLR_CHANNEL_ECO_ARGS = WLR_ECO_CLOCK_SLEW=65 WLR_ECO_ROUTE_ALL=1 WLR_ECO_HOLD_MARGIN=5 \
-  WLR_ECO_PORT_SKEW=40 WLR_ECO_BRANCH_PORT_SKEW=1 \
+  WLR_ECO_PORT_SKEW=40 WLR_ECO_BRANCH_PORT_SKEW=1 WLR_ECO_ESTIMATE_NEW=1 \
   WLR_ECO_SDC=$(WLR_CHANNEL_ROOT)/constraints/wlr_channel.sdc \
   RUN_SCRIPT=$(WLR_CHANNEL_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 
@@ -113,13 +117,11 @@ wlr_channel_eco: wlr_channel_final
 	fi
 
 # Second round of the repair, in the variant eco2, on the first round's routed
-# and extracted result. On ch-eco-6 the first round's hold repair stopped at
-# -21.5 ps on the media tags into u_media.response_select (-16.4 ps routed,
-# at fast), timing its new buffers' nets with no wire. This round reads the
-# first round's extraction and times its changed nets on placement estimates;
-# a trial of it (WLR_ECO_TRIAL=1) met hold with two buffers, +5.9 ps, with
-# setup at +6.9 ps. Its results are then the partition's hand-off; make -o
-# wlr_channel_eco wlr_channel_eco2 takes the first round as it is.
+# and extracted result, reading that extraction. It served the partition of
+# commit 058229d (ch-eco-7), whose first round did not yet estimate its
+# changed nets; it is kept for a layout whose first round leaves hold short,
+# and is not part of CI or of signoff_all. make -o wlr_channel_eco
+# wlr_channel_eco2 takes the first round as it is.
 WLR_CHANNEL_ECO2 = $(WLR_CHANNEL_WORK)/results/asap7/wlr_channel/eco2
 WLR_CHANNEL_ECO2_RUN = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(WLR_CHANNEL_MK_DIR)/config.mk WORK_HOME=$(WLR_CHANNEL_WORK) \
