@@ -470,9 +470,9 @@ Every write to ``GAP_INTERVAL`` or a key is refused in the same way while the
 unit is not idle. The unit is idle when ``CTRL.ENABLE`` is 0, initialization
 is done, no BIST run is active, every request queue, pipeline, in-flight
 table, move and retirement is empty, and no media read is outstanding. A
-read response or write completion that waits for the host does not count.
-Dead-line reports waiting while the unit
-is disabled do not keep it from being idle.
+read response or write completion that waits for the host may keep the unit
+from being idle. Dead-line reports waiting while the unit is disabled do not
+keep it from being idle.
 
 .. list-table::
    :header-rows: 1

@@ -203,10 +203,6 @@ Open:
   centre falls between the pair's two straps rather than on its own net's
   strap. Sign-off holds every M9 strap at an ideal supply, so the drop from
   a bump into its strap is not in the IR figures.
-- `STATUS.IDLE` reads 1 while a read response or write completion waits
-  for the host (a probe run held `host_rsp_ready` and `host_cpl_ready` low
-  and read IDLE 1 in 20 of 20 reads). The interface states that such a
-  wait does not count toward idle; the RTL is not changed for it.
 - After a core reset, a partition takes media command credits only from the
   fifth `clk` edge after `rst_n` rises (found by a bench case). The RTL is
   frozen, so the interface states it as a rule for the media controller.
