@@ -466,3 +466,25 @@ extraction. A dash means that the stage did not produce the figure.
      - 0 router violations after 7 passes (66.9 min, 28.4 GB)
      - \-
      - ``wlr_channel_eco_6.rst``
+   * - ch-eco-7
+     - ``wlr_channel``
+     - GDS (variant ``eco2``): second repair round on ch-eco-6, 2 hold
+       buffers with changed nets on placement estimates, every net routed
+       again
+     - +7.22 (flow's final report)
+     - 0
+     - +0.58 (flow's final report)
+     - \-
+     - 0 router violations
+     - \-
+     - ``wlr_channel_eco_6.rst``
+   * - top-route-8
+     - ``wlr_top``
+     - global route, RTL of ``88b15b8``, views of ch-route-7
+     - -63.1 (``u_channel0/media_rsp_tag[4]``)
+     - -750
+     - +5.2 (SRAM pins left out)
+     - 0
+     - \-
+     - 114,040 (design)
+     - ``wlr_top_route_8.rst``

@@ -107,8 +107,22 @@ round did). Its trial, which stops before legalization
   worst slack max 6.9
   worst slack min 5.9
 
-The round itself was started at 21:50 UTC; its routed result and sign-off
-are not in this record.
+ch-eco-7: the second round, routed
+----------------------------------
+
+``make -o wlr_channel_eco wlr_channel_eco2`` (variant ``eco2``, started
+21:50 UTC, about 76 minutes to GDS) read ch-eco-6's extraction, timed its
+changed nets on placement estimates, and inserted 2 hold buffers
+(``6_0_eco.log``: hold -17.4 ps to +5.9 ps, setup +6.9 ps), sized up one
+buffer for slew, and routed every net again with no router violations. The
+threshold-swap stage found no path under its margin. The flow's final report
+on the routed result, with each corner's SPEF, gives setup +7.22 ps and hold
++0.58 ps, with no hold violation counted.
+
+ch-eco-7 was not signed off. Its RTL (``88b15b8``) was then changed: the
+response merge's credit count in the partition grew from 3 to 4 bits, so
+the partition is laid out again, and the first round of the repair stage
+now estimates its changed nets as this round did.
 
 Sign-off of ch-eco-6
 --------------------
