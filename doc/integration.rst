@@ -9,10 +9,10 @@ it must provide and what it receives. The ports and registers are described
 in *Etawah-WLR interface* and the behaviour in *Etawah-WLR specification*.
 
 The builds that this note names are of the RTL of ``a9ea0ef`` and no longer
-exist. The RTL is now frozen at ``88b15b8``, whose top holds three line
-slots a channel in its response merge, and its builds are under way and not
-signed off. Its top's plan gives an outline of 965.952 by 194.130 um. Ports,
-supplies, resets and the chip's obligations are unchanged.
+exist. The RTL is now frozen at ``a69c494``, whose response merge holds four
+line slots a channel and returns 8 credits, and its builds are under way and
+not signed off. Ports, supplies, resets and the chip's obligations are
+unchanged.
 
 The partition is signed off in its hand-off run ch-eco-5 (and was in
 release 1.0's ch-eco-1). The top's hand-off is run top-eco-4, the second

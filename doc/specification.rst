@@ -735,7 +735,7 @@ Floorplan
 The floorplan was planned from estimates and then sized again from the
 synthesized netlists, because the unit came out about twice the estimated
 size. This section gives both levels as built on the RTL of ``a9ea0ef``;
-the builds of ``88b15b8`` are under way. The partition is that of its
+the builds of ``a69c494`` are under way. The partition is that of its
 hand-off run ch-eco-5, the repair stage of run ch-route-6, which keeps the
 floorplan of run ch-route-4. The top is that of run top-route-7, whose
 hand-off top-eco-4 is the second round of its repair stage (the first was
@@ -1235,7 +1235,7 @@ reasons are given in the section "Size".
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit ``88b15b8``. A later change to ``rtl/`` needs a
+The RTL is frozen at commit ``a69c494``. A later change to ``rtl/`` needs a
 reason from a report, a review finding or a failing test, named in its
 commit.
 
@@ -1250,8 +1250,9 @@ a bench case that failed before it. A dead-line report that edge 8 drops is
 now taken from the queue also when its slot belongs to a live move
 (``retire_move_drop``). The BIST controller evaluates a start request only
 while the ``clk``-side copy of ``trst_n`` is released (``bist_trst``). The
-top's response merge holds three line slots a channel and returns 6 credits
-(``read_rate``), as derived under "Throughput and queue depth".
+top's response merge holds four line slots a channel and returns 8 credits,
+with 4-bit credit counts at the top and in the partition (``read_rate``), as
+derived under "Throughput and queue depth".
 
 Reference model
 ---------------

@@ -12,49 +12,46 @@ BIST of its 27 SRAM macros and an IEEE 1149.1 TAP.
 
 ![Routed and repaired top of run top-eco-5, the top's current hand-off, cells coloured by kind: the four partitions and three SRAMs (dark), the clock tree (red) in the centre column and along the north band with its taps down to each partition, the request bus repeaters (blue) along the band's bottom rows above the partitions' north-edge pins, hold buffers (green), repair buffers (orange) and logic (grey)](runs/wlr_top_eco_5.png)
 
-**Status: the RTL changed after its freeze, and neither level is signed
-off on it yet.** Three repairs followed the freeze at `a9ea0ef`, each with a
-bench case that failed before it (`runs/bench_rtl_repairs.rst`): a
-dead-line report of a retired slot that meets a live move is counted once
-in `DROPPED` (partition), a BIST start request is no longer evaluated again
-after `trst_n` (top), and the top's response merge holds three line slots
-and returns 6 credits a channel, which brings uniform reads from 0.79 to
-1.00 requests a cycle (top). The RTL is frozen again at `88b15b8`.
-Sign-off's bench, coverage and mutant checks pass on it.
+**Status: the RTL changed after its freeze, and neither level is laid out
+or signed off on it yet.** Four repairs followed the freeze at `a9ea0ef`,
+each with a bench case that failed before it: a dead-line report of a
+retired slot that meets a live move is counted once in `DROPPED`
+(partition), a BIST start request is no longer evaluated again after
+`trst_n` (top), and the top's response merge holds four line slots and
+returns 8 credits a channel, with 4-bit credit counts at both levels, so
+that uniform reads sustain one request a cycle over 40,000 cycles. The RTL
+is frozen again at `a69c494`.
 
-- The machine that held every database was replaced, so the layouts of
-  the RTL of `a9ea0ef` are gone: the partition's hand-off ch-eco-5, which
-  was signed off, and the top's top-eco-5, which was not. Their records
-  stay in `runs/`, and the figures of those builds below are named as
-  such.
-- The partition on `88b15b8`: run ch-route-7 (`make wlr_channel_final`
-  from an empty build) was routed with no router violations and reads
-  +7.8 ps of setup and -39.6 ps of hold at fast in the flow's final report
-  (the media tags into `u_media.response_select`, which its SDC's -60 ps
-  budget leaves to the repair stage). Its repair stage ch-eco-6 (`make
-  wlr_channel_eco`) routed every net again with no violations and left
-  hold at -16.4 ps at fast on those tags, because its hold repair timed
-  its new buffers' nets with no wire. A second round, ch-eco-7 (`make -o
-  wlr_channel_eco wlr_channel_eco2`, variant `eco2`), reads ch-eco-6's
-  extraction and times its changed nets on placement estimates; its trial
-  met hold with two buffers. Its results are under way and not in this
-  commit (`runs/wlr_channel_eco_6.rst`).
-- The top on `88b15b8`: run top-route-8 (`make wlr_top_grt`) was built on
-  the views of ch-route-7 up to its global route and is not routed. The
-  top's three repair rounds (`make wlr_top_eco`, `wlr_top_eco2`,
-  `wlr_top_eco3`) were written for top-route-7, the top of `a9ea0ef`, and
-  ran on the flow files of commits `01721f8`, `d10ea19` and `e9193dd`
-  (top-eco-5's last round at `89c67c3`). They stay in
-  `flow/wlr_top/flow.mk`, outside CI, and have not been run on the new
-  top.
+- The layouts of the RTL of `a9ea0ef` no longer exist (the machine that
+  held them was replaced): the partition's hand-off ch-eco-5, which was
+  signed off, and the top's top-eco-5, which was not. Their records stay
+  in `runs/`, and the figures of those builds below are named as such.
+  The builds of the intermediate RTL of `88b15b8` (ch-route-7, ch-eco-6,
+  ch-eco-7 and top-route-8) were not signed off and are recorded in
+  `runs/`.
+- Both levels are being laid out on `a69c494`: the partition from an
+  empty build (`make wlr_channel_final`, then its repair stage `make
+  wlr_channel_eco`), and the top to global route on views of the
+  partition of `88b15b8`, whose ports and floorplan are unchanged, until
+  the new partition's views exist.
+- The partition's second repair round (`make -o wlr_channel_eco
+  wlr_channel_eco2`) ran on ch-eco-6 at commit `058229d`; the first round
+  now does what it did. The top's three repair rounds (`make wlr_top_eco`,
+  `wlr_top_eco2`, `wlr_top_eco3`) were written for top-route-7, the top
+  of `a9ea0ef`, and ran on the flow files of commits `01721f8`, `d10ea19`
+  and `e9193dd` (top-eco-5's last round at `89c67c3`). Both stay in the
+  flow's make files, outside CI, and none has been run on the RTL of
+  `a69c494`. `make signoff` and sign-off's top configuration still name
+  the top's third round (variant `eco3`) as its hand-off, until the new
+  top's own repair is written.
 - `signoff/pending` lists every open check with its figure and reason.
 
 ## Targets and results
 
 The bench figures (throughput, latency, coverage, mutants) are from the RTL
-of `88b15b8` (`signoff run signoff/wlr_top.toml --only
-lock,design,bench,coverage,mutants` on commit `7cacb23` with the RTL of
-`88b15b8`; `runs/bench_rtl_repairs.rst`). Every layout figure in this table
+of `a69c494` (`signoff run signoff/wlr_top.toml --only
+lock,design,bench,coverage,mutants` on a checkout holding that RTL;
+`runs/bench_rtl_repairs.rst`). Every layout figure in this table
 is of the RTL of `a9ea0ef` and of builds that no longer exist: the
 partition's from its whole sign-off run on ch-eco-5
 (`runs/signoff_wlr_channel_eco_5.txt`), the top's from the whole sign-off
@@ -64,11 +61,11 @@ with ch-eco-5 inside; top-eco-5's sign-off figures are in
 `runs/signoff_wlr_top_eco_5.txt` and `signoff/pending`. The own checks ran
 on top-eco-4's netlists and parasitics. Figures of top-eco-3 and of release
 1.0 (top-swap-1 with ch-eco-1) are named as such. None of them has been
-measured on the RTL of `88b15b8`.
+measured on the RTL of `a69c494`.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Throughput, one 64-byte request a cycle at the host port under uniform traffic, gap moves included | at least 1.0 request a cycle | 1.00, the lowest of uniform writes 1.00, uniform reads 1.00, half reads 1.00 and three quarters reads 1.00 (reads alone advance no region, so the read-only mix has no gap moves; the mixes have a move in flight in about 20% and 10% of cycles) | bench `+test=workload` |
+| Throughput, one 64-byte request a cycle at the host port under uniform traffic, gap moves included | at least 1.0 request a cycle | 1.00000, the lowest of uniform writes 1.00000 (4,000 cycles), and uniform reads, half reads and three quarters reads 1.00000 each over 40,000 cycles after a warm-up of 1,000 requests; `read_rate` takes 40,000 requests in 40,000 cycles on seeds 1 to 9 and fails below one a cycle (reads alone advance no region, so the read-only mix has no gap moves; the mixes have a move in flight in about 20% and 10% of cycles) | bench `+test=workload` |
 | Host request to media command | at most 14 cycles | 11 | bench `+test=latency` |
 | Setup at SS, 5% OCV, 30 ps uncertainty | no negative slack | partition +7.5 ps (ch-eco-5); top -29.5 ps in func, capture and mbist, 11 endpoints, worst `host_rsp_ready` into the enable of the response's host clock gate, then the media response tags into `u_channel0` and `u_channel2` (-13.7 to -1.4 ps); TT and FF met (top-eco-4; -55.2 ps on 21 endpoints on top-eco-3, -96.7 ps on 100 before the repair stage, top-route-7); flat across both levels -69.2 ps at slow (`scan_in[43]` into a scan input of `u_channel3`; `make own_flat_timing`) | `runs/signoff_wlr_channel_eco_5.txt`, `runs/signoff_wlr_top_eco_4.txt` |
 | Hold at SS and FF, 8 ps uncertainty | no negative slack | partition +7.3 ps at FF, the media tag and valid held to a -60 ps budget (ch-eco-5); top met at SS and TT, -24.3 ps at FF on 64 endpoints, worst `u_retirement_log.write_pointer[0]` into the chain-end lockup `scan_lockup_45_1`, then 54 media data inputs into `u_channel1` at -2.5 ps or less (top-eco-4; -30.5 ps on 68 on top-eco-3); flat -2.8 ps at slow and -24.3 ps at fast in every mode | same |
@@ -91,7 +88,7 @@ measured on the RTL of `88b15b8`.
 
 Closed: the specification, interface and design review documents; the
 reference model and the Murphi models of the ordering rules; the full RTL of
-both levels, frozen at `88b15b8` (`REGIONS` 8); the self-checking top-level
+both levels, frozen at `a69c494` (`REGIONS` 8); the self-checking top-level
 testbench, whose runs pass on that RTL with 98.9% line and 98.6% branch
 coverage and catch the mutant bars at the top, with uniform reads and read
 mixes in its sustained workload; per-mode constraints of both levels; the
@@ -212,8 +209,11 @@ Open:
   read, one changes `cpl_tag` only in cycles without a completion, and one
   is the partition's idle refusal, which the top always makes first. The
   partition's runs on ch-eco-3 and ch-eco-5 left the same four partition survivors.
-- The bench build and its runs take about 53 s in the sign-off check (runs
-  alone about 12 s), over the 40 s aim; most of it is the Verilator build.
+- The bench's twelve runs take 41 s in the sign-off check on `a69c494`
+  (36 to 46 s on a loaded machine), over the 40 s at which sign-off notes
+  that its netlist simulations and mutants get slow; the read and mixed
+  phases count 40,000 cycles each so that a loss of one cycle in 40,000
+  shows.
 - CI took 26.1 minutes on commit `e9193dd`, from a fresh clone with an
   empty home, beside the top's final report and threshold swaps (27.3
   minutes on commit `6768318`, from a fresh clone with an
