@@ -488,3 +488,35 @@ extraction. A dash means that the stage did not produce the figure.
      - \-
      - 114,040 (design)
      - ``wlr_top_route_8.rst``
+   * - ch-route-8
+     - ``wlr_channel``
+     - GDS (variant ``base``) from an empty build, RTL of ``a69c494``
+     - +6.65 (flow's final report)
+     - 0
+     - -2.0 (repair stage's loading, extraction at both corners)
+     - 0
+     - 0 router violations after 8 passes (95.2 min, 27.6 GB)
+     - 14,350 (design)
+     - ``wlr_channel_route_8.rst``
+   * - ch-eco-8
+     - ``wlr_channel``
+     - repair of ch-route-8, ended in its detailed route with the session;
+       no database
+     - +4.4 (before its route)
+     - \-
+     - +5.04 (before its route)
+     - \-
+     - \-
+     - \-
+     - ``wlr_channel_route_8.rst``
+   * - top-route-9
+     - ``wlr_top``
+     - global route, RTL of ``a69c494``, views of ch-route-7 (RTL of
+       ``88b15b8``)
+     - -55.2 (``u_channel0/req_data[406]``)
+     - -415.7
+     - -48.9 (``u_channel2/media_rsp_tag[3]``)
+     - 0
+     - \-
+     - 115,231 (design)
+     - ``wlr_top_route_9.rst``

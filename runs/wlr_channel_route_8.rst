@@ -1,0 +1,63 @@
+Partition on the RTL of a69c494 (ch-route-8, ch-eco-8)
+======================================================
+
+The response merge of ``a69c494`` returns 8 credits a channel, so the
+partition's count of the top's credits (``top_credits`` in
+``rtl/wlr_channel_media.sv``) grew from 3 to 4 bits. That is the
+partition's only RTL change since ``88b15b8``, whose layouts are recorded
+in ``wlr_channel_eco_6.rst``. Ports, floorplan and flow settings are those
+of ch-route-7, except that the repair stage's first round now times the
+nets that it changes on placement estimates (``WLR_ECO_ESTIMATE_NEW=1``,
+commit ``ec7b668``).
+
+Base run ch-route-8
+-------------------
+
+``make wlr_channel_final`` from an empty ``build/`` with the RTL of
+``a69c494`` (started 03:34 UTC, beside the top's flow and the bench's
+sign-off checks; synthesis and placement on 4 threads, the rest on 8).
+Synthesis to GDS took 133 minutes. Figures from the stage logs and the
+final report:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ch-route-7 (RTL of ``88b15b8``)
+     - ch-route-8
+   * - Clock tree
+     - \-
+     - 4.0 min, 26 hold buffers
+   * - Global route repair
+     - 395 buffers in 174 nets, 16 hold buffers; hold -37.6 ps on
+       ``u_media.response_select[44]`` left to the repair stage
+     - 433 buffers in 193 nets for slew, setup +10.3 ps, 8 hold buffers;
+       hold +10.0 ps at fast against the stage's 15 ps margin (12.5 min)
+   * - Detailed route
+     - 8 passes, 84.4 min, 26.4 GB
+     - 8 passes (22,030, 3,242, 2,270, 79, 14, 4, 4, 0 violations), 95.2
+       min, 27.6 GB
+   * - Final report, setup at slow
+     - +7.8 ps
+     - +6.65 ps, no slew, capacitance or hold violation counted
+   * - Design area
+     - \-
+     - 14,350 um2 of cells, 58% utilization
+
+The repair stage's own loading of the routed database, with the final
+extraction at both corners, read hold -2.0 ps at fast (179 endpoints, worst
+``u_media.buffer_write_data[57]``) where the final report counted none, and
+setup +6.5 ps.
+
+Repair run ch-eco-8
+-------------------
+
+``make -o wlr_channel_final wlr_channel_eco`` on ch-route-8. Its first
+round sized up 2 buffers, added 3 slew buffers, repaired hold on 179
+endpoints from -2.05 ps to +5.04 ps at fast with 175 hold buffers (setup
++4.4 ps after it, 178 new cells in all) and routed every net again (57,385
+nets). Its detailed route stood at 21,896, 3,050 and 2,239 violations after
+its first three passes when the session ended; the machine that held the
+build was then replaced, so ch-eco-8 has no final report, no sign-off and
+no database. The partition was built again from an empty build on the same
+commit (ch-route-9 below).
