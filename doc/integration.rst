@@ -10,8 +10,9 @@ in *Etawah-WLR interface* and the behaviour in *Etawah-WLR specification*.
 
 The builds that this note names are of the RTL of ``a9ea0ef`` and no longer
 exist. The RTL is now frozen at ``a69c494``, whose response merge holds four
-line slots a channel and returns 8 credits, and its builds are under way and
-not signed off. Ports, supplies, resets and the chip's obligations are
+line slots a channel and returns 8 credits. On that RTL the partition is
+routed (run ch-route-9) and the top is placed; neither level is signed off,
+and the hand-off below is still the one of ``a9ea0ef``. Ports, supplies, resets and the chip's obligations are
 unchanged.
 
 The partition is signed off in its hand-off run ch-eco-5 (and was in

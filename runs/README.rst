@@ -520,3 +520,24 @@ extraction. A dash means that the stage did not produce the figure.
      - \-
      - 115,231 (design)
      - ``wlr_top_route_9.rst``
+   * - ch-route-9
+     - ``wlr_channel``
+     - GDS (variant ``base``) from an empty build, RTL of ``a69c494``;
+       every figure the same as ch-route-8
+     - +6.65 (flow's final report)
+     - 0
+     - \-
+     - 0
+     - 0 router violations after 8 passes (187.5 min, 26.9 GB)
+     - 14,350 (design)
+     - ``wlr_channel_route_8.rst``
+   * - top-place-10
+     - ``wlr_top``
+     - placement, RTL of ``a69c494``, views of the placed ch-route-9
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 113,195 (design)
+     - ``wlr_top_route_9.rst``

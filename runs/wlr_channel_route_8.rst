@@ -1,5 +1,5 @@
-Partition on the RTL of a69c494 (ch-route-8, ch-eco-8)
-======================================================
+Partition on the RTL of a69c494 (ch-route-8, ch-eco-8, ch-route-9, ch-eco-9)
+=============================================================================
 
 The response merge of ``a69c494`` returns 8 credits a channel, so the
 partition's count of the top's credits (``top_credits`` in
@@ -61,3 +61,19 @@ its first three passes when the session ended; the machine that held the
 build was then replaced, so ch-eco-8 has no final report, no sign-off and
 no database. The partition was built again from an empty build on the same
 commit (ch-route-9 below).
+
+Base run ch-route-9
+-------------------
+
+``make wlr_channel_eco`` from an empty ``build/`` on commit ``58462de``
+(RTL of ``a69c494``, flow files unchanged since ch-route-8), started 02:33
+UTC with the top's synthesis and placement beside it until 03:33, then
+alone. Synthesis to GDS took 247 minutes. Every figure that both runs
+report is the same as in ch-route-8: 26 hold buffers in the clock tree
+step, 433 slew buffers in 193 nets and 8 hold buffers in the global route
+step, detailed-route violations of 22,030, 3,242, 2,270, 79, 14, 4, 4 and
+0 after its eight passes, setup +6.65 ps in the final report, 14,350 um2 of
+cells at 58% utilization. The times differ: clock tree 6.8 min, global
+route 19.0 min, detailed route 187.5 min on 8 threads (peak 26.9 GB), against
+95.2 min for ch-route-8; no other run shared the machine during this
+detailed route, so the difference is the machine's.

@@ -39,3 +39,15 @@ loaded the global-routed database with its global-route parasitics
        ``u_channel1`` (-19.2 to -14.9), three response registers (-19.6 to
        -17.0) and media data into ``u_channel2`` (-12.6 ps and better).
 
+
+top-place-10: the top of a69c494 to placement on the new partition's views
+------------------------------------------------------------------------------
+
+``make wlr_top_views`` and ``make wlr_top_place`` from an empty top build on
+commit ``58462de`` (8 threads), on views written from the placed ch-route-9
+(the partition of ``a69c494``; views of a placed partition carry estimated
+wires and no clock tree). Synthesis to placement took about 36 minutes;
+placement ends with 113,195 um2 of cells, 60% utilization. The clock tree
+and later steps were not run: they were to run on views of the routed
+partition, whose detailed route took 3 hours, and the run was stopped so
+that the partition's repair stage could have 14 threads.

@@ -10,40 +10,33 @@ hardened in ASAP7 at 1.0 GHz in two levels: the channel partition
 `wlr_channel`, placed four times, and the top `wlr_top`, with scan, memory
 BIST of its 27 SRAM macros and an IEEE 1149.1 TAP.
 
-![Routed and repaired top of run top-eco-5, the top's current hand-off, cells coloured by kind: the four partitions and three SRAMs (dark), the clock tree (red) in the centre column and along the north band with its taps down to each partition, the request bus repeaters (blue) along the band's bottom rows above the partitions' north-edge pins, hold buffers (green), repair buffers (orange) and logic (grey)](runs/wlr_top_eco_5.png)
+![Routed and repaired top of run top-eco-5, of the RTL of `a9ea0ef`: the top's last finished layout, not signed off and no longer built. Cells coloured by kind: the four partitions and three SRAMs (dark), the clock tree (red) in the centre column and along the north band with its taps down to each partition, the request bus repeaters (blue) along the band's bottom rows above the partitions' north-edge pins, hold buffers (green), repair buffers (orange) and logic (grey)](runs/wlr_top_eco_5.png)
 
-**Status: the RTL changed after its freeze, and neither level is laid out
-or signed off on it yet.** Four repairs followed the freeze at `a9ea0ef`,
-each with a bench case that failed before it: a dead-line report of a
-retired slot that meets a live move is counted once in `DROPPED`
-(partition), a BIST start request is no longer evaluated again after
-`trst_n` (top), and the top's response merge holds four line slots and
-returns 8 credits a channel, with 4-bit credit counts at both levels, so
-that uniform reads sustain one request a cycle over 40,000 cycles. The RTL
-is frozen again at `a69c494`.
+**Status: the RTL is frozen at `a69c494`, and neither level is signed off
+on it.**
 
-- The layouts of the RTL of `a9ea0ef` no longer exist (the machine that
-  held them was replaced): the partition's hand-off ch-eco-5, which was
-  signed off, and the top's top-eco-5, which was not. Their records stay
-  in `runs/`, and the figures of those builds below are named as such.
-  The builds of the intermediate RTL of `88b15b8` (ch-route-7, ch-eco-6,
-  ch-eco-7 and top-route-8) were not signed off and are recorded in
-  `runs/`.
-- Both levels are being laid out on `a69c494`: the partition from an
-  empty build (`make wlr_channel_final`, then its repair stage `make
-  wlr_channel_eco`), and the top to global route on views of the
-  partition of `88b15b8`, whose ports and floorplan are unchanged, until
-  the new partition's views exist.
-- The partition's second repair round (`make -o wlr_channel_eco
-  wlr_channel_eco2`) ran on ch-eco-6 at commit `058229d`; the first round
-  now does what it did. The top's three repair rounds (`make wlr_top_eco`,
-  `wlr_top_eco2`, `wlr_top_eco3`) were written for top-route-7, the top
-  of `a9ea0ef`, and ran on the flow files of commits `01721f8`, `d10ea19`
-  and `e9193dd` (top-eco-5's last round at `89c67c3`). Both stay in the
-  flow's make files, outside CI, and none has been run on the RTL of
-  `a69c494`. `make signoff` and sign-off's top configuration still name
-  the top's third round (variant `eco3`) as its hand-off, until the new
-  top's own repair is written.
+- Partition: routed to GDS on `a69c494` from an empty build (ch-route-9,
+  `runs/wlr_channel_route_8.rst`, setup +6.65 ps in the flow's final
+  report); its repair stage (ch-eco-9) is the run that gives its
+  hand-off, and its sign-off has not run on it. The partition's last
+  signed-off layout is ch-eco-5, of the RTL of `a9ea0ef`, which no longer
+  exists.
+- Top: placed on `a69c494` on views of the new partition's placement
+  (top-place-10, `runs/wlr_top_route_9.rst`) and laid out no further. Its last finished layout is top-eco-5, of the
+  RTL of `a9ea0ef`: routed and repaired, not signed off, no longer built.
+  The four repairs after `a9ea0ef` (`b491d5d`, `a617b85`, `88b15b8`,
+  `a69c494`; see the specification's section "RTL freeze") are in no top
+  layout.
+- The own checks, the netlist simulations and the hand-off files last ran
+  on top-eco-4 with ch-eco-5, of the RTL of `a9ea0ef`.
+- Repair rounds kept in the flow's make files, outside CI: the partition's
+  second round (`make -o wlr_channel_eco wlr_channel_eco2`, written for
+  ch-eco-6, run at `058229d`) and the top's three rounds (`make
+  wlr_top_eco`, `wlr_top_eco2`, `wlr_top_eco3`, written for top-route-7
+  and run at `01721f8`, `d10ea19` and `e9193dd`, top-eco-5's last round at
+  `89c67c3`). None has run on the RTL of `a69c494`. `make signoff` and
+  sign-off's top configuration name the top's third round (variant `eco3`)
+  as its hand-off until a repair of the new top is written.
 - `signoff/pending` lists every open check with its figure and reason.
 
 ## Targets and results
@@ -51,17 +44,15 @@ is frozen again at `a69c494`.
 The bench figures (throughput, latency, coverage, mutants) are from the RTL
 of `a69c494` (`signoff run signoff/wlr_top.toml --only
 lock,design,bench,coverage,mutants` on a checkout holding that RTL;
-`runs/bench_rtl_repairs.rst`). Every layout figure in this table
-is of the RTL of `a9ea0ef` and of builds that no longer exist: the
-partition's from its whole sign-off run on ch-eco-5
-(`runs/signoff_wlr_channel_eco_5.txt`), the top's from the whole sign-off
-run of top-eco-4 on commit `3abf1aa` (`runs/signoff_wlr_top_eco_4.txt`,
-SIGNOFF OPEN: slack, clocks and electrical open, every other check passed),
-with ch-eco-5 inside; top-eco-5's sign-off figures are in
-`runs/signoff_wlr_top_eco_5.txt` and `signoff/pending`. The own checks ran
-on top-eco-4's netlists and parasitics. Figures of top-eco-3 and of release
-1.0 (top-swap-1 with ch-eco-1) are named as such. None of them has been
-measured on the RTL of `a69c494`.
+`runs/bench_rtl_repairs.rst`). Every layout figure in this table is of the
+RTL of `a9ea0ef` and of builds that no longer exist: the partition's from
+its whole sign-off run on ch-eco-5 (`runs/signoff_wlr_channel_eco_5.txt`),
+the top's from the whole sign-off run of top-eco-4 on commit `3abf1aa`
+(`runs/signoff_wlr_top_eco_4.txt`, SIGNOFF OPEN: slack, clocks and
+electrical open, every other check passed), with ch-eco-5 inside; the own
+checks ran on top-eco-4's netlists and parasitics. None of them has been
+measured on the RTL of `a69c494`; the layouts of that RTL so far are in
+the status above.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -105,90 +96,54 @@ top-swap-1 with ch-eco-1.
 
 Open:
 
-- Neither level is laid out and signed off on the RTL of `88b15b8` (see
-  the status above). The partition's second repair round, its sign-off,
-  the top's route and repair, the top's sign-off, the own checks, the
-  netlist simulations and the hand-off files all remain to be run on it.
-  What follows under this item describes the top of `a9ea0ef`, whose
-  faults the new top may or may not repeat.
-- The top of `a9ea0ef` was routed and repaired (top-eco-4) but not
-  signed off: its whole sign-off run leaves slack, clocks and electrical
-  open (`runs/signoff_wlr_top_eco_4.txt`). The route that it repairs
-  (top-route-7, `runs/wlr_top_route_7.rst`) found the SRAMs of the top
-  clocked up to 220 ps after the registers that drive their addresses at
-  the fast corner on the router's wires, because the trunk's east half
-  detours around the band's full M4 and each SRAM's buffer hangs on a
-  level-4 net far from its driver. The repair stage's first round
-  (top-eco-3, `runs/wlr_top_eco_3.rst`) shortened five HB4 delay cells,
-  repaired setup and hold (1,660 buffers), delayed 994 early port registers
-  and routed every net again; its second (top-eco-4,
-  `runs/wlr_top_eco_4.rst`) read the first round's extraction, gave
-  `u_channel0` to `u_channel2` one clock buffer each, buffered
-  `host_rsp_ready` at its pin, gave two slow clock pins a leaf buffer of
-  their own, repaired hold with 251 buffers and routed every net again.
-  What it leaves:
-  - setup -29.5 ps at SS on 11 endpoints: the enable of the response's
-    host clock gate from `host_rsp_ready` (400 ps of input budget, 73 ps of
-    the ICG's setup and a gate clock 300 ps ahead of its registers; no
-    faster stage left), and the media response tags into `u_channel0` and
-    `u_channel2` (-13.7 ps at worst), which the top's hold repair leaves to
-    the partition;
-  - hold -24.3 ps at FF on 64 endpoints: the chain-end lockup
-    `scan_lockup_45_1`, whose clock pin the first round moved 104 um and
-    the second gave a leaf buffer of its own, both timed without the new
-    wire; and 54 media data inputs into `u_channel1` at -2.5 ps or less,
-    whose partition clock the round delayed by one buffer, likewise timed
-    without that buffer's wire;
-  - 9 slew misses at SS (worst 420.6 ps on a 125 um net from a BUFx24
-    that neither round buffered);
-  - port-register skew 128.7 ps at SS against 50, from late port registers
-    on the east half of the register tree (`scan_lockup_42`,
-    `u_completion.skid_tag`, `u_response.credits_owed`): the stage's step
-    that moves late registers to a leaf near the mean found none within
-    20 um, and the stage can only delay.
-  A third round (top-eco-5, `runs/wlr_top_eco_5.rst`) times its changed
-  nets with placement estimates, delays the host gate by two clock buffers
-  and `u_channel0` and `u_channel2` by one more each, buffers early port
-  registers on branch nets and puts repeaters on 23 long nets; the flow
-  reads -1.8 ps of setup, -5.3 ps of hold at fast and no slew miss on it,
-  and its sign-off figures are not yet in this commit. Port-register skew
-  is not addressed by it.
-  Each round routes every net again (110.6, 143.0 and 184 minutes), because
-  routing only the changed nets stopped on a pin without an access point
-  (DRT-1231). The SRAMs' clock and the east half's late leaves need a fix
-  in the tree itself, and a third round, with the new nets' wires
-  estimated, would take the small hold misses; none of these was run. The
-  late-gate step stays behind `WLR_TOP_LATE_GATES=1`, off by default
-  (`runs/wlr_top_route_6.rst`).
+- Neither level is signed off on the RTL of `a69c494` (see the status
+  above). The partition's repair stage and sign-off, the top's clock tree,
+  route, repair and sign-off, the own checks, the netlist simulations and
+  the hand-off files remain to be run on it.
+- The top's last finished layout, top-eco-5 of the RTL of `a9ea0ef`, was
+  not signed off. Its second round, top-eco-4, left setup -29.5 ps at SS
+  (the enable of the response's host clock gate from `host_rsp_ready`,
+  then the media response tags into `u_channel0` and `u_channel2`), hold
+  -24.3 ps at FF on 64 endpoints, 9 slew misses at SS and port-register
+  skew of 128.7 ps at SS against 50. Its third, top-eco-5, met setup in
+  every mode and corner and had no slew miss in its whole sign-off run,
+  which gave SIGNOFF FAIL: hold -5.3 ps at FF on 2 endpoints and -0.6 ps at
+  TT on 1 (`u_randomizer.steer_data[0]` into `u_request_bus.req_data[0]`),
+  port-register skew of 126.9 ps at SS, and the electrical check failed
+  only because its pending row no longer held (`signoff/pending`,
+  `runs/wlr_top_eco_4.rst`,
+  `runs/wlr_top_eco_5.rst`). The late port registers are on the east half
+  of the register tree, and no step of the three repair rounds moved them;
+  the SRAMs' clock in the tree and those late leaves need a fix in the tree
+  itself, which was not run (the lift of late registers one clock level,
+  `WLR_ECO_LATE_LIFT`, is written and has not run). Each round routes every net again (110.6, 143.0
+  and 184 minutes), because routing only the changed nets stopped on a pin
+  without an access point (DRT-1231). The late-gate step stays behind
+  `WLR_TOP_LATE_GATES=1`, off by default (`runs/wlr_top_route_6.rst`).
+- The top of `a69c494` reached global route once, on views of the
+  partition of `88b15b8` (top-route-9, `runs/wlr_top_route_9.rst`): setup
+  -55.2 ps at slow on the request bus into `u_channel0` and that
+  partition's media tags, hold -48.9 ps at fast on the media tags into
+  `u_channel2`. Whether the new partition's views change this is not
+  known.
 - The media response's tag and valid into each partition have a hold
-  budget of -60 ps, which the partition meets (ch-eco-5, +7.3 ps at FF),
+  budget of -60 ps, which the partition met on ch-eco-5 (+7.3 ps at FF),
   so that the top's clock may lead a partition's registers by up to 60 ps
-  on those inputs. On top-eco-3 they missed hold at FF by up to 9.6 ps
-  (`media3_rsp_tag[2]` into `u_channel3`), where release 1.0 missed by
-  30.7 ps; top-eco-4 repairs `u_channel3`'s at the top and leaves one at
-  -3.7 ps (`media3_rsp_tag[1]`).
-- Release 1.0's top (top-swap-1) had setup -38.9 ps at SS, hold -30.7 ps
-  at FF, 38 slew misses, port-register skew of about 60 ps and clock-pin
-  slew of 135 ps at TT; its release run gave SIGNOFF FAIL on slack, clocks
-  and electrical (`runs/signoff_wlr_top_release.txt`). top-eco-4 is better
-  in setup (-29.5 ps), hold at FF (-24.3 ps, on 64 endpoints against 29)
-  and slew (9 misses), and worse in port skew (128.7 ps).
+  on those inputs. On top-eco-4 one still missed hold at FF by 3.7 ps
+  (`media3_rsp_tag[1]` into `u_channel3`).
 - DRC of the top runs on the 384 of its 1,920 windows that the sign-off
   command draws; the rest of the die is not checked.
-- The own checks on the hand-off's final netlists (top-eco-4 with ch-eco-5,
-  on the sign-off run of `3abf1aa`): summed IR, the scan exception proof,
-  the SLVT share, the scan chain counts and the netlist simulations pass;
-  flat timing fails (setup -69.2 ps at slow on `scan_in[43]` into a scan
-  input of `u_channel3`, -52.8 ps on top-eco-3; the top's SDC did not
-  reach that scan input as a hierarchical pin, and now names it with
-  `-through`, after which func at slow on the same netlists reads -42.4 ps
-  on `media0_rsp_tag[1]` into `u_channel0`, 28.3 ps worse than its timing
-  view, `runs/wlr_top_eco_5.rst`; hold
-  -24.3 ps at fast) and so does the clock across levels, with
-  `u_channel3`'s registers 60.7 ps after the top's mean at fast against 50
-  (+30.9 ps at slow): the top's feed to that partition's pin runs on two
-  long wires, 67 to 78 ps after the other partitions', and an earlier pin
-  would cost its inputs' setup, which keep 16.7 ps at SS.
+- The own checks last ran on top-eco-4 with ch-eco-5 (RTL of `a9ea0ef`,
+  sign-off run of `3abf1aa`): summed IR, the scan exception proof, the SLVT
+  share, the scan chain counts and the netlist simulations passed; flat
+  timing failed (setup -69.2 ps at slow on `scan_in[43]` into a scan input
+  of `u_channel3`, which the top's SDC now names with `-through`, after
+  which func at slow on the same netlists reads -42.4 ps on
+  `media0_rsp_tag[1]` into `u_channel0`, `runs/wlr_top_eco_5.rst`; hold
+  -24.3 ps at fast), and so did the clock across levels, with
+  `u_channel3`'s registers 60.7 ps after the top's mean at fast against 50:
+  the top's feed to that partition's pin runs on two long wires, 67 to 78
+  ps after the other partitions'.
 - `make signoff` has not been run in one go from a clean checkout. Its
   stages add up to more than eight hours on this machine (see "Release
   1.0"), longer than one working day here, so it has only been run stage by
@@ -214,13 +169,9 @@ Open:
   that its netlist simulations and mutants get slow; the read and mixed
   phases count 40,000 cycles each so that a loss of one cycle in 40,000
   shows.
-- CI took 26.1 minutes on commit `e9193dd`, from a fresh clone with an
-  empty home, beside the top's final report and threshold swaps (27.3
-  minutes on commit `6768318`, from a fresh clone with an
-  empty home, beside the top's release run (18.9 minutes on `e84575d`
-  beside sign-off runs of both levels, 28.9 on `fb2db3d` with the top's
-  detailed route beside it)). The mutant check is 9 to 12 of those
-  minutes.
+- CI took 26.1 minutes on commit `e9193dd` from a fresh clone with an
+  empty home, beside the top's final report and threshold swaps, over its
+  20-minute aim; the mutant check is 9 to 12 of those minutes.
 
 ## Release 1.0
 
