@@ -125,3 +125,8 @@ reason = "signature select, written through the TAP before the signature is read
 scheme = "synchroniser"
 from = ["u_bist.running", "u_bist.done", "u_bist.refused", "u_bist.fail", "u_bist.signature"]
 reason = "BIST results into tck, read through the TAP: running, done, refused and the fail bits each come straight from a register in clk; done, refused and the fail bits are held from the end of a run until the next start, and the signature register follows the selected engine's result, steady once the run has ended and while the select is held"
+
+# Faults special to this project, each planted in a copy of the project
+[[fault]]
+patch = "tests/faults/region_read_beyond.patch"
+fails = "bench"

@@ -3293,6 +3293,30 @@ package wlr_tb_pkg;
       ind_expect(TARGET_START, 0, REGIONS, 32'h0, 32'hFFFFFFFF, "start of a region beyond the last");
       ind_expect(TARGET_START, 0, 0, 32'h0, 32'hFFFFFFFF, "start of region 0 after a write beyond the last region");
       ind_expect(TARGET_COUNT, 0, 0, 32'h0, 32'hFFFFFFFF, "count of region 0 after a write beyond the last region");
+      // An index beyond the last region reads 0 even where the region that
+      // its low bits name holds non-zero state: region 1 of channel 0 is set
+      // to non-zero start, gap and count, read at index REGIONS + 1, and
+      // set back.
+      begin
+        logic [OFFSET_BITS-1:0] kept_start = region_start[0][1];
+        logic [SLOT_BITS-1:0] kept_gap = region_gap[0][1];
+        int kept_count = region_count[0][1];
+        ind_write(TARGET_START, 0, 1, 32'h5);
+        ind_write(TARGET_GAP, 0, 1, 32'h3);
+        ind_write(TARGET_COUNT, 0, 1, 32'h7);
+        ind_expect(TARGET_START, 0, 1, 32'h5, START_MASK, "start of region 1 set for the reads beyond the last region");
+        ind_expect(TARGET_GAP, 0, 1, 32'h3, GAP_MASK, "gap of region 1 set for the reads beyond the last region");
+        ind_expect(TARGET_COUNT, 0, 1, 32'h7, 32'hFFFF, "count of region 1 set for the reads beyond the last region");
+        ind_expect(TARGET_START, 0, REGIONS + 1, 32'h0, 32'hFFFFFFFF, "start beyond the last region, region 1 non-zero");
+        ind_expect(TARGET_GAP, 0, REGIONS + 1, 32'h0, 32'hFFFFFFFF, "gap beyond the last region, region 1 non-zero");
+        ind_expect(TARGET_COUNT, 0, REGIONS + 1, 32'h0, 32'hFFFFFFFF, "count beyond the last region, region 1 non-zero");
+        ind_write(TARGET_START, 0, 1, 32'(kept_start));
+        ind_write(TARGET_GAP, 0, 1, 32'(kept_gap));
+        ind_write(TARGET_COUNT, 0, 1, 32'(kept_count));
+        ind_expect(TARGET_START, 0, 1, 32'(kept_start), START_MASK, "start of region 1 set back");
+        ind_expect(TARGET_GAP, 0, 1, 32'(kept_gap), GAP_MASK, "gap of region 1 set back");
+        ind_expect(TARGET_COUNT, 0, 1, 32'(kept_count), 32'hFFFF, "count of region 1 set back");
+      end
       ind_write(TARGET_SPARE, 1, 1024, 32'h8000_0001);
       ind_expect(TARGET_SPARE, 1, 1024, 32'h0, 32'hFFFFFFFF, "spare entry beyond the table");
       ind_expect(TARGET_SPARE, 1, 0, 32'h0, 32'hFFFFFFFF, "spare entry 0 after a write beyond the table");

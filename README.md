@@ -43,8 +43,10 @@ on it.**
 
 The bench figures (throughput, latency, coverage, mutants) are from the RTL
 of `a69c494` (`signoff run signoff/wlr_top.toml --only
-lock,design,bench,coverage,mutants` on a checkout holding that RTL;
-`runs/bench_rtl_repairs.rst`). Every layout figure in this table is of the
+lock,design,bench,coverage,mutants` on a checkout holding that RTL,
+`runs/bench_rtl_repairs.rst`; coverage and mutants the same again with the
+bench's case for region reads beyond the last region, run
+bench-region-reads-1, `runs/bench_region_reads.rst`). Every layout figure in this table is of the
 RTL of `a9ea0ef` and of builds that no longer exist: the partition's from
 its whole sign-off run on ch-eco-5 (`runs/signoff_wlr_channel_eco_5.txt`),
 the top's from the whole sign-off run of top-eco-4 on commit `3abf1aa`
@@ -82,7 +84,8 @@ reference model and the Murphi models of the ordering rules; the full RTL of
 both levels, frozen at `a69c494` (`REGIONS` 8); the self-checking top-level
 testbench, whose runs pass on that RTL with 98.9% line and 98.6% branch
 coverage and catch the mutant bars at the top, with uniform reads and read
-mixes in its sustained workload; per-mode constraints of both levels; the
+mixes in its sustained workload, and fails on a planted fault in the
+region read data (sign-off's faults check, `tests/faults/`); per-mode constraints of both levels; the
 project's own checks, written and seen to fail on bad inputs (see
 `doc/own_checks.rst`). On the RTL of `a9ea0ef`, and no longer built: the
 partition from an empty build through its repair stage with SIGNOFF PASS
@@ -164,11 +167,22 @@ Open:
   read, one changes `cpl_tag` only in cycles without a completion, and one
   is the partition's idle refusal, which the top always makes first. The
   partition's runs on ch-eco-3 and ch-eco-5 left the same four partition survivors.
-- The bench's twelve runs take 41 s in the sign-off check on `a69c494`
-  (36 to 46 s on a loaded machine), over the 40 s at which sign-off notes
+- The bench's twelve runs take 43 s in the sign-off check on `a69c494`
+  (bench-region-reads-1; 41 s before its case, 36 to 46 s on a loaded
+  machine), over the 40 s at which sign-off notes
   that its netlist simulations and mutants get slow; the read and mixed
   phases count 40,000 cycles each so that a loss of one cycle in 40,000
   shows.
+- The bench does not check `reg_rdata` on a write's acknowledge, which
+  the interface leaves undefined (data is valid for a read), so a fault
+  that returns a region's state there as the read data of a region write
+  is caught by no run; this follows from the bench's text and was not
+  planted and run (`runs/bench_region_reads.rst`).
+- Sign-off's faults check, which plants the region read fault in a copy of
+  the project and needs the bench to fail, is not in CI: it copies the
+  build folder, which CI's partition flow writes at the same time. It runs
+  in a whole sign-off run of the top and with `signoff run
+  signoff/wlr_top.toml --only faults`.
 - CI took 26.1 minutes on commit `e9193dd` from a fresh clone with an
   empty home, beside the top's final report and threshold swaps, over its
   20-minute aim; the mutant check is 9 to 12 of those minutes.
@@ -275,5 +289,5 @@ off.
 | `flow/` | ORFS settings and hook scripts of both levels |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `scripts/` | own checks, floorplan check, layout picture, model runs |
-| `tests/` | Python tests; `tests/cases/` generated vectors; `tests/own/` failure cases of the own checks |
+| `tests/` | Python tests; `tests/cases/` generated vectors; `tests/own/` failure cases of the own checks; `tests/faults/` faults that sign-off plants |
 | `runs/` | run table, run records, sign-off excerpts and layout pictures |
