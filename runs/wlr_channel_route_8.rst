@@ -77,3 +77,40 @@ cells at 58% utilization. The times differ: clock tree 6.8 min, global
 route 19.0 min, detailed route 187.5 min on 8 threads (peak 26.9 GB), against
 95.2 min for ch-route-8; no other run shared the machine during this
 detailed route, so the difference is the machine's.
+
+Repair run ch-eco-9
+-------------------
+
+``make -o wlr_channel_final wlr_channel_eco WLR_CHANNEL_LAYOUT_CORES=14``
+on ch-route-9, started 06:40 UTC on 14 threads so that its detailed route
+might end within the session. Its first round repeated ch-eco-8's figures
+exactly: worst slack +6.5 ps setup and -2.0 ps hold on loading, 2 buffers
+sized up, 3 slew buffers in 4 nets, 175 hold buffers, then setup +4.4 ps and
+hold +5.0 ps on placement estimates of the 360 changed nets, no slew or
+capacitance violation, and 57,385 nets to route again. Its detailed route's
+first pass was at 80% with 10,656 violations after 18 minutes. At the
+base run's pass times (29, 45, 28, 20, 13 and three of about 10 minutes on
+8 threads), the route would have ended after about 09:10 UTC and the
+stage with its threshold swaps, reports and GDS after about 09:40, leaving
+no time for sign-off in this session, so it was stopped at 07:11 and
+ch-eco-9 has no database. The partition's sign-off ran on the unrepaired
+ch-route-9 instead (below).
+
+Sign-off of ch-route-9
+----------------------
+
+``signoff run signoff/wlr_channel.toml -D variant=base -j 8`` on commit
+``3df9d26``, on the unrepaired ch-route-9, gave SIGNOFF FAIL
+(``runs/signoff_wlr_channel_route_9.txt``; its log was kept only up to the
+check ``sdc``). Every check of the layout, the netlist and the function
+passed: placement, size, grid, structure, design, equiv, lvs, crossings,
+parasitics, bench, electrical (25 of 25), corners, macros, routing
+(router-clean), coverage, drc (55 of the die's 273 windows), rtl, gatesim
+(24 of 24), exceptions, constrained, clocks (20 of 20), sdc, mutants and
+power. slack failed on hold only, which the repair stage is there for:
+-2.4 ps at FF in every mode on 36 endpoints (worst ``media_rsp_data[57]``
+into ``u_media.buffer_write_data[57]``) and -0.16 ps at SS on one
+(``scan_in[10]`` into the scan input of ``u_media.rsp_data[243]``); setup
+was met. ir failed too, and its reason was not read; goals and record
+failed with it. ch-route-9 is the partition's last finished layout of
+``a69c494``, and it is not signed off.

@@ -15,10 +15,14 @@ BIST of its 27 SRAM macros and an IEEE 1149.1 TAP.
 **Status: the RTL is frozen at `a69c494`, and neither level is signed off
 on it.**
 
-- Partition: routed to GDS on `a69c494` from an empty build (ch-route-9,
-  `runs/wlr_channel_route_8.rst`, setup +6.65 ps in the flow's final
-  report); its repair stage (ch-eco-9) is the run that gives its
-  hand-off, and its sign-off has not run on it. The partition's last
+- Partition: its last finished layout is ch-route-9, of `a69c494`,
+  routed to GDS from an empty build and not repaired
+  (`runs/wlr_channel_route_8.rst`). It is not signed off: its sign-off run
+  failed hold by -2.4 ps at FF on 36 endpoints and by -0.16 ps at SS on
+  one, with setup met, and failed ir, whose reason was not read
+  (`runs/signoff_wlr_channel_route_9.txt`). Its repair stage (the flow's
+  variant `eco`, the partition's hand-off) has not finished on this RTL.
+  All four repairs after `a9ea0ef` are in ch-route-9. The partition's last
   signed-off layout is ch-eco-5, of the RTL of `a9ea0ef`, which no longer
   exists.
 - Top: placed on `a69c494` on views of the new partition's placement
