@@ -59,7 +59,11 @@ wlr_channel_route: wlr_channel_grt
 wlr_channel_final: wlr_channel_route
 	$(WLR_CHANNEL_ORFS_LAYOUT) finish
 
-# Repair of the routed database, as a variant of its own. The ECO sizes up
+# Repair of the routed database, as a variant of its own. It first adds the
+# supply via stacks that the grid generator leaves out on the row rail along
+# the lower edge of the spare-table banks' halo (scripts/rail_vias.py): on
+# ch-route-10 that VSS rail was fed only at the two ends of 50 um, and
+# sign-off's static drop read 1.04% against the partition's 0.6%. The ECO sizes up
 # the buffers of nets over the slew target, moves slow clock pins, repairs
 # what is left, routes the partition again, and then speeds up paths short
 # of setup by threshold swaps. The variant's final report and GDS follow from
@@ -101,9 +105,14 @@ WLR_CHANNEL_ECO_SWAP_ARGS = WLR_ECO_SWAP=1 WLR_ECO_SETUP_MARGIN=5 WLR_ECO_HOLD_M
 
 wlr_channel_eco: wlr_channel_final
 	@if [ ! -f $(WLR_CHANNEL_ECO)/6_final.gds ] || [ $(WLR_CHANNEL_RESULTS)/6_final.odb -nt $(WLR_CHANNEL_ECO)/6_final.gds ] \
-	    || [ $(WLR_CHANNEL_ROOT)/flow/eco.tcl -nt $(WLR_CHANNEL_ECO)/6_final.gds ]; then \
-	  mkdir -p $(WLR_CHANNEL_ECO) && \
-	  cp $(WLR_CHANNEL_RESULTS)/6_final.odb $(WLR_CHANNEL_ECO)/5_eco_in.odb && \
+	    || [ $(WLR_CHANNEL_ROOT)/flow/eco.tcl -nt $(WLR_CHANNEL_ECO)/6_final.gds ] \
+	    || [ $(WLR_CHANNEL_ROOT)/scripts/rail_vias.py -nt $(WLR_CHANNEL_ECO)/6_final.gds ]; then \
+	  mkdir -p $(WLR_CHANNEL_ECO) $(WLR_CHANNEL_WORK)/logs/asap7/wlr_channel/eco && \
+	  rm -f $(WLR_CHANNEL_ECO)/5_eco_in.odb && \
+	  openroad -python -no_init -exit $(WLR_CHANNEL_ROOT)/scripts/rail_vias.py --rerouted \
+	    --in $(WLR_CHANNEL_RESULTS)/6_final.odb --out $(WLR_CHANNEL_ECO)/5_eco_in.odb \
+	    2>&1 | tee $(WLR_CHANNEL_WORK)/logs/asap7/wlr_channel/eco/6_0_rail_vias.log && \
+	  test -f $(WLR_CHANNEL_ECO)/5_eco_in.odb && \
 	  cp $(WLR_CHANNEL_RESULTS)/6_final.sdc $(WLR_CHANNEL_ECO)/5_eco_in.sdc && \
 	  cp $(WLR_CHANNEL_RESULTS)/1_2_yosys.v $(WLR_CHANNEL_ECO)/1_2_yosys.v && \
 	  cp $(WLR_CHANNEL_RESULTS)/scan_chains.txt $(WLR_CHANNEL_RESULTS)/scan_chains_cts.txt $(WLR_CHANNEL_ECO)/ && \
