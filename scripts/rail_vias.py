@@ -1,10 +1,9 @@
 """Add the supply via stacks that the power grid left out near macros.
 
 The grid generator drops no via between a row rail (M2) and a strap (M5)
-inside a macro grid's halo, edges included. The row just below the
-spare-table banks has its top rail on the halo's lower edge, so that rail is
-fed only at the two ends of a 50 um stretch (sign-off read 7.3 mV, 1.04%,
-on ch-route-10's VSS there, against the partition's 0.6%).
+inside a macro grid's halo, edges included. A row rail that lies on a
+halo's edge is then fed only where it leaves the halo, which can leave a
+long stretch of it without a via to the grid above.
 
 For each rail of each supply net, this stage finds the crossings with a
 strap of the same net that have no via, copies the net's own via stack

@@ -59,40 +59,33 @@ wlr_channel_route: wlr_channel_grt
 wlr_channel_final: wlr_channel_route
 	$(WLR_CHANNEL_ORFS_LAYOUT) finish
 
-# Repair of the routed database, as a variant of its own. It first adds the
-# supply via stacks that the grid generator leaves out on the row rail along
-# the lower edge of the spare-table banks' halo (scripts/rail_vias.py): on
-# ch-route-10 that VSS rail was fed only at the two ends of 50 um, and
-# sign-off's static drop read 1.04% against the partition's 0.6%. The ECO sizes up
+# Repair of the routed database, as a variant of its own, whose results are
+# the partition's hand-off. It first adds the supply via stacks that the grid
+# generator leaves out on row rails that lie on a macro halo's edge
+# (scripts/rail_vias.py); with --rerouted the script does not check signal
+# wires, since the stage routes every signal net again. The ECO then sizes up
 # the buffers of nets over the slew target, moves slow clock pins, repairs
-# what is left, routes the partition again, and then speeds up paths short
-# of setup by threshold swaps. The variant's final report and GDS follow from
-# its 6_1_fill.odb, and sign-off takes its synthesized netlist from base. Its
-# results are the partition's hand-off.
+# what is left, routes the partition again, and speeds up paths short of
+# setup by threshold swaps. The variant's final report and GDS follow from
+# its 6_1_fill.odb, and sign-off takes its synthesized netlist from base.
 WLR_CHANNEL_ECO = $(WLR_CHANNEL_WORK)/results/asap7/wlr_channel/eco
 WLR_CHANNEL_ECO_RUN = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(WLR_CHANNEL_MK_DIR)/config.mk WORK_HOME=$(WLR_CHANNEL_WORK) \
   FLOW_VARIANT=eco DONT_USE_CELLS='$(WLR_CHANNEL_DONT_USE)' NUM_CORES=$(WLR_CHANNEL_LAYOUT_CORES)
 
-# A register clock pin over 65 ps at the slow corner is moved to a nearer
-# leaf buffer. The bound stands for sign-off's 60 ps at the typical corner
-# (the one pin over it on ch-route-4 read 61.6 ps there and 69.2 ps at the
-# slow corner). Every net is routed again along the kept global routes,
-# because the router stopped on pins of unchanged nets (DRT-1231) in four
-# attempts that kept the unchanged wires. The stage reads the partition's
-# SDC again, whose media tag and valid gained a hold budget after the route
-# (see the SDC), and repairs hold to a 5 ps margin. A port register more
-# than 40 ps ahead of the mean clock arrival gets a clock buffer ahead of it
-# on its leaf, 10 ps inside the specification's 50: on ch-eco-3 sign-off
-# found u_media.media_cmd_data[110] 52.4 ps ahead at the slow corner. That
-# register hangs on a branch net of its gated tree, which the stage leaves
-# alone unless told: here every net is routed again, so it may. (In ch-eco-4
-# one such buffer's net got no guide, because the stage opened its
-# incremental global route after the buffer went in; it now opens it first.)
-# The stage times the nets that it changes on placement estimates, since with
-# no wire at all their loads read too light for hold (EST-0027): on ch-eco-6
-# hold repair stopped at -21.5 ps on the media tags into u_media.response_select,
-# and a second round that estimated them met hold with two buffers.
+# Settings of the first stage:
+# - a register clock pin over 65 ps at the slow corner is moved to a nearer
+#   leaf buffer; the bound stands for sign-off's 60 ps at the typical corner;
+# - every net is routed again along the kept global routes, because the
+#   router stops on pins of unchanged nets (DRT-1231) when their wires are
+#   kept;
+# - the partition's SDC is read again, for the hold budget that the media
+#   tag and valid carry (see the SDC), and hold is repaired to a 5 ps margin;
+# - a port register more than 40 ps ahead of the mean clock arrival gets a
+#   clock buffer ahead of it on its leaf, 10 ps inside the specification's
+#   50, on branch nets of a gated tree too;
+# - the nets that the stage changes are timed on placement estimates, since
+#   with no wire at all their loads read too light for hold (EST-0027).
 WLR_CHANNEL_ECO_ARGS = WLR_ECO_CLOCK_SLEW=65 WLR_ECO_ROUTE_ALL=1 WLR_ECO_HOLD_MARGIN=5 \
   WLR_ECO_PORT_SKEW=40 WLR_ECO_BRANCH_PORT_SKEW=1 WLR_ECO_ESTIMATE_NEW=1 \
   WLR_ECO_SDC=$(WLR_CHANNEL_ROOT)/constraints/wlr_channel.sdc \
@@ -126,10 +119,9 @@ wlr_channel_eco: wlr_channel_final
 	fi
 
 # Second round of the repair, in the variant eco2, on the first round's routed
-# and extracted result, reading that extraction. It served the partition of
-# commit 058229d (ch-eco-7), whose first round did not yet estimate its
-# changed nets; it is kept for a layout whose first round leaves hold short,
-# and is not part of CI or of signoff_all. make -o wlr_channel_eco
+# and extracted result, reading that extraction: for a layout whose first
+# round leaves hold short. It is not part of CI or of signoff_all; the
+# README names the commit at which it ran. make -o wlr_channel_eco
 # wlr_channel_eco2 takes the first round as it is.
 WLR_CHANNEL_ECO2 = $(WLR_CHANNEL_WORK)/results/asap7/wlr_channel/eco2
 WLR_CHANNEL_ECO2_RUN = $(MAKE) --no-print-directory -C $(FLOW_HOME) \

@@ -19,8 +19,11 @@ on it.**
   routed to GDS from an empty build and not repaired
   (`runs/wlr_channel_route_8.rst`). It is not signed off: its sign-off run
   failed hold by -2.4 ps at FF on 36 endpoints and by -0.16 ps at SS on
-  one, with setup met, and failed ir, whose reason was not read
-  (`runs/signoff_wlr_channel_route_9.txt`). Its repair stage (the flow's
+  one, with setup met, and failed ir: VSS dropped 1.04% against 0.6% on a
+  row rail along the lower edge of the spare-table banks' halo, which the
+  grid generator leaves without vias to the M5 straps over 50 um
+  (`runs/signoff_wlr_channel_route_9.txt`, `runs/wlr_channel_route_10.rst`).
+  The repair stage now adds the missing via stacks first. Its repair stage (the flow's
   variant `eco`, the partition's hand-off) has not finished on this RTL.
   All four repairs after `a9ea0ef` are in ch-route-9. The partition's last
   signed-off layout is ch-eco-5, of the RTL of `a9ea0ef`, which no longer
