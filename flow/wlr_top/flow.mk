@@ -72,6 +72,13 @@ wlr_top_plan: wlr_top_synth
 # placement stale here
 WLR_TOP_HOOKS = $(WLR_TOP_PLAN)/plan.tcl $(addprefix $(WLR_TOP_MK_DIR)/,config.mk scan_swap.tcl scan_domains.tcl floorplan.tcl macros.tcl pins.tcl pdn.tcl request_driver.tcl global_place_post.tcl port_buffers.tcl bus_repeaters.tcl scan_stitch.tcl place_checks.tcl)
 
+# After the grid, scripts/rail_vias.py adds the supply via stacks that the
+# grid generator leaves out on row rails that lie on a macro halo's edge,
+# and its result replaces the floorplan's database; no signal is routed yet,
+# so it checks the crossings against the grid only. The step runs again when
+# the grid or the script changes, and placement then follows.
+WLR_TOP_RAIL_VIAS_LOG = $(WLR_TOP_WORK)/logs/asap7/wlr_top/$(WLR_TOP_VARIANT)/2_5_rail_vias.log
+
 wlr_top_floorplan: wlr_top_plan
 	@for hook in $(WLR_TOP_HOOKS); do \
 	  if [ -f $(WLR_TOP_RESULTS)/2_1_floorplan.odb ] && [ $$hook -nt $(WLR_TOP_RESULTS)/2_1_floorplan.odb ]; then \
@@ -81,6 +88,16 @@ wlr_top_floorplan: wlr_top_plan
 	  fi; \
 	done
 	$(WLR_TOP_ORFS) floorplan
+	@if [ ! -f $(WLR_TOP_RAIL_VIAS_LOG) ] || [ $(WLR_TOP_RESULTS)/2_4_floorplan_pdn.odb -nt $(WLR_TOP_RAIL_VIAS_LOG) ] \
+	    || [ $(WLR_TOP_ROOT)/scripts/rail_vias.py -nt $(WLR_TOP_RAIL_VIAS_LOG) ]; then \
+	  rm -f $(WLR_TOP_RAIL_VIAS_LOG) $(WLR_TOP_RESULTS)/2_5_rail_vias.odb && \
+	  openroad -python -no_init -exit $(WLR_TOP_ROOT)/scripts/rail_vias.py \
+	    --in $(WLR_TOP_RESULTS)/2_4_floorplan_pdn.odb --out $(WLR_TOP_RESULTS)/2_5_rail_vias.odb \
+	    > $(WLR_TOP_RAIL_VIAS_LOG).tmp 2>&1; status=$$?; cat $(WLR_TOP_RAIL_VIAS_LOG).tmp; \
+	  test $$status = 0 && test -f $(WLR_TOP_RESULTS)/2_5_rail_vias.odb || { echo "wlr_top_floorplan: rail via step failed"; exit 1; }; \
+	  cp $(WLR_TOP_RESULTS)/2_5_rail_vias.odb $(WLR_TOP_RESULTS)/2_floorplan.odb && \
+	  mv $(WLR_TOP_RAIL_VIAS_LOG).tmp $(WLR_TOP_RAIL_VIAS_LOG); \
+	fi
 
 wlr_top_place: wlr_top_floorplan
 	$(WLR_TOP_ORFS) place
