@@ -75,3 +75,20 @@ were, so only as a measure of the grid), read a worst drop of 3.35 mV,
 The grid generator's halo is the cause, and changing it (for example a
 halo that ends short of the rail) would remove the need for the step; that
 was not run, since it changes the floorplan and every later step.
+
+Repair stage ch-eco-10 (stopped)
+--------------------------------
+
+``make -o wlr_channel_final wlr_channel_eco WLR_CHANNEL_LAYOUT_CORES=14`` on
+commit ``2a52202`` (the repair stage with its rail via step), on
+ch-route-10's routed database, started 08:35 UTC. Its logs, up to the stop:
+
+- the rail via step added the 9 VSS stacks at y = 38.88 um and no other;
+- first stage: 2 buffers sized up, 3 slew buffers, 179 endpoints short of
+  the 5 ps hold margin, 175 hold buffers, hold +5.04 ps on placement
+  estimates, 178 new cells, 57,385 nets routed again;
+- detailed route: 21,901, 3,051 and 2,240 violations after its first three
+  passes (09:13 UTC), when the machine stopped and ended the run.
+
+It left no database. The repair stage ran again on a new base run,
+ch-route-11 (``wlr_channel_route_11.rst``).
