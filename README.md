@@ -15,35 +15,39 @@ BIST of its 27 SRAM macros and an IEEE 1149.1 TAP.
 **Status: the RTL is frozen at `a69c494`, and neither level is signed off
 on it.**
 
-- Partition: its last finished layout is ch-route-9, of `a69c494`,
-  routed to GDS from an empty build and not repaired
-  (`runs/wlr_channel_route_8.rst`). It is not signed off: its sign-off run
-  failed hold by -2.4 ps at FF on 36 endpoints and by -0.16 ps at SS on
-  one, with setup met, and failed ir: VSS dropped 1.04% against 0.6% on a
-  row rail along the lower edge of the spare-table banks' halo, which the
-  grid generator leaves without vias to the M5 straps over 50 um
-  (`runs/signoff_wlr_channel_route_9.txt`, `runs/wlr_channel_route_10.rst`).
-  The repair stage now adds the missing via stacks first. Its repair stage (the flow's
-  variant `eco`, the partition's hand-off) has not finished on this RTL.
-  All four repairs after `a9ea0ef` are in ch-route-9. The partition's last
-  signed-off layout is ch-eco-5, of the RTL of `a9ea0ef`, which no longer
-  exists.
-- Top: placed on `a69c494` on views of the new partition's placement
-  (top-place-10, `runs/wlr_top_route_9.rst`) and laid out no further. Its last finished layout is top-eco-5, of the
-  RTL of `a9ea0ef`: routed and repaired, not signed off, no longer built.
-  The four repairs after `a9ea0ef` (`b491d5d`, `a617b85`, `88b15b8`,
-  `a69c494`; see the specification's section "RTL freeze") are in no top
-  layout.
+- Partition: its last finished layout is ch-eco-11, of `a69c494`: the
+  repair stage on ch-route-11, which was routed to GDS from an empty build
+  (`runs/wlr_channel_route_11.rst`). The repair stage first added the 9 VSS
+  via stacks that the grid leaves out on the row rail along the lower edge
+  of the spare-table banks' halo, the cause of the ir miss of the
+  unrepaired layouts (VSS 1.04% against 0.6% on ch-route-10), then 175
+  hold buffers, and routed every net again with 0 violations; its final
+  report reads setup +7.8 ps and hold +4.7 ps (the flow's timer, both
+  corners), 14,364 um2 of cells. It is not signed off: its sign-off run
+  had not ended when these figures were written. All four repairs after
+  `a9ea0ef` are in ch-eco-11. The partition's last signed-off layout is
+  ch-eco-5, of the RTL of `a9ea0ef`, which no longer exists.
+- Top: laid out on `a69c494` only to placement, and to global route on
+  views of the routed but unrepaired ch-route-11 (top-route-12,
+  `runs/wlr_top_route_12.rst`), with no detailed route, repair or
+  sign-off; its floorplan now adds the 5 VSS via stacks that its grid
+  leaves out under `u_retirement_log`'s SRAM halo. Its last finished
+  layout is top-eco-5, of the RTL of `a9ea0ef`: routed and repaired, not
+  signed off, no longer built. The four repairs after `a9ea0ef`
+  (`b491d5d`, `a617b85`, `88b15b8`, `a69c494`; see the specification's
+  section "RTL freeze") are in no routed top layout.
 - The own checks, the netlist simulations and the hand-off files last ran
   on top-eco-4 with ch-eco-5, of the RTL of `a9ea0ef`.
-- Repair rounds kept in the flow's make files, outside CI: the partition's
-  second round (`make -o wlr_channel_eco wlr_channel_eco2`, written for
-  ch-eco-6, run at `058229d`) and the top's three rounds (`make
+- Repair rounds and metal fixes kept in the flow's files, outside CI: the
+  partition's second round (`make -o wlr_channel_eco wlr_channel_eco2`,
+  written for ch-eco-6, run at `058229d`), the top's three rounds (`make
   wlr_top_eco`, `wlr_top_eco2`, `wlr_top_eco3`, written for top-route-7
   and run at `01721f8`, `d10ea19` and `e9193dd`, top-eco-5's last round at
-  `89c67c3`). None has run on the RTL of `a69c494`. `make signoff` and
-  sign-off's top configuration name the top's third round (variant `eco3`)
-  as its hand-off until a repair of the new top is written.
+  `89c67c3`) and `flow/wlr_top/rail_vias.tcl`, which put back M1 to M2
+  rail vias on the third top route (run at `941ef07`). None has run on the
+  RTL of `a69c494`. `make signoff` and sign-off's top configuration name
+  the top's third round (variant `eco3`) as its hand-off until a repair of
+  the new top is written.
 - `signoff/pending` lists every open check with its figure and reason.
 
 ## Targets and results
