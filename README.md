@@ -111,9 +111,9 @@ top-swap-1 with ch-eco-1.
 Open:
 
 - Neither level is signed off on the RTL of `a69c494` (see the status
-  above). The partition's repair stage and sign-off, the top's clock tree,
-  route, repair and sign-off, the own checks, the netlist simulations and
-  the hand-off files remain to be run on it.
+  above). The partition's sign-off on ch-eco-11, the top's detailed
+  route, repair and sign-off on views of ch-eco-11, the own checks, the
+  netlist simulations and the hand-off files remain to be run on it.
 - The top's last finished layout, top-eco-5 of the RTL of `a9ea0ef`, was
   not signed off. Its second round, top-eco-4, left setup -29.5 ps at SS
   (the enable of the response's host clock gate from `host_rsp_ready`,
@@ -134,12 +134,17 @@ Open:
   and 184 minutes), because routing only the changed nets stopped on a pin
   without an access point (DRT-1231). The late-gate step stays behind
   `WLR_TOP_LATE_GATES=1`, off by default (`runs/wlr_top_route_6.rst`).
-- The top of `a69c494` reached global route once, on views of the
-  partition of `88b15b8` (top-route-9, `runs/wlr_top_route_9.rst`): setup
-  -55.2 ps at slow on the request bus into `u_channel0` and that
-  partition's media tags, hold -48.9 ps at fast on the media tags into
-  `u_channel2`. Whether the new partition's views change this is not
-  known.
+- The top of `a69c494` reached global route on views of the partition of
+  `88b15b8` (top-route-9, `runs/wlr_top_route_9.rst`): setup -55.2 ps at
+  slow on the request bus into `u_channel0` and that partition's media
+  tags, hold -48.9 ps at fast on the media tags into `u_channel2`. On
+  views of the routed partition of `a69c494` (top-route-12,
+  `runs/wlr_top_route_12.rst`) its clock tree step needed 701 hold
+  buffers against 7,567 and ended at setup -99.6 ps at slow and hold
+  -32.2 ps at fast; its global route had not ended when this was written.
+  The top's outline on `a69c494` is 981.504 um wide, 31.1 um wider than
+  the hand-off of `a9ea0ef`: the plan sizes the centre column from the
+  top's own cells (6,809 um2 with scan twins on `a69c494`).
 - The media response's tag and valid into each partition have a hold
   budget of -60 ps, which the partition met on ch-eco-5 (+7.3 ps at FF),
   so that the top's clock may lead a partition's registers by up to 60 ps
