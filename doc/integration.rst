@@ -11,12 +11,18 @@ in *Etawah-WLR interface* and the behaviour in *Etawah-WLR specification*.
 The builds that this note names are of the RTL of ``a9ea0ef`` and no longer
 exist. The RTL is now frozen at ``a69c494``, whose response merge holds four
 line slots a channel and returns 8 credits. On that RTL the partition is
-routed (run ch-route-9) and the top is placed; neither level is signed off,
-and the hand-off below is still the one of ``a9ea0ef``. Ports, supplies, resets and the chip's obligations are
-unchanged.
+routed and repaired (run ch-eco-11, not yet signed off) and the top is laid
+out to global route only (run top-route-12); the hand-off below is still
+the one of ``a9ea0ef``. Two things differ on ``a69c494`` already: the top's
+outline, which its plan sizes from the top's own cells, is 981.504 by
+194.130 um, 31.104 um wider than the 950.400 given below, and its bump
+sites start at (40.75, 47.07) um on the same 50 um pitch. The ports,
+supplies, resets and the chip's obligations are unchanged; the pin places and bump
+coordinates in this note are of ``a9ea0ef`` until the top of ``a69c494`` is
+routed.
 
-The partition is signed off in its hand-off run ch-eco-5 (and was in
-release 1.0's ch-eco-1). The top's hand-off is run top-eco-4, the second
+The partition's last signed-off layout is ch-eco-5 (and release 1.0's
+ch-eco-1), of ``a9ea0ef``. The top's hand-off is run top-eco-4, the second
 round of the repair stage (flow variant ``eco2``) on top-eco-3, the first
 round on the routed top top-route-7, built on ch-eco-5's views; it is routed to GDS but not signed off, and its open
 figures are in the section "Measured figures of the top". Only that table

@@ -1254,6 +1254,15 @@ top's response merge holds four line slots a channel and returns 8 credits,
 with 4-bit credit counts at the top and in the partition (``read_rate``), as
 derived under "Throughput and queue depth".
 
+The partition of ``a69c494`` is routed and repaired (run ch-eco-11), so the
+three changes are in its layout; the top of ``a69c494`` is laid out to
+global route only (run top-route-12), so they are in no routed top. Neither
+level is signed off on this RTL; the last signed-off layout of either level
+is the partition of ``a9ea0ef`` (ch-eco-5). The top's plan on ``a69c494``
+sizes the centre column at 127.872 um for the top's larger cells, which
+makes the outline 981.504 x 194.130 um (top-route-12); the sections "Top"
+and "Top as built" give the figures of ``a9ea0ef``.
+
 Reference model
 ---------------
 
