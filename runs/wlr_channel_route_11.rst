@@ -36,3 +36,36 @@ Every figure equals ch-route-10's, as the fixed thread count should give:
      - +6.65 ps, TNS 0
    * - Cell area
      - 14,350 um2 (58%)
+
+Repair stage ch-eco-11
+----------------------
+
+The same make, after the base run's GDS, on 14 threads: 09:28 to 12:08 UTC
+(160 minutes, of which the detailed route 135.6 minutes, peak 31.6 GB).
+The top's views of ch-route-11, its synthesis, placement, clock tree and
+global route (top-route-12, ``wlr_top_route_12.rst``, 8 threads) ran beside
+it.
+
+- Rail via step (``6_0_rail_vias.log``): VSS had 9 strap crossings without
+  a via, all at y = 38.88 um, x = 55.32 to 98.52 um, and VDD none; the 9
+  stacks (M2 to M5, copied from the net's own) were added.
+- First stage (``6_0_eco.log``), on timing read from the base run's
+  extraction: setup +6.5 ps and hold -2.0 ps on entry; no clock pin over
+  65 ps and no port register over 40 ps ahead; 2 buffers sized up for slew
+  (worst load slew 281.4 to 270.3 ps and 287.1 to 277.6 ps), 3 slew
+  buffers in 4 nets, 179 endpoints under the 5 ps hold margin, 175 hold
+  buffers; setup +4.4 ps and hold +5.0 ps on placement estimates of the
+  changed nets; 178 new cells, 360 changed nets, 57,385 nets routed again.
+- Detailed route: 7 passes, 21,901, 3,051, 2,240, 65, 14, 14 and 0
+  violations.
+- First final report, on its own extraction: setup +7.77 ps, TNS 0.
+- Threshold swaps (``6_0_eco_swap.log``): none needed; setup +7.8 ps and
+  hold +4.7 ps in the flow's timer, with both corners loaded.
+- Cell area 14,364 um2 (58%).
+
+The layout picture (``wlr_channel_eco_11.png``, ``scripts/layout_picture.py
+--kinds`` on ``eco/6_final.odb``) shows the four spare-table banks west of
+the middle, the two line-buffer SRAMs in the south corners, the clock tree
+(red) over the whole core, the repair stage's hold buffers (green) in a
+line along the south edge by the media input pins, and repair and slew
+buffers (orange).
