@@ -541,3 +541,47 @@ extraction. A dash means that the stage did not produce the figure.
      - \-
      - 113,195 (design)
      - ``wlr_top_route_9.rst``
+   * - ch-route-10
+     - ``wlr_channel``
+     - GDS (variant ``base``) from an empty build, RTL of ``a69c494``, layout
+       steps on 14 threads; every figure the same as ch-route-9
+     - +6.65 (flow's final report)
+     - 0
+     - \-
+     - 0
+     - 0 router violations after 8 passes (54.8 min, 30.2 GB)
+     - 14,350 (design)
+     - ``wlr_channel_route_10.rst``
+   * - ch-route-11
+     - ``wlr_channel``
+     - GDS (variant ``base``) from an empty build, RTL of ``a69c494``, layout
+       steps on 14 threads; every figure the same as ch-route-10
+     - +6.65 (flow's final report)
+     - 0
+     - \-
+     - 0
+     - 0 router violations after 8 passes (113.9 min, 29.9 GB)
+     - 14,350 (design)
+     - ``wlr_channel_route_11.rst``
+   * - ch-eco-11
+     - ``wlr_channel``
+     - repair stage on ch-route-11 (variant ``eco``): 9 VSS via stacks, 175
+       hold buffers, every net routed again
+     - +7.8 (flow's final report, extracted)
+     - 0
+     - +4.7 (final report, extracted, both corners loaded)
+     - \-
+     - 0 router violations after 7 passes (135.6 min, 31.6 GB)
+     - 14,364 (design)
+     - ``wlr_channel_route_11.rst``
+   * - top-route-12
+     - ``wlr_top``
+     - clock tree and global route, RTL of ``a69c494``, views of the routed
+       ch-route-11
+     - -99.6 (after the tree's repair)
+     - -386
+     - -32.2 (after the tree's repair)
+     - 0 after the router's extra passes
+     - \-
+     - 113,833 (design, placement)
+     - ``wlr_top_route_12.rst``
