@@ -11,7 +11,9 @@ in *Etawah-WLR interface* and the behaviour in *Etawah-WLR specification*.
 The builds that this note names are of the RTL of ``a9ea0ef`` and no longer
 exist. The RTL is now frozen at ``a69c494``, whose response merge holds four
 line slots a channel and returns 8 credits. On that RTL the partition is
-routed and repaired (run ch-eco-11, not yet signed off) and the top is laid
+routed and repaired (run ch-eco-11; its sign-off passed every check but
+the die-area goal, its outline being 207.360 by 123.660 um against
+206.928 by 123.660 on ``a9ea0ef``) and the top is laid
 out to global route only (run top-route-12); the hand-off below is still
 the one of ``a9ea0ef``. Two things differ on ``a69c494`` already: the top's
 outline, which its plan sizes from the top's own cells, is 981.504 by

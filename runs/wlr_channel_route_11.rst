@@ -69,3 +69,42 @@ the middle, the two line-buffer SRAMs in the south corners, the clock tree
 (red) over the whole core, the repair stage's hold buffers (green) in a
 line along the south edge by the media input pins, and repair and slew
 buffers (orange).
+
+Static drop first, then the whole sign-off
+------------------------------------------
+
+``signoff run signoff/wlr_channel.toml --only power,ir -j 2 --out
+build/signoff/ch_eco_ir`` on ch-eco-11 (12:09 to 13:02 UTC; 50 minutes,
+most of them the activity simulation of the flat netlist): power 48.8 mW;
+VSS 0.479% (3.35 mV, at the VSS pins of ``u_spare_table.g_bank[3]``, 97.33,
+61.824 um) and VDD 0.339% (2.37 mV), both against 0.6%. The rail at
+y = 38.88 um no longer shows: the drop is what the hand measurement of the
+vias on ch-route-10 gave. The check itself failed only on the partition's
+pending ir row, which no longer held, since that run read the pending list
+before the row was taken out.
+
+``signoff run signoff/wlr_channel.toml -j 7 --record --out
+build/signoff/wlr_channel`` on commit ``319eb3b``, with the partition's
+pending rows taken out, 12:27 to 13:39 UTC (72 minutes, beside the top's
+global route on 8 threads; excerpt in ``signoff_wlr_channel_eco_11.txt``):
+SIGNOFF FAIL on goals alone.
+
+- goals: die area 25,642 um2 against at most 25,600. The outline is
+  207.360 x 123.660 um; on ``a9ea0ef`` it was 206.928 x 123.660 (25,589).
+  The floorplan sizes the core from the synthesized cell and macro area at
+  a starting utilization of 53% and rounds the width up to 0.432 um, and
+  the cells of ``a69c494`` took it one step further (core 205.200 um wide
+  against 204.768). ch-route-9's sign-off failed goals for the same reason.
+  Keeping the width at 206.928 um would lift the starting utilization by
+  about 0.2 point; that changes the floorplan and every later step and was
+  not run.
+- slack: met in every mode and corner; setup +6.4 ps at SS (func, capture,
+  mbist), hold +0.9 ps at SS in shift and +5.7 ps at FF, against -2.4 ps at
+  FF and -0.16 ps at SS on the unrepaired ch-route-9.
+- ir 0.48% (VSS) and 0.34% (VDD) against 0.6%; power 48.8 mW.
+- clocks: port-register skew 36.5 ps at SS against 50, clock-pin slew 45.2
+  ps at TT against 60.
+- electrical: no pin over 320 ps, worst 303.2 ps at SS.
+- routing 0 violations, DRC 0 in the 55 of 273 windows that the deck
+  samples, LVS, equivalence, crossings, bench, coverage, mutants (26 of 30
+  and 20 of 20), gatesim, structure and the constraint checks passed.

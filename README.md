@@ -21,10 +21,15 @@ on it.**
   via stacks that the grid leaves out on the row rail along the lower edge
   of the spare-table banks' halo, the cause of the ir miss of the
   unrepaired layouts (VSS 1.04% against 0.6% on ch-route-10), then 175
-  hold buffers, and routed every net again with 0 violations; its final
-  report reads setup +7.8 ps and hold +4.7 ps (the flow's timer, both
-  corners), 14,364 um2 of cells. It is not signed off: its sign-off run
-  had not ended when these figures were written. All four repairs after
+  hold buffers, and routed every net again with 0 violations. It is not
+  signed off: its whole sign-off run gave SIGNOFF FAIL on the goals check
+  alone, a die of 25,642 um2 against the goal of 25,600 (207.360 x 123.660
+  um; the floorplan sizes the outline from the cell area, which
+  `a69c494` took one 0.432 um width step past the 206.928 um of
+  `a9ea0ef`). Every other check passed, slack, ir and clocks among them:
+  setup +6.4 ps at SS, hold +0.9 ps (shift, SS) and +5.7 ps (func, FF),
+  VSS drop 0.48% and VDD 0.34% against 0.6%
+  (`runs/signoff_wlr_channel_eco_11.txt`). All four repairs after
   `a9ea0ef` are in ch-eco-11. The partition's last signed-off layout is
   ch-eco-5, of the RTL of `a9ea0ef`, which no longer exists.
 - Top: laid out on `a69c494` only to placement, and to global route on
@@ -57,32 +62,35 @@ of `a69c494` (`signoff run signoff/wlr_top.toml --only
 lock,design,bench,coverage,mutants` on a checkout holding that RTL,
 `runs/bench_rtl_repairs.rst`; coverage and mutants the same again with the
 bench's case for region reads beyond the last region, run
-bench-region-reads-1, `runs/bench_region_reads.rst`). Every layout figure in this table is of the
-RTL of `a9ea0ef` and of builds that no longer exist: the partition's from
-its whole sign-off run on ch-eco-5 (`runs/signoff_wlr_channel_eco_5.txt`),
-the top's from the whole sign-off run of top-eco-4 on commit `3abf1aa`
-(`runs/signoff_wlr_top_eco_4.txt`, SIGNOFF OPEN: slack, clocks and
-electrical open, every other check passed), with ch-eco-5 inside; the own
-checks ran on top-eco-4's netlists and parasitics. None of them has been
-measured on the RTL of `a69c494`; the layouts of that RTL so far are in
-the status above.
+bench-region-reads-1, `runs/bench_region_reads.rst`). The partition's
+layout figures are of ch-eco-11, of the RTL of `a69c494`, from its whole
+sign-off run on commit `319eb3b` (`runs/signoff_wlr_channel_eco_11.txt`,
+SIGNOFF FAIL on goals alone), except its SLVT share, which `make
+own_levels` last read on ch-eco-5. The top's layout figures, the figures
+across levels and the netlist simulations are of the RTL of `a9ea0ef` and
+of builds that no longer exist: the top's from the whole sign-off run of
+top-eco-4 on commit `3abf1aa` (`runs/signoff_wlr_top_eco_4.txt`, SIGNOFF
+OPEN: slack, clocks and electrical open, every other check passed), with
+ch-eco-5 inside; the own checks ran on top-eco-4's netlists and
+parasitics with ch-eco-5's. None of those has been measured on the RTL of
+`a69c494`; the layouts of that RTL so far are in the status above.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | Throughput, one 64-byte request a cycle at the host port under uniform traffic, gap moves included | at least 1.0 request a cycle | 1.00000, the lowest of uniform writes 1.00000 (4,000 cycles), and uniform reads, half reads and three quarters reads 1.00000 each over 40,000 cycles after a warm-up of 1,000 requests; `read_rate` takes 40,000 requests in 40,000 cycles on seeds 1 to 9 and fails below one a cycle (reads alone advance no region, so the read-only mix has no gap moves; the mixes have a move in flight in about 20% and 10% of cycles) | bench `+test=workload` |
 | Host request to media command | at most 14 cycles | 11 | bench `+test=latency` |
-| Setup at SS, 5% OCV, 30 ps uncertainty | no negative slack | partition +7.5 ps (ch-eco-5); top -29.5 ps in func, capture and mbist, 11 endpoints, worst `host_rsp_ready` into the enable of the response's host clock gate, then the media response tags into `u_channel0` and `u_channel2` (-13.7 to -1.4 ps); TT and FF met (top-eco-4; -55.2 ps on 21 endpoints on top-eco-3, -96.7 ps on 100 before the repair stage, top-route-7); flat across both levels -69.2 ps at slow (`scan_in[43]` into a scan input of `u_channel3`; `make own_flat_timing`) | `runs/signoff_wlr_channel_eco_5.txt`, `runs/signoff_wlr_top_eco_4.txt` |
-| Hold at SS and FF, 8 ps uncertainty | no negative slack | partition +7.3 ps at FF, the media tag and valid held to a -60 ps budget (ch-eco-5); top met at SS and TT, -24.3 ps at FF on 64 endpoints, worst `u_retirement_log.write_pointer[0]` into the chain-end lockup `scan_lockup_45_1`, then 54 media data inputs into `u_channel1` at -2.5 ps or less (top-eco-4; -30.5 ps on 68 on top-eco-3); flat -2.8 ps at slow and -24.3 ps at fast in every mode | same |
-| Slew | the kit's 320 ps | partition none over (ch-eco-5); top 9 pins over at SS, 4 at TT, 4 at FF, worst 420.6 ps on `u_response.g_channel[2].data[76]/D` (top-eco-4; 30 at SS on top-eco-3) | same |
-| Clocks | port registers within 50 ps of their mean, clock-pin slew at most 60 ps at TT | partition port-register skew 43.8 ps, clock-pin slew 58.0 ps at TT (ch-eco-5); top port-register skew 128.7 ps at SS, 114.0 ps at TT, 104.9 ps at FF (51, 47 and 55 of 1,195 registers over, all late ones), clock-pin slew at TT passes (top-eco-4; 149.5 ps on 2 pins on top-eco-3) | same |
-| Routing, DRC, LVS | clean | partition clean, DRC in the 55 of 273 windows that the deck samples (ch-eco-5); top routed with 0 router violations, LVS passes, DRC passes in the 384 windows of 1,920 that the deck samples (424,438 markers in 19 rules that stock blocks break too are not judged) (top-eco-4) | same |
-| Static IR drop | 3% at 1.25 times the heaviest draw (top 1.8%, partition 0.6%) | partition 0.34% against its 0.6% (ch-eco-5); top 1.10% on VDD at `u_channel3` and 1.02% on VSS at `u_channel0` against its 1.8% (top-eco-4); summed at the partitions at most 1.44% (VDD at `u_channel3`) against 2.40% (top-eco-4 with ch-eco-5) | same, `make own_ir` |
+| Setup at SS, 5% OCV, 30 ps uncertainty | no negative slack | partition +6.4 ps (ch-eco-11); top -29.5 ps in func, capture and mbist, 11 endpoints, worst `host_rsp_ready` into the enable of the response's host clock gate, then the media response tags into `u_channel0` and `u_channel2` (-13.7 to -1.4 ps); TT and FF met (top-eco-4; -55.2 ps on 21 endpoints on top-eco-3, -96.7 ps on 100 before the repair stage, top-route-7); flat across both levels -69.2 ps at slow (`scan_in[43]` into a scan input of `u_channel3`; `make own_flat_timing`) | `runs/signoff_wlr_channel_eco_11.txt`, `runs/signoff_wlr_top_eco_4.txt` |
+| Hold at SS and FF, 8 ps uncertainty | no negative slack | partition +0.9 ps at SS in shift and +5.7 ps at FF in func, the media tag and valid held to a -60 ps budget (ch-eco-11); top met at SS and TT, -24.3 ps at FF on 64 endpoints, worst `u_retirement_log.write_pointer[0]` into the chain-end lockup `scan_lockup_45_1`, then 54 media data inputs into `u_channel1` at -2.5 ps or less (top-eco-4; -30.5 ps on 68 on top-eco-3); flat -2.8 ps at slow and -24.3 ps at fast in every mode | same |
+| Slew | the kit's 320 ps | partition none over, worst 303.2 ps at SS (ch-eco-11); top 9 pins over at SS, 4 at TT, 4 at FF, worst 420.6 ps on `u_response.g_channel[2].data[76]/D` (top-eco-4; 30 at SS on top-eco-3) | same |
+| Clocks | port registers within 50 ps of their mean, clock-pin slew at most 60 ps at TT | partition port-register skew 36.5 ps at SS, clock-pin slew 45.2 ps at TT (ch-eco-11); top port-register skew 128.7 ps at SS, 114.0 ps at TT, 104.9 ps at FF (51, 47 and 55 of 1,195 registers over, all late ones), clock-pin slew at TT passes (top-eco-4; 149.5 ps on 2 pins on top-eco-3) | same |
+| Routing, DRC, LVS | clean | partition clean, DRC in the 55 of 273 windows that the deck samples (ch-eco-11); top routed with 0 router violations, LVS passes, DRC passes in the 384 windows of 1,920 that the deck samples (424,438 markers in 19 rules that stock blocks break too are not judged) (top-eco-4) | same |
+| Static IR drop | 3% at 1.25 times the heaviest draw (top 1.8%, partition 0.6%) | partition 0.48% on VSS and 0.34% on VDD against its 0.6% (ch-eco-11); top 1.10% on VDD at `u_channel3` and 1.02% on VSS at `u_channel0` against its 1.8% (top-eco-4); summed at the partitions at most 1.44% (VDD at `u_channel3`) against 2.40% (top-eco-4 with ch-eco-5) | same, `make own_ir` |
 | SLVT share | at most 28% of cells, each level | partition 7.9% of 56,559 cells (ch-eco-5); top 4.8% of 53,530 (top-eco-4) | `make own_levels` |
 | Clock across levels | the partitions' registers within 50 ps of the top's | -24.7 to +30.9 ps at slow; -10.2 to +60.7 ps at fast in func, capture and mbist, `u_channel3` over the bar by 10.7 ps (top-eco-4 with ch-eco-5; -47.0 to +60.6 ps on top-eco-3) | `make own_levels` |
 | Scan | at most 48 chains within 5% | 48 chains of 1,365 to 1,372 elements with their lockup latches (partition chains continue through top segments); shift simulation passes through all 48 at the top and the partition's 11 alone (top-eco-4 with ch-eco-5) | `make own_netlist_sims`, `runs/netlist_sims.rst` |
 | Memory BIST | all 27 macros pass from the TAP within 50,000 cycles on the final netlist | 27 of 27 pass, 5,683 cycles from the request; a stuck read bit planted in macro 13 reads back as its fail alone (top-eco-4 with ch-eco-5) | same |
 | Four-state reset | no control output unknown after reset | passes (1,390 cycles; top-eco-4 with ch-eco-5) | same |
-| Size | about 22,000 cells a partition, 104,000 placed | partition 47,632 cells synthesized (`REGIONS` 8), 56,559 placed (ch-eco-5); top 112,565 um2 of cells with the partitions (61%, top-eco-4) | `runs/wlr_channel_eco_5.rst`, `runs/wlr_top_eco_4.rst` |
+| Size | about 22,000 cells a partition, 104,000 placed | partition 47,864 cells synthesized (`REGIONS` 8), 57,252 placed, die 25,642 um2 against the goal of 25,600 (ch-eco-11); top 112,565 um2 of cells with the partitions (61%, top-eco-4) | `runs/wlr_channel_route_11.rst`, `runs/wlr_top_eco_4.rst` |
 | Spare-table capacity | stated from the project's own simulation | median 778 random retirements to the first refused install | `model/spare_capacity.py` |
 | Coverage | 90% of lines and branches | 98.9% of lines, 98.6% of branches | signoff coverage |
 | Mutants | 26 of 30 and 14 of 20 in control logic | top 29 of 30 and 18 of 20; partition 26 of 30 and 20 of 20; every survivor argued equivalent in `runs/bench_mutants_s5.rst` | signoff mutants |
@@ -111,9 +119,12 @@ top-swap-1 with ch-eco-1.
 Open:
 
 - Neither level is signed off on the RTL of `a69c494` (see the status
-  above). The partition's sign-off on ch-eco-11, the top's detailed
-  route, repair and sign-off on views of ch-eco-11, the own checks, the
-  netlist simulations and the hand-off files remain to be run on it.
+  above). The partition's ch-eco-11 misses only its die-area goal
+  (25,642 um2 against 25,600): a base run with the width held at
+  206.928 um, then its repair stage and sign-off, would close it; not
+  run. The top's detailed route, repair and sign-off on views of the
+  partition's final layout, the own checks, the netlist simulations and the
+  hand-off files remain to be run on `a69c494`.
 - The top's last finished layout, top-eco-5 of the RTL of `a9ea0ef`, was
   not signed off. Its second round, top-eco-4, left setup -29.5 ps at SS
   (the enable of the response's host clock gate from `host_rsp_ready`,
