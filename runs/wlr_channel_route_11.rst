@@ -95,9 +95,11 @@ SIGNOFF FAIL on goals alone.
   a starting utilization of 53% and rounds the width up to 0.432 um, and
   the cells of ``a69c494`` took it one step further (core 205.200 um wide
   against 204.768). ch-route-9's sign-off failed goals for the same reason.
-  Keeping the width at 206.928 um would lift the starting utilization by
-  about 0.2 point; that changes the floorplan and every later step and was
-  not run.
+  The floorplan's formula on its logged areas (cells 8,669 um2, macros
+  4,517 um2, aspect 0.593) gives a raw core width of 204.829 um at 53%,
+  0.061 um over the 204.768 step, and 206.928 x 123.660 um (25,589 um2)
+  at 53.1% or 53.2% (worked by hand from ``floorplan.tcl``, not run).
+  That changes the floorplan and every later step, and was not run.
 - slack: met in every mode and corner; setup +6.4 ps at SS (func, capture,
   mbist), hold +0.9 ps at SS in shift and +5.7 ps at FF, against -2.4 ps at
   FF and -0.16 ps at SS on the unrepaired ch-route-9.
