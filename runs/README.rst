@@ -576,11 +576,11 @@ extraction. A dash means that the stage did not produce the figure.
      - ``wlr_channel_route_11.rst``
    * - top-route-12
      - ``wlr_top``
-     - clock tree and global route, RTL of ``a69c494``, views of the routed
-       ch-route-11
-     - -99.6 (after the tree's repair)
-     - -386
-     - -32.2 (after the tree's repair)
+     - global route, stopped in its hold repair, RTL of ``a69c494``, views
+       of the routed ch-route-11
+     - -55.3 (after the route's setup repair)
+     - -542
+     - -47.0 (during the route's hold repair)
      - 0 after the router's extra passes
      - \-
      - 113,833 (design, placement)

@@ -53,6 +53,32 @@ insertion delay, rise and fall:
        -107.5 ps at slow, -79.6 ps at fast; after it, setup -99.6 ps (TNS
        -386 ps) at slow and +133.3 ps at fast, hold -29.3 ps at slow and
        -32.2 ps at fast.
-   * - Global route (from 11:25)
-     - Overflow left after the first pass; the router's extra iterations
-       were running at 11:38.
+   * - Global route (11:25 to 13:53, stopped)
+     - The first pass left overflow, which the router's extra passes
+       removed (13 of 30; 940 s in all): no overflow, 27.89% of routing
+       resources used, 2,176,126 um of wire. Slew repair took 4,246 s
+       (71 min) and inserted 3,806 buffers in 1,892 nets and resized 386
+       cells (top-route-9: 3,501 in 1,769). Setup repair (593 s) started
+       at -230.3 ps (``u_channel0/req_data[404]``, the request bus) on 400
+       endpoints and stopped at -55.3 ps on 29, TNS -542 ps, worst the
+       enable of the response's host clock gate
+       (``u_response.u_host_gate.u_icg/ENA``): 608 cells resized (486
+       threshold swaps), 47 buffers inserted. Hold repair found 2,114
+       endpoints short of its 15 ps margin, worst -55.2 ps on a scan input
+       of ``u_response.g_channel[1].g_slot[0].low[186]``, and stayed at
+       -47.0 ps on the scan input of
+       ``u_response.g_channel[1].g_slot[1].low[101]`` from its tenth to
+       its 2,200th iteration, when the run was stopped so that the
+       session's work could land; no global-route database was written.
+
+Reading of the run
+------------------
+
+Setup at global route ends where top-route-9 ended on views of the
+partition of ``88b15b8`` (-55.2 ps on the host gate's enable and the request
+bus), so the new partition's views leave the top's setup misses as they
+were, while the tree step's hold repair needed a tenth of the buffers. The
+slew repair is the longest step of the global route (71 of the 148
+minutes that it ran). The hold miss that the repair could not move is a shift path into
+the response merge's line slots, whose scan inputs the repair did not reach
+in 2,200 iterations; why was not read.

@@ -152,7 +152,10 @@ Open:
   views of the routed partition of `a69c494` (top-route-12,
   `runs/wlr_top_route_12.rst`) its clock tree step needed 701 hold
   buffers against 7,567 and ended at setup -99.6 ps at slow and hold
-  -32.2 ps at fast; its global route had not ended when this was written.
+  -32.2 ps at fast; its global route was stopped in hold repair after 148
+  minutes, with setup at -55.3 ps on the host gate's enable (as on
+  top-route-9) and hold at -47.0 ps on a scan input of the response
+  merge's line slots.
   The top's outline on `a69c494` is 981.504 um wide, 31.1 um wider than
   the hand-off of `a9ea0ef`: the plan sizes the centre column from the
   top's own cells (6,809 um2 with scan twins on `a69c494`).
