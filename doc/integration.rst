@@ -14,7 +14,8 @@ line slots a channel and returns 8 credits. On that RTL the partition is
 routed and repaired (run ch-eco-11; its sign-off passed every check but
 the die-area goal, its outline being 207.360 by 123.660 um against
 206.928 by 123.660 on ``a9ea0ef``) and the top is laid
-out to global route only (run top-route-12); the hand-off below is still
+out to its clock tree only (run top-route-12, whose global route was
+stopped in its repair); the hand-off below is still
 the one of ``a9ea0ef``. Two things differ on ``a69c494`` already: the top's
 outline, which its plan sizes from the top's own cells, is 981.504 by
 194.130 um, 31.104 um wider than the 950.400 given below, and its bump

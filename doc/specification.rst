@@ -1259,8 +1259,8 @@ three changes are in its layout. Its sign-off passed every check but one:
 its outline is 207.360 x 123.660 um (25,642 um2) against the die-area goal
 of 25,600, one 0.432 um width step more than the 206.928 um of
 ``a9ea0ef``, because the floorplan sizes the core from the larger cell
-area. The top of ``a69c494`` is laid out to global route only (run
-top-route-12), so the changes are in no routed top. Neither level is
+area. The top of ``a69c494`` is laid out to its clock tree only (run
+top-route-12, whose global route was stopped in its repair), so the changes are in no routed top. Neither level is
 signed off on this RTL; the last signed-off layout of either level is the
 partition of ``a9ea0ef`` (ch-eco-5). The top's plan on ``a69c494``
 sizes the centre column at 127.872 um for the top's larger cells, which

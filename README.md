@@ -32,9 +32,10 @@ on it.**
   (`runs/signoff_wlr_channel_eco_11.txt`). All four repairs after
   `a9ea0ef` are in ch-eco-11. The partition's last signed-off layout is
   ch-eco-5, of the RTL of `a9ea0ef`, which no longer exists.
-- Top: laid out on `a69c494` only to placement, and to global route on
-  views of the routed but unrepaired ch-route-11 (top-route-12,
-  `runs/wlr_top_route_12.rst`), with no detailed route, repair or
+- Top: laid out on `a69c494` to its clock tree on views of the routed but
+  unrepaired ch-route-11, with a global route that was stopped in its
+  repair and left no database (top-route-12,
+  `runs/wlr_top_route_12.rst`); no detailed route, repair or
   sign-off; its floorplan now adds the 5 VSS via stacks that its grid
   leaves out under `u_retirement_log`'s SRAM halo. Its last finished
   layout is top-eco-5, of the RTL of `a9ea0ef`: routed and repaired, not
